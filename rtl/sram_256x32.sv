@@ -1,0 +1,26 @@
+// One 256x32 pending-command bank, written on port 0 and read on port 1 of the macro.
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [7:0]  write_index,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_index,
+  output logic [31:0] read_data
+);
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk),
+    .csb0   (!write_enable),
+    .web0   (1'b0),
+    .wmask0 (4'hF),
+    .addr0  (write_index),
+    .din0   (write_data),
+    .dout0  (),
+    .clk1   (clk),
+    .csb1   (!read_enable),
+    .addr1  (read_index),
+    .dout1  (read_data)
+  );
+
+endmodule
