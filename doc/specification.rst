@@ -104,9 +104,232 @@ The lanes never stall. A buffer that would overflow drops the word, and the
 next word written carries the gap bit. The parser treats a gap inside a frame
 as truncation, and each gap counts once in ``LANE_DROPSn``.
 
-The values of ``LANE_BUFFER_DEPTH``, ``RELEASE_DEPTH`` and
-``RELEASE_LATENCY``, and the slot budget behind them, are derived in
-section Lane buffer budget.
+Lane buffer budget
+------------------
+
+The sizes of the lane buffer and release stage follow from the lane's
+pipeline. We use these symbols:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Symbol
+     - Value
+   * - Tc
+     - Core period, 12.549 ns
+   * - Tr
+     - rclk period, 18.8235 ns nominal, 18.8216 ns fast and 18.8254 ns slow
+       at +/-100 ppm
+   * - dt, dw, dr
+     - Delay of the time copy, the write pointer and the read pointer from
+       the launching edge to the first synchronizer flop, each 0 to 8 ns,
+       independent of the others
+   * - D
+     - ``LANE_BUFFER_DEPTH``, 12 to 24
+   * - S
+     - ``RELEASE_DEPTH``
+   * - RL
+     - ``RELEASE_LATENCY``
+
+A word is captured by the input registers at rclk edge r0, its true arrival
+time. The pipeline then runs as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Step
+   * - r0
+     - Input registers. The time synchronizer's second flop holds the sample
+       taken at r0 - 1, which becomes ``ts``
+   * - r1
+     - Fill-word deletion, buffer write and write pointer register
+   * - c, c+1
+     - Write pointer synchronizer in core_clk (c is the first core edge that
+       captures the new pointer)
+   * - c+2
+     - Fetch register, read pointer register
+   * - c+3
+     - Release stage, with the corrected time ``ts + offset``
+   * - release time
+     - The word is on the lane's output in the cycle in which ``now`` equals
+       ``ts + offset + RL``. The stage pops it one cycle earlier.
+
+We count a metastable sample as lost, so a value is captured by the first
+edge at most one period after it arrives. The 1.5 ns bound on the spread of a
+Gray bus is far below both clock periods, so a sample of a bus always
+returns either the code before a change or the code after it.
+
+Timestamp lag
+~~~~~~~~~~~~~
+
+The time copy changes at each core edge and reaches the lane dt later. The
+sample taken at r0 - 1 therefore reads ``ts`` with
+``ts * Tc <= t0 - Tr - dt < (ts + 1) * Tc``, where t0 is the time of r0 and
+time is counted from the edge at which ``now`` became 0. The lag
+``t0 / Tc - ts`` lies between these values:
+
+- minimum, Tr / Tc = 1.50 cycles (fast rclk, dt of 0, sample just after a
+  change),
+- maximum, just under (Tr + 8 ns + Tc) / Tc = 3.14 cycles (slow rclk, dt of
+  8 ns, sample just before a change or a change lost to metastability).
+
+The lag is the same for every lane within these limits, and the part common
+to all lanes is absorbed by the offsets.
+
+Release latency
+~~~~~~~~~~~~~~~
+
+The write pointer changes at t0 + Tr and reaches core_clk dw later, so
+``c * Tc <= t0 + Tr + dw + Tc``. With the lower bound on ``ts`` above,
+
+    ``c - ts < (2 Tr + dw + dt + 2 Tc) / Tc = 6.28``
+
+for a slow rclk and both delays at 8 ns, so ``c - ts`` is at most 6. The word
+must be at the head of the release stage by the cycle before its release
+time, that is ``c + 3 <= ts + offset + RL - 1``. At an offset of 0 this gives
+RL >= 10, and ``RELEASE_LATENCY`` is 10. The bound leaves 0.72 of a core
+cycle (9.1 ns) unused.
+
+Offset limit and slot lifetime
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The largest offset is the depth less four words of line time, in whole core
+cycles:
+
+    ``OFFSET_MAX = floor(3 (D - 4) / 2)``
+
+which is 18 at a depth of 16. A larger offset is accepted, but the buffer can
+then overflow.
+
+A slot is busy from its write until the first rclk edge at which the writer
+sees it free. With words arriving on every rclk edge and a large offset, the
+release stage is full and word w is fetched only when word w - S - 1 leaves
+the stage, at its release time. (The fetch register holds one word beyond the
+S entries.) That fetch is at ``(ts + offset + RL) * Tc``, at most
+``t0 - Tr - dt + (offset + RL) * Tc`` for the time t0 of word w - S - 1. The
+new read pointer reaches rclk dr later and passes two flops, one period lost
+to metastability, so the writer sees the free slot 3 Tr + dr after the
+fetch. Word w was written (S + 2) Tr after t0, which gives a slot lifetime of
+
+    ``L = (offset + RL) * Tc + dr - dt - S * Tr``
+
+The slot is written again D words after word w, and we require one word of
+margin, ``L <= (D - 1) * Tr``. The worst case has a fast rclk, dr of 8 ns and
+dt of 0 (the word is stamped late and released late while the read pointer is
+slow). With RL = 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - D
+     - OFFSET_MAX
+     - L at S = 6 (words)
+     - Margin, S = 6
+     - Margin, S = 5
+     - Margin, S = 2
+   * - 12
+     - 12
+     - 9.09
+     - 2.91
+     - 1.91
+     - -1.09
+   * - 13
+     - 13
+     - 9.76
+     - 3.24
+     - 2.24
+     - -0.76
+   * - 14
+     - 15
+     - 11.09
+     - 2.91
+     - 1.91
+     - -1.09
+   * - 15
+     - 16
+     - 11.76
+     - 3.24
+     - 2.24
+     - -0.76
+   * - 16
+     - 18
+     - 13.09
+     - 2.91
+     - 1.91
+     - -1.09
+   * - 17
+     - 19
+     - 13.76
+     - 3.24
+     - 2.24
+     - -0.76
+   * - 18
+     - 21
+     - 15.09
+     - 2.91
+     - 1.91
+     - -1.09
+   * - 19
+     - 22
+     - 15.76
+     - 3.24
+     - 2.24
+     - -0.76
+   * - 20
+     - 24
+     - 17.09
+     - 2.91
+     - 1.91
+     - -1.09
+   * - 21
+     - 25
+     - 17.76
+     - 3.24
+     - 2.24
+     - -0.76
+   * - 22
+     - 27
+     - 19.09
+     - 2.91
+     - 1.91
+     - -1.09
+   * - 23
+     - 28
+     - 19.76
+     - 3.24
+     - 2.24
+     - -0.76
+   * - 24
+     - 30
+     - 21.09
+     - 2.91
+     - 1.91
+     - -1.09
+
+The margin does not depend on the depth, because the offset limit grows with
+it. A two-entry stage fails at every depth. Five entries are the least that
+keep one word of margin, and we take ``RELEASE_DEPTH`` = 6, which keeps
+nearly three.
+
+When the release stage is not full, the fetch follows the write by at most
+dw + 3 Tc, and the lifetime is at most dw + 3 Tc + dr + 3 Tr = 110 ns, or
+5.9 words, which leaves 6.1 words at a depth of 12.
+
+Deskew
+~~~~~~
+
+Take words on several lanes with the same true arrival, so that their capture
+edges, each moved by its lane's offset, coincide. Each lane samples the time
+copy at that instant less Tr and less its own dt. These sampling instants lie
+within 8 ns (plus 4 ps of rclk tolerance) of each other, which is less than
+Tc, so at most one core edge falls between them. Because every sample returns
+a whole code, before or after a change, the values of ``ts + offset`` differ
+by at most one. Every word leaves exactly at its corrected time plus RL, so
+the words leave within one core cycle of each other, and words with equal
+corrected times leave in the same cycle.
 
 Frame parser
 ------------
@@ -216,6 +439,65 @@ changes and nothing is counted.
 
 After a core reset each engine writes all 512 contexts invalid, one a cycle,
 before it accepts requests.
+
+Context loop timing
+~~~~~~~~~~~~~~~~~~~
+
+We count cycles from the core cycle in which a request is presented. A
+request that is granted at once has that cycle as its E0. Otherwise it waits
+in its holding register, one cycle for each access granted ahead of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Cycles
+   * - Request to result, granted at once
+     - 3 (the registered result is valid in the fourth cycle)
+   * - Wait for a grant in the rotation
+     - at most 2 in an engine, at most 3 in the correlator
+   * - Read to write-back, E0 to E3
+     - 4 (limit 5)
+
+The read address is taken at the end of E0 and the write at the end of E3,
+three edges later. The banks take one read and one write in every cycle, so
+up to four accesses are in flight. The correlator has the same counts.
+
+E2 must see every write that was still outside the array at its read edge.
+These are the writes of the three accesses granted in the three cycles before
+it. The index match is made in E1 and registered, so E2 selects the newest
+matching word with a one-hot select and no compare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Writer granted earlier by
+     - Writer's stage while the reader is in E1
+     - Writer's edge against the reader's read edge
+     - E2 takes the word from
+   * - 1 cycle
+     - E2
+     - 2 later
+     - E3 register
+   * - 2 cycles
+     - E3
+     - 1 later
+     - first write history register
+   * - 3 cycles
+     - written
+     - the same edge (read data undefined)
+     - second write history register
+   * - 4 or more cycles
+     - written
+     - earlier
+     - array
+
+Every access writes back its whole context, changed or not, and the sweep
+after reset uses the E3 registers, so its writes are forwarded as well. The
+correlator carries every access through E3 for forwarding but writes only
+the entries that changed.
 
 Correlator
 ----------

@@ -5,7 +5,7 @@ package xcor_pkg;
   localparam int LANES = 4;
   localparam int LANE_BUFFER_DEPTH = 16;
   localparam int RELEASE_DEPTH = 6;
-  localparam int RELEASE_LATENCY = 9;
+  localparam int RELEASE_LATENCY = 10;
   localparam int CTX_INDEX_BITS = 9;
   localparam int CTX_GEN_BITS = 4;
   localparam int PENDING_INDEX_BITS = 8;
