@@ -542,6 +542,61 @@ holds when every lane's queue holds a descriptor or when ``now`` has passed
 ``eof_time + RELEASE_LATENCY + 2``. The record queue has eight entries and
 feeds a two-entry skid buffer at the port.
 
+Record latency
+~~~~~~~~~~~~~~
+
+We count in core cycles from the cycle in which the EOF word is on the
+parser's input, which is the cycle in which the lane's release stage puts it
+out (``now = eof_time + RELEASE_LATENCY``). No other record or request
+competes and ``trace_tready`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Plain frame
+     - Command store (lane 0 or 2)
+     - Command copy (lane 1 or 3)
+   * - EOF word at the parser, decision registered
+     - 0
+     - 0
+     - 0
+   * - Descriptor at the merger, context request in E0
+     - 1
+     - 1
+     - 1
+   * - Context result on the bus (E3)
+     - 4
+     - 4
+     - 4
+   * - Correlator request in E0
+     - none
+     - 4
+     - 4
+   * - Correlator result on the bus
+     - none
+     - none
+     - 7
+   * - Record written into the record queue
+     - 4
+     - 4
+     - 7
+   * - Record in the output register of the skid buffer
+     - 6
+     - 6
+     - 9
+
+A plain frame and a stored command therefore reach the port after 6 cycles
+and a command copy after 9, against the limit of 10. A store has no result
+from the correlator, so its record does not wait for one.
+
+Two choices keep the copy inside the limit. The parser issues the correlator
+request in the cycle in which the context result arrives, and the merger uses
+a result in the cycle in which it arrives, so a record that it completes is
+written into the record queue at the end of that cycle. The release rule is
+not on the critical path: it holds from cycle 3, before any clean frame is
+complete. A damaged frame needs no result and reaches the port at cycle 5.
+
 Registers and handshake
 -----------------------
 
