@@ -648,3 +648,57 @@ a Gray bus or a qualified bus, bounded by ``set_max_delay
 at 8 ns, and their bits arrive at the first synchronizer within 1.5 ns of
 each other, at both corners. In the ``shift`` mode every clock runs at 40 ns
 with ``scan_en`` and ``test_mode`` high.
+
+Clock budget
+------------
+
+The core clock enters at the north edge over the centroid of its sinks and
+drives a trunk balanced over four quadrants, with taps for the SRAM clock
+pins. Insertion is limited to 3.5 ns and skew to 0.6 ns at ss, with the
+sign-off derates. We split the insertion as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget (ns)
+     - Basis
+   * - Trunk, pin to quadrant taps
+     - 1.5
+     - A repeated trunk costs about 0.5 ns a mm at ss, so the taps lie
+       within about 2.6 mm of the pin along the wire
+   * - Clock gate and leaf levels
+     - 1.7
+     - One ``sdlclkp`` and two to three buffer levels
+   * - Margin
+     - 0.3
+     -
+
+Gated sinks therefore stay within about 2.6 mm of the pin, and the trace skid
+buffer sits in the north half of the east edge. Each lane clock drives a
+local tree in its lane region (insertion within 3.0 ns, skew within 0.5 ns,
+the PHY hand-off window). ``pclk`` drives a small tree at the north edge. The
+first clock tree run measures insertion and skew of each tree at ss and ff
+with the project's clock check (scripts/check_clocks.tcl), and the trunk is
+redesigned if the budget fails.
+
+Outline
+-------
+
+Utilization is the area of the standard cells (taps included) and the macros
+over the core area, on the scan-inserted netlist at the floorplan. The ten
+macros take 2.658 mm2. At a starting utilization of 48% and an aspect of 3:2
+the outline follows from the cell area, and is fixed at RTL freeze. The
+floorplan, its bands, channels, pins and power grid are derived in
+doc/floorplan.rst.
+
+Test modes and scan
+-------------------
+
+Flip-flops become mux-D scan flops in the layout flow. Chains stay in one
+clock domain, so no lockup latches are needed: eight chains in core_clk
+(``scan_in[7:0]``), one per lane in rclkN (``scan_in[11:8]``) and one in pclk
+(``scan_in[12]``). No chain ends on the first stage of a synchronizer. In the
+``shift`` mode ``scan_en`` and ``test_mode`` are high and every clock runs at
+40 ns; ``test_mode`` holds every synchronized reset inactive and
+``scan_en`` opens every clock gate.
