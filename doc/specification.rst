@@ -429,8 +429,11 @@ Lookup of a clean frame:
   the generation as written.
 
 Peer write ``(index, generation, peer index, peer generation)``: if the
-context at ``index`` is valid with that generation, its peer fields are set,
-else the write is dropped and ``PEER_DROPS`` counts it.
+context at ``index`` is valid with that generation, its peer fields are set.
+Otherwise the write is dropped, ``PEER_DROPS`` counts it, and an unlink
+``(peer index, peer generation, index, generation)`` goes to the other
+engine, because that engine may already have accepted the other half of the
+pair and would otherwise keep a link that nothing clears.
 
 Unlink ``(index, generation, peer index, peer generation)``: if the context
 at ``index`` is valid with that generation and its peer fields equal the
@@ -439,6 +442,23 @@ changes and nothing is counted.
 
 After a core reset each engine writes all 512 contexts invalid, one a cycle,
 before it accepts requests.
+
+The Murphi models (model/README.rst) settled these points:
+
+- The generation steps on every miss, also when the old context is invalid.
+  The sweep writes generation 0.
+- The two peer writes of a pair enter both engines' peer ports in the same
+  cycle, and each peer port serves peer writes and unlinks in arrival order,
+  so an unlink never overtakes the peer write that it cancels.
+- An unlink whose generation matches but whose peer fields differ changes
+  nothing.
+- A copy is looked up after its command is stored. The switch delays a copy by
+  microseconds, far longer than the 7 cycles from a command's EOF to its
+  store.
+- Forwarding needs the E3 register at two points (into E2 for the access that
+  was in E2 at the read edge, and at the end of E1 for the access that was in
+  E3) and one commit register for the word written at the read edge. The E3
+  register takes precedence over the commit register.
 
 Context loop timing
 ~~~~~~~~~~~~~~~~~~~

@@ -344,6 +344,17 @@ module context_engine
     end
   end
 
+  // UNLINK TARGET
+  // A dropped peer write also unlinks the other half of the pair, which the
+  // other engine may already have accepted, so no half link is left behind.
+  logic [CTX_INDEX_BITS-1:0] unlink_target_index;
+  logic [CTX_GEN_BITS-1:0]   unlink_target_generation;
+  logic [CTX_GEN_BITS-1:0]   unlink_own_generation;
+
+  assign unlink_target_index = peer_dropped ? e2_access.peer_index : stored.peer_index;
+  assign unlink_target_generation = peer_dropped ? e2_access.peer_generation : stored.peer_generation;
+  assign unlink_own_generation = peer_dropped ? e2_access.generation : stored.generation;
+
   // E2 RESULTS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -361,12 +372,12 @@ module context_engine
       result.peer_valid <= updated.peer_valid;
       result.index <= e2_index;
       result.generation <= updated.generation;
-      unlink_out.valid <= evicted && stored.peer_valid;
+      unlink_out.valid <= (evicted && stored.peer_valid) || peer_dropped;
       unlink_out.unlink <= 1'b1;
-      unlink_out.index <= stored.peer_index;
-      unlink_out.generation <= stored.peer_generation;
+      unlink_out.index <= unlink_target_index;
+      unlink_out.generation <= unlink_target_generation;
       unlink_out.peer_index <= e2_index;
-      unlink_out.peer_generation <= stored.generation;
+      unlink_out.peer_generation <= unlink_own_generation;
       evict_count <= evicted;
       peer_drop_count <= peer_dropped;
     end

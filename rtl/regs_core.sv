@@ -161,6 +161,19 @@ module regs_core
     end
   end
 
+  // COUNTER READ MUX
+  // Indices past the last counter read zero, so the mux holds no unknown value.
+  logic [15:0] counter_read;
+
+  always_comb begin
+    counter_read = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (counter_index == 5'(i)) begin
+        counter_read = counter[i];
+      end
+    end
+  end
+
   // HANDSHAKE RESPONDER
   // A pclk reset seen here holds the acknowledge at zero with the pclk side's
   // own reset of the request, so the two ends restart in phase.
@@ -177,7 +190,7 @@ module regs_core
       ack_toggle <= req_seen;
       resp_ok <= accept;
       if (accept && is_counter && !req_write) begin
-        resp_data <= counter[counter_index];
+        resp_data <= counter_read;
       end else begin
         resp_data <= '0;
       end
