@@ -18,6 +18,10 @@ the netlist of the synthesis script on the RTL of 21 December (sha256
 ``e03a5ac00a21``, 35,867 cells, 15,095 registers) and
 ``constraints/xcor_func.sdc`` (``a2be3236f4a0``). The RTL was still moving,
 so the figures have to be renewed on the frozen netlist (see Open points).
+P6 to P9 used the synthesis netlist ``build/xcor/synth/xcor.v`` (sha256
+``5f12ec814cd1``, 35,998 cells) and the SDC ``87ed0fe0066c``, and
+``runs/route_overflow.rst`` records them. Figures not marked P6 to P9 are
+from P5.
 ``runs/place.png`` is the placed design of P5 with its cell density, drawn
 by ``flow/picture.tcl`` (``make picture``).
 
@@ -49,8 +53,21 @@ by ``flow/picture.tcl`` (``make picture``).
      - Overflow 52 tracks, worst setup slack -0.311 ns (dropped)
    * - P5
      - P4 with the core_clk pin over the sink centroid of P4
-     - The state in ``flow/config.mk``: overflow 27 tracks, worst setup
-       slack +0.152 ns
+     - Overflow 27 tracks, worst setup slack +0.152 ns
+   * - P6
+     - P5 on the synthesis netlist
+     - Overflow 33 tracks, worst setup slack +0.018 ns
+   * - P7
+     - Lane gates in the lane groups, channel mouth and correlator corner
+       blockages
+     - Overflow 25 tracks, worst setup slack +1.062 ns
+   * - P8
+     - Macro sides on the 6.9 um grid, placement density 0.45
+     - Overflow 15 tracks, worst setup slack +0.459 ns
+   * - P9
+     - P8 at a placement density of 0.40
+     - The state in ``flow/config.mk``: overflow 5 tracks, worst setup
+       slack +0.661 ns
 
 Die and core
 ------------
@@ -99,7 +116,7 @@ accordingly.
 Bands and macros
 ----------------
 
-Distances are from the die origin. The lower pair of each engine is R0 and
+Distances are from the die origin (run P9). The lower pair of each engine is R0 and
 the upper pair MX, so the read port (``dout1``, top edge) of all four banks
 faces the engine's middle channel, where stages E1 to E3 are placed. The
 correlator banks are stacked the same way. Write ports (left and bottom
@@ -115,40 +132,45 @@ edges) are reached round the outer edges of the macros.
      - Upper right (um)
    * - ``u_ctx_a`` bank 2, 3
      - MX
-     - 1713.50 / 2476.64, 1689.16
-     - 2396.60 / 3159.74, 2105.70
+     - 1711.20 / 2477.10, 1689.16
+     - 2394.30 / 3160.20, 2105.70
    * - ``u_ctx_a`` bank 0, 1
      - R0
-     - 1713.50 / 2476.64, 1144.06
-     - 2396.60 / 3159.74, 1560.60
+     - 1711.20 / 2477.10, 1144.06
+     - 2394.30 / 3160.20, 1560.60
    * - ``u_ctx_b`` bank 2, 3
      - MX
-     - 1713.50 / 2476.64, 619.66
-     - 2396.60 / 3159.74, 1036.20
+     - 1711.20 / 2477.10, 619.66
+     - 2394.30 / 3160.20, 1036.20
    * - ``u_ctx_b`` bank 0, 1
      - R0
-     - 1713.50 / 2476.64, 74.56
-     - 2396.60 / 3159.74, 491.10
+     - 1711.20 / 2477.10, 74.56
+     - 2394.30 / 3160.20, 491.10
    * - ``u_corr`` bank 1
      - MX
-     - 820.18, 583.50
-     - 1299.96, 981.00
+     - 817.42, 583.50
+     - 1297.20, 981.00
    * - ``u_corr`` bank 0
      - R0
-     - 820.18, 72.90
-     - 1299.96, 470.40
+     - 817.42, 72.90
+     - 1297.20, 470.40
 
 The bands are:
 
 - West band, 650 um. The registers of each rclk domain are held in a
   region of the western 300 um of their quarter of the core height, lane 0
-  to the north, beside their pins. The core sides of the lanes and the
-  parsers are left free and settle east of them.
+  to the north, beside their pins. The gates that read two or more signals
+  of a region's group, or drive nothing but the group, join it (620 to 622
+  a lane in P9): the write-side logic and the read mux of the sixteen
+  slots. The placer keeps every other cell out of a region, so with the
+  registers alone the slot bits (864 wires a lane) all crossed the region's
+  east edge. Now only the mux outputs do. The rest of the lanes' core sides
+  and the parsers settle east of the regions.
 - Centre-west band, from 660 um to the engines. The correlator stands
-  160 um east of the west band. The merger, the record queue and the
+  about 157 um east of the west band. The merger, the record queue and the
   register block fill the 414 um between it and the engines, and the
   register block is drawn to its pins at the north edge.
-- East band, from 1713.50 um to the core edge: the two engine groups,
+- East band, from 1711.20 um to the core edge: the two engine groups,
   engine A north and engine B south.
 
 Rules from earlier layouts of this SRAM that the placement keeps:
@@ -159,7 +181,11 @@ Rules from earlier layouts of this SRAM that the placement keeps:
 - Macros are at least 60 um apart. A macro is either flush with the core
   edge or at least 14 um from it, because shorter rows beside a macro get
   no tap cell.
-- Macros lie on the site grid in x and on the 5 nm grid.
+- Macros lie on the site grid in x and on the 5 nm grid. The engine
+  columns' sides and the correlator's east edge lie on a multiple of
+  6.9 um, the global router's tile. A tile cut by a macro side kept only
+  part of its tracks, and the correlator's corner tile (capacity 9) and
+  the tiles beside the engines' west edge overflowed in P6.
 - Rows keep 6 um clear of every macro (the tapcell halo), so no cell sits
   on the macro pins.
 
@@ -175,7 +201,7 @@ groups.
    :header-rows: 1
    :widths: 24 12 64
 
-   * - Channel (run P5)
+   * - Channel (run P9)
      - Width (um)
      - Contents
    * - South edge
@@ -195,11 +221,11 @@ groups.
      - 56.70
      - Write ports of engine A's MX banks
    * - Engine columns
-     - 80.04
+     - 82.80
      - Left port-0 pins of the east column, right port-1 pins of the west
        column. Soft placement blockage, one for each macro row.
    * - East edge
-     - 90.16
+     - 89.70
      - Right port-1 pins of the east column, trace pins
    * - Correlator read
      - 113.10
@@ -208,7 +234,13 @@ groups.
 Left free, the placer filled the street and the column channels with
 engine logic, and the mouths of these channels overflowed in global
 routing. Soft placement blockages over them keep them for wires, while the
-read channels keep their logic. A trial global route of each placed run
+read channels keep their logic. Three more soft blockages were added in P7:
+
+- the west mouths of the street and of both read channels, 30 um deep on
+  each side of the engines' west edge, because the centre band's logic and
+  the read stages crowded the wires entering there,
+- a band 24 um wide along the east edge of the upper correlator bank and
+  the east 96 um of its top edge, where the compare results turn north. A trial global route of each placed run
 (met1 to met4 with capacity cut by 0.45 on met1, 0.35 on met2 and 0.1 on
 met3 and met4) judged the channels:
 
@@ -235,11 +267,33 @@ met3 and met4) judged the channels:
      - 27
      - 0.0 %
      - 99 %, west mouth of the street
+   * - P6
+     - 33
+     - 0.0 %
+     - 97 %, west mouth of the street
+   * - P7
+     - 25
+     - 0.0 %
+     - 104 %, centre band
+   * - P8
+     - 15
+     - 0.0 %
+     - 94 %, north-east corner of the correlator
+   * - P9
+     - 5
+     - 0.0 %
+     - 95 %, centre band west of the correlator
 
-A lower placement density made it worse (P2b, 6,134 tracks), because the
-logic then spread into the channels. The overflow left in P5 lies at the
-eastern edge of the lane regions and at the west mouths of the street and
-read channels.
+A lower placement density made it worse in P2b (6,134 tracks), because the
+logic then spread into the open street. With the street and the mouths
+blocked, the density of 0.40 in P9 took the overflow from 15 to 5 tracks.
+The trial is ``make -f tools/pnr.mk -f flow/flow.mk groute-trial``
+(``flow/groute_trial.tcl``). The overflow left in P9 is one track in each
+of five tiles: three in engine A's read channel (x = 1752 and 1835 um,
+beside met4 straps, whose via stacks to the rails take tracks) and two at
+the north-east corner of the upper correlator bank. Wider read channels
+(137 um, P9b) cleared engine A's channel but left a north channel of 36 um
+and 6 tracks at the correlator corner, so they were dropped.
 
 Pins
 ----
@@ -370,7 +424,7 @@ repair (815 nets, fanout at most 58 in P5).
 Placement
 ---------
 
-The placement is a first global placement at a density of 0.5, the clock
+The placement is a first global placement at a density of 0.40, the clock
 centroid and the stitching, a timing-driven incremental global placement,
 design repair and legalization. Run times in P5 on 8 threads were 5 s,
 15 s, 2 s and 1 s, about 40 s for the floorplan and placement together.
@@ -404,6 +458,10 @@ parsers' CRC terms and the record queue count:
 The CRC path has 14 levels of XOR after the lane's release register. It
 will lose slack to the clock tree.
 
+On the synthesis netlist the worst setup slack after placement is +0.018 ns
+in P6 and +0.661 ns in P9 (+0.602 ns on the trial's global routes). Repair
+added 347 buffers in P9.
+
 Open points
 -----------
 
@@ -411,7 +469,7 @@ Open points
   core_clk pin and the engine rows must be renewed on the frozen netlist,
   and ``scripts/check_floorplan.tcl`` fails when the utilization has moved
   by more than a point.
-- Global routing still overflows by 27 tracks, at the edge of the lane
-  regions and at channel mouths. Overflow must be zero before the engine
-  groups are accepted.
+- Global routing still overflows by 5 tracks in P9, in engine A's read
+  channel and at the correlator's north-east corner. Overflow must be zero
+  before the engine groups are accepted.
 - The drop was taken at the default activity, not the workload's.

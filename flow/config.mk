@@ -36,7 +36,9 @@ export MACRO_HALO = 6
 export MACRO_MIN_SPACING = 60
 export MACRO_TOP_GRID = 6.9
 export MACRO_TOP_OFFSET = 1.2
+export MACRO_SIDE_GRID = 6.9
 export ROW_MIN_CHANNEL = 14
+export LANE_JOIN_FANOUT = 40
 export CORE_CLK_PIN_X = 1267
 
 # Bands, west to east, and channels around the macros, in um
@@ -49,6 +51,8 @@ export CHANNEL_SOUTH = 62
 export CHANNEL_READ = 130
 export CHANNEL_STREET = 110
 export CORR_READ_CHANNEL = 115
+export CHANNEL_MOUTH = 30
+export CORR_CORNER_BAND = 24
 
 # Layers
 export MIN_ROUTING_LAYER = met1
@@ -74,7 +78,7 @@ export SCAN_PCLK_CHAIN = 12
 export SCAN_PORT_BUFFER = sky130_fd_sc_hd__buf_2
 
 # PLACEMENT
-export PLACE_DENSITY = 0.5
+export PLACE_DENSITY = 0.40
 export PLACE_SEED = 1
 export CONB_PADDING = 1
 export SETUP_PATH_COUNT = 10

@@ -66,6 +66,14 @@ if {[dict size $banks] != 2} {
   error "floorplan: the correlator does not have two banks"
 }
 
+# The side edges lie on the 6.9 um grid of the global router's tiles. A tile
+# cut by a macro side kept a fraction of its tracks, and the corner tiles of
+# the correlator and of the engines' west column overflowed.
+proc side_on_grid {x} {
+  set grid $::env(MACRO_SIDE_GRID)
+  return [expr {round($x / $grid) * $grid}]
+}
+
 proc place_bank {inst x y orient} {
   set master [$inst getMaster]
   set height [um [$master getHeight]]
@@ -80,8 +88,8 @@ proc place_bank {inst x y orient} {
 # lower pair is R0 and the upper pair MX, so all read edges face the middle.
 set engine_width [um [[[dict get $engines a 0] getMaster] getWidth]]
 set engine_height [um [[[dict get $engines a 0] getMaster] getHeight]]
-set east_column [expr {$core_x1 - $::env(ENGINE_EAST_CHANNEL) - $engine_width}]
-set west_column [expr {$east_column - $::env(ENGINE_COLUMN_CHANNEL) - $engine_width}]
+set east_column [side_on_grid [expr {$core_x1 - $::env(ENGINE_EAST_CHANNEL) - $engine_width}]]
+set west_column [side_on_grid [expr {$east_column - $::env(ENGINE_COLUMN_CHANNEL) - $engine_width}]]
 set row_y [expr {$core_y0 + $::env(CHANNEL_SOUTH)}]
 set rows {}
 foreach side {b a} {
@@ -101,7 +109,8 @@ puts [format "engine rows at %s, north channel %.2f um" $rows $north_channel]
 
 # Correlator: centre-west band, banks stacked with read edges facing.
 set corr_height [um [[[dict get $banks 0] getMaster] getHeight]]
-set corr_x [expr {$core_x0 + $::env(WEST_BAND) + $::env(CORR_WEST_CHANNEL)}]
+set corr_width [um [[[dict get $banks 0] getMaster] getWidth]]
+set corr_x [expr {[side_on_grid [expr {$core_x0 + $::env(WEST_BAND) + $::env(CORR_WEST_CHANNEL) + $corr_width}]] - $corr_width}]
 set corr_y [expr {$core_y0 + $::env(CHANNEL_SOUTH)}]
 place_bank [dict get $banks 0] $corr_x $corr_y R0
 place_bank [dict get $banks 1] $corr_x [expr {$corr_y + $corr_height + $::env(CORR_READ_CHANNEL)}] MX
@@ -110,6 +119,94 @@ place_bank [dict get $banks 1] $corr_x [expr {$corr_y + $corr_height + $::env(CO
 # The registers of each rclk domain stay in the western half of their
 # quarter of the west band, beside their pins, lane 0 to the north. Core
 # sides and parsers are left free to settle east of them.
+# The placer keeps every cell outside a group out of its region. With the
+# registers alone in the regions, the write-side logic and the read mux of
+# the sixteen slots (864 wires a lane) piled up at the east edge and
+# overflowed it. Gates that read two or more signals of a region, or that
+# drive nothing but the region, join its group. Nets of more than
+# LANE_JOIN_FANOUT pins (pointers, resets, scan enable) are not followed.
+proc input_drivers {inst group} {
+  set inside 0
+  set outside 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    set driver_group NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver_group [[$other getInst] getGroup]
+        break
+      }
+    }
+    if {$driver_group ne "NULL" && [$driver_group getName] eq [$group getName]} {
+      incr inside
+    } else {
+      incr outside
+    }
+  }
+  return [list $inside $outside]
+}
+
+proc feeds_only {inst group} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        continue
+      }
+      set load_group [[$other getInst] getGroup]
+      if {$load_group eq "NULL" || [$load_group getName] ne [$group getName]} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
+proc join_lane_logic {group} {
+  set joined 0
+  set frontier [$group getInsts]
+  while {[llength $frontier] > 0} {
+    set candidates [dict create]
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
+            || [$net getITermCount] > $::env(LANE_JOIN_FANOUT)} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          set master [$cell getMaster]
+          if {[$cell getGroup] ne "NULL" || [$master getType] ne "CORE"
+              || [is_register $master] || [$cell findITerm CLK] ne "NULL"} {
+            continue
+          }
+          dict set candidates $cell 1
+        }
+      }
+    }
+    set frontier {}
+    foreach cell [dict keys $candidates] {
+      lassign [input_drivers $cell $group] inside outside
+      if {$inside >= 2 || [feeds_only $cell $group]} {
+        $group addInst $cell
+        lappend frontier $cell
+        incr joined
+      }
+    }
+  }
+  return $joined
+}
+
 set quarter [expr {($core_y1 - $core_y0) / 4.0}]
 set lane_members [dict create]
 foreach inst [$block getInsts] {
@@ -131,7 +228,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
   foreach inst [dict get $lane_members $lane] {
     $group addInst $inst
   }
-  puts "lane $lane region: [llength [dict get $lane_members $lane]] registers of rclk$lane"
+  set gates [join_lane_logic $group]
+  puts "lane $lane region: [llength [dict get $lane_members $lane]] registers of rclk$lane, $gates gates"
 }
 
 # TAPS AND ENDCAPS
@@ -158,6 +256,34 @@ foreach y $rows {
 }
 soft_blockage [expr {$column_x0 - $engine_width}] [expr {[lindex $rows 1] + $engine_height}] \
   [expr {$column_x1 + $engine_width}] [lindex $rows 2]
+
+# Channel mouths
+# The wires into the street and the read channels enter at their west
+# mouths, beside the centre band's densest logic and the read stages. A
+# soft blockage CHANNEL_MOUTH deep on each side of the engines' west edge
+# leaves those tracks to the wires.
+set engine_x0 [expr {$column_x0 - $engine_width}]
+set mouth $::env(CHANNEL_MOUTH)
+foreach {y0 y1} [list \
+    [expr {[lindex $rows 0] + $engine_height}] [lindex $rows 1] \
+    [expr {[lindex $rows 2] + $engine_height}] [lindex $rows 3]] {
+  soft_blockage [expr {$engine_x0 - $mouth}] $y0 [expr {$engine_x0 + $mouth}] $y1
+}
+soft_blockage [expr {$engine_x0 - $mouth}] [expr {[lindex $rows 1] + $engine_height}] \
+  $engine_x0 [lindex $rows 2]
+
+# Correlator corner
+# The compare results leave the correlator's read channel eastward and turn
+# north round the upper bank's north-east corner into the centre band. A
+# band CORR_CORNER_BAND wide along the bank's east edge and the east end of
+# its top edge keeps that corner for the turn.
+set corner_band $::env(CORR_CORNER_BAND)
+set upper [[dict get $banks 1] getBBox]
+set upper_x1 [um [$upper xMax]]
+set upper_y0 [um [$upper yMin]]
+set upper_y1 [um [$upper yMax]]
+soft_blockage $upper_x1 $upper_y0 [expr {$upper_x1 + $corner_band}] [expr {$upper_y1 + $corner_band}]
+soft_blockage [expr {$upper_x1 - 4 * $corner_band}] $upper_y1 $upper_x1 [expr {$upper_y1 + $corner_band}]
 
 # PINS
 proc port_names {patterns} {

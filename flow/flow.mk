@@ -30,7 +30,16 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
 
 .PRECIOUS: $(FLOW_BUILD)/%.inputs
 
-.PHONY: floorplan place picture
+# GLOBAL-ROUTE TRIAL
+# Routes the placed design globally with the router's layer adjustments and
+# writes the overflow to reports/groute_trial_congestion.rpt. Nothing is
+# saved, so the stage databases stay as placed.
+groute-trial: $(FLOW_BUILD)/place.odb flow/groute_trial.tcl
+	$(LAYOUT) -log $(FLOW_BUILD)/groute_trial.log flow/groute_trial.tcl >/dev/null \
+	  || { tail -n 20 $(FLOW_BUILD)/groute_trial.log; exit 1; }
+	@grep -E 'overflow:|^(worst slack|tns)' $(FLOW_BUILD)/groute_trial.log
+
+.PHONY: floorplan place picture groute-trial
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/place.odb
 
