@@ -100,7 +100,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=deskew",
+      "+test=reset_core",
+      "+test=reset_pclk",
+      "+test=reset_lane",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=sequence",
+      "+test=correlation",
+      "+test=order",
+      "+test=apb"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,481 @@
+`timescale 1ns/1ps
+
+package xcor_ref_pkg;
+
+  localparam int RELEASE_LATENCY = xcor_pkg::RELEASE_LATENCY;
+  localparam int CTX_ENTRIES = 1 << xcor_pkg::CTX_INDEX_BITS;
+  localparam int PENDING_ENTRIES = 1 << xcor_pkg::PENDING_INDEX_BITS;
+  localparam int MAX_FRAME_WORDS = 535;  // header, payload and CRC
+  localparam int MIN_FRAME_WORDS = 7;
+
+  // WORD CODES
+  localparam logic [31:0] WORD_IDLE = 32'hBC95B5B5;
+  localparam logic [31:0] WORD_ARB = 32'hBC94FFFF;
+  localparam logic [31:0] WORD_R_RDY = 32'hBC954A4A;
+  localparam logic [31:0] WORD_SOFI3 = 32'hBCB55656;
+  localparam logic [31:0] WORD_SOFN3 = 32'hBCB53636;
+  localparam logic [31:0] WORD_EOFT = 32'hBC957575;
+  localparam logic [31:0] WORD_EOFN = 32'hBC95D5D5;
+
+  // ORDERED SETS
+  function automatic bit is_ordered_set(logic [31:0] data, logic [3:0] k);
+    return k == 4'b1000 && data[31:24] == 8'hBC;
+  endfunction
+
+  function automatic bit is_sof(logic [31:0] data, logic [3:0] k);
+    return is_ordered_set(data, k) && data[23:16] == 8'hB5 && data[15:8] == data[7:0];
+  endfunction
+
+  function automatic bit is_eof(logic [31:0] data, logic [3:0] k);
+    logic [7:0] code;
+    code = data[7:0];
+    return is_ordered_set(data, k) && (data[23:16] == 8'h95 || data[23:16] == 8'h8A) &&
+           data[15:8] == code && (code == 8'h75 || code == 8'hD5 || code == 8'hF5 || code == 8'h35);
+  endfunction
+
+  function automatic bit is_fill(logic [31:0] data, logic [3:0] k);
+    return is_ordered_set(data, k) && (data[23:0] == 24'h95B5B5 || data[23:16] == 8'h94);
+  endfunction
+
+  // CRC-32, REFLECTED, BYTE 31:24 FIRST
+  function automatic logic [31:0] crc_step(logic [31:0] state, logic [31:0] word);
+    for (int b = 3; b >= 0; b--) begin
+      state = state ^ {24'h0, word[b*8 +: 8]};
+      for (int i = 0; i < 8; i++)
+        state = state[0] ? ((state >> 1) ^ 32'hEDB88320) : (state >> 1);
+    end
+    return state;
+  endfunction
+
+  function automatic logic [31:0] crc32_words(logic [31:0] words[$], int count);
+    logic [31:0] state;
+    state = 32'hFFFFFFFF;
+    for (int i = 0; i < count; i++)
+      state = crc_step(state, words[i]);
+    return ~state;
+  endfunction
+
+  // KEYS AND HASHES
+  function automatic logic [8:0] ctx_index(logic [63:0] key);
+    logic [8:0] hash;
+    hash = {8'h00, key[63]};
+    for (int i = 0; i < 7; i++)
+      hash = hash ^ key[i*9 +: 9];
+    return hash;
+  endfunction
+
+  function automatic logic [63:0] make_key(logic [23:0] s_id, logic [23:0] d_id, logic [23:0] f_ctl,
+                                           logic [15:0] ox_id);
+    if (f_ctl[23])
+      return {d_id, s_id, ox_id};
+    return {s_id, d_id, ox_id};
+  endfunction
+
+  function automatic logic [31:0] signature(logic [63:0] lun, logic [127:0] cdb, logic [31:0] fcp_dl,
+                                            bit origin);
+    logic [15:0] cdb_hash;
+    cdb_hash = 16'h0000;
+    for (int i = 0; i < 8; i++)
+      cdb_hash = cdb_hash ^ cdb[i*16 +: 16];
+    return lun[63:32] ^ lun[31:0] ^ {cdb_hash, cdb_hash} ^ fcp_dl ^ {origin, 31'h0};
+  endfunction
+
+  function automatic logic [7:0] pending_index(logic [31:0] sig);
+    return sig[31:24] ^ sig[23:16] ^ sig[15:8] ^ sig[7:0];
+  endfunction
+
+  // Origin A is lanes 0 and 3, origin B lanes 1 and 2.
+  function automatic bit lane_origin(int lane);
+    return lane == 1 || lane == 2;
+  endfunction
+
+  // ONE FRAME AS IT ENDED ON A LANE
+  class ref_frame;
+    int lane = 0;
+    int id = 0;
+    int tag = 0;
+    logic [31:0] words[$];       // header, payload and CRC as received
+    real sof_ns = 0.0;  // capture of the SOF at the pin
+    real eof_ns = 0.0;  // capture of the word that ended the frame
+    bit ended_by_sof = 0;
+    bit forced_truncation = 0;  // lane reset or overflow inside the frame
+    bit optional = 0;  // may never reach the parser
+    bit loose = 0;  // end time and header not predictable
+    bit any_damage = 0;  // cut where the error bits are not specified
+    longint eof_low = 0;  // window for the record's eof_time
+    longint eof_high = 0;
+    int sof_delta = 0;
+    int sof_slack = 0;
+    bit code_error = 0;
+    bit crc_error = 0;
+    bit truncated = 0;
+    bit damaged = 0;
+    bit fcp_cmnd = 0;
+    logic [7:0] r_ctl = 0;
+    logic [23:0] d_id = 0;
+    logic [23:0] s_id = 0;
+    logic [7:0] type_code = 0;
+    logic [23:0] f_ctl = 0;
+    logic [7:0] seq_id = 0;
+    logic [15:0] seq_cnt = 0;
+    logic [15:0] ox_id = 0;
+    logic [15:0] rx_id = 0;
+    logic [63:0] lun = 0;
+    logic [127:0] cdb = 0;
+    logic [31:0] fcp_dl = 0;
+
+    function logic [31:0] header_word(int index);
+      if (index < words.size())
+        return words[index];
+      return 32'h0;
+    endfunction
+
+    function void decode();
+      int count;
+      count = words.size();
+      truncated = forced_truncation || ended_by_sof || count < MIN_FRAME_WORDS || count > MAX_FRAME_WORDS;
+      crc_error = count < 1 || crc32_words(words, count - 1) != words[count-1];
+      damaged = truncated || code_error || crc_error;
+      r_ctl = header_word(0) >> 24;
+      d_id = header_word(0);
+      s_id = header_word(1);
+      type_code = header_word(2) >> 24;
+      f_ctl = header_word(2);
+      seq_id = header_word(3) >> 24;
+      seq_cnt = header_word(3);
+      ox_id = header_word(4) >> 16;
+      rx_id = header_word(4);
+      fcp_cmnd = !damaged && r_ctl == 8'h06 && type_code == 8'h08 && count - MIN_FRAME_WORDS >= 8;
+      lun = '0;
+      cdb = '0;
+      fcp_dl = '0;
+      if (fcp_cmnd) begin
+        lun = {words[6], words[7]};
+        cdb = {words[9], words[10], words[11], words[12]};
+        fcp_dl = words[13];
+      end
+    endfunction
+
+    function string describe();
+      return $sformatf("lane %0d frame %0d (%0d words, r_ctl %02h, s_id %06h, d_id %06h, ox_id %04h, seq %02h/%0d)",
+                       lane, id, words.size(), r_ctl, s_id, d_id, ox_id, seq_id, seq_cnt);
+    endfunction
+  endclass
+
+  // FRAME RECOGNITION ON ONE LANE
+  class ref_lane_parser;
+    int lane = 0;
+    int frame_count = 0;
+    bit in_frame = 0;
+    ref_frame current;
+    ref_frame ended[$];
+
+    function new(int lane_number);
+      lane = lane_number;
+    endfunction
+
+    function void start(real t_ns, bit err, int tag);
+      current = new();
+      current.lane = lane;
+      current.id = frame_count;
+      current.tag = tag;
+      current.sof_ns = t_ns;
+      current.code_error = err;
+      frame_count++;
+      in_frame = 1;
+    endfunction
+
+    function void finish(real t_ns);
+      current.eof_ns = t_ns;
+      current.decode();
+      ended.push_back(current);
+      in_frame = 0;
+    endfunction
+
+    // One word captured at the pin. Ended frames are left in the queue ended.
+    function void word(logic [31:0] data, logic [3:0] k, bit err, real t_ns, int tag);
+      if (!in_frame) begin
+        if (is_sof(data, k))
+          start(t_ns, err, tag);
+        return;
+      end
+      if (is_sof(data, k)) begin
+        current.ended_by_sof = 1;
+        finish(t_ns);
+        start(t_ns, err, tag);
+      end else if (is_eof(data, k)) begin
+        current.code_error |= err;
+        finish(t_ns);
+      end else begin
+        current.words.push_back(data);
+        current.code_error |= err || k != 4'b0000;
+      end
+    endfunction
+
+    // A reset of the lane cuts the frame in progress.
+    function void cut(real t_ns);
+      if (!in_frame)
+        return;
+      current.forced_truncation = 1;
+      current.loose = 1;
+      finish(t_ns);
+    endfunction
+
+    function void mark_gap();
+      if (in_frame)
+        current.forced_truncation = 1;
+    endfunction
+
+    function void clear();
+      in_frame = 0;
+    endfunction
+  endclass
+
+  // EXPECTED RECORD FLAGS
+  class ref_result;
+    bit fcp_cmnd = 0;
+    bit crc_error = 0;
+    bit code_error = 0;
+    bit truncated = 0;
+    bit out_of_order = 0;
+    bit lost = 0;
+    bit new_exchange = 0;
+    bit evicted = 0;
+    bit paired = 0;
+    bit ambiguous = 0;
+    bit peer_valid = 0;
+    bit crc_free = 0;  // CRC flag of a truncated frame is not defined
+    logic [8:0] ctx_index = 0;
+    logic [3:0] ctx_generation = 0;
+    logic [7:0] pending = 0;
+
+    function logic [10:0] flags();
+      return {fcp_cmnd, crc_error, code_error, truncated, out_of_order, lost, new_exchange,
+              evicted, paired, ambiguous, peer_valid};
+    endfunction
+  endclass
+
+  // CONTEXT ENGINES, CORRELATOR AND COUNTERS
+  class xcor_ref_model;
+    int unsigned window;
+
+    bit ctx_valid[2][CTX_ENTRIES];
+    logic [63:0] ctx_key[2][CTX_ENTRIES];
+    logic [3:0] ctx_generation[2][CTX_ENTRIES];
+    logic [15:0] ctx_rx_id[2][CTX_ENTRIES];
+    logic [7:0] ctx_seq_id[2][CTX_ENTRIES];
+    logic [15:0] ctx_expected[2][CTX_ENTRIES];
+    bit ctx_peer_valid[2][CTX_ENTRIES];
+    logic [8:0] ctx_peer_index[2][CTX_ENTRIES];
+    logic [3:0] ctx_peer_generation[2][CTX_ENTRIES];
+
+    bit pend_valid[PENDING_ENTRIES];
+    bit pend_origin[PENDING_ENTRIES];
+    bit pend_ambiguous[PENDING_ENTRIES];
+    longint pend_time[PENDING_ENTRIES];
+    logic [8:0] pend_ctx_index[PENDING_ENTRIES];
+    logic [3:0] pend_ctx_generation[PENDING_ENTRIES];
+    logic [31:0] pend_signature[PENDING_ENTRIES];
+
+    int frames[4];
+    int errors[4];
+    int evictions[2];
+    int peer_drops[2];
+    int pairs = 0;
+    int overwrites = 0;
+
+    function new();
+      reset();
+    endfunction
+
+    // The sweeps leave every entry invalid.
+    function void reset();
+      window = 15'h7FFF;
+      for (int e = 0; e < 2; e++) begin
+        for (int i = 0; i < CTX_ENTRIES; i++) begin
+          ctx_valid[e][i] = 0;
+          ctx_key[e][i] = '0;
+          ctx_generation[e][i] = '0;
+          ctx_rx_id[e][i] = '0;
+          ctx_seq_id[e][i] = '0;
+          ctx_expected[e][i] = '0;
+          ctx_peer_valid[e][i] = 0;
+          ctx_peer_index[e][i] = '0;
+          ctx_peer_generation[e][i] = '0;
+        end
+        evictions[e] = 0;
+        peer_drops[e] = 0;
+      end
+      for (int i = 0; i < PENDING_ENTRIES; i++) begin
+        pend_valid[i] = 0;
+        pend_ambiguous[i] = 0;
+        pend_origin[i] = 0;
+        pend_time[i] = 0;
+      end
+      for (int l = 0; l < 4; l++) begin
+        frames[l] = 0;
+        errors[l] = 0;
+      end
+      pairs = 0;
+      overwrites = 0;
+    endfunction
+
+    function void clear_counters();
+      for (int l = 0; l < 4; l++) begin
+        frames[l] = 0;
+        errors[l] = 0;
+      end
+      for (int e = 0; e < 2; e++) begin
+        evictions[e] = 0;
+        peer_drops[e] = 0;
+      end
+      pairs = 0;
+      overwrites = 0;
+    endfunction
+
+    static function int saturate(int value);
+      return value > 16'hFFFF ? 16'hFFFF : value;
+    endfunction
+
+    // PEER PORT
+    function void peer_write(int engine, logic [8:0] index, logic [3:0] generation,
+                             logic [8:0] peer_index, logic [3:0] peer_generation);
+      if (ctx_valid[engine][index] && ctx_generation[engine][index] == generation) begin
+        ctx_peer_valid[engine][index] = 1;
+        ctx_peer_index[engine][index] = peer_index;
+        ctx_peer_generation[engine][index] = peer_generation;
+      end else begin
+        peer_drops[engine]++;
+      end
+    endfunction
+
+    function void unlink(int engine, logic [8:0] index, logic [3:0] generation,
+                         logic [8:0] peer_index, logic [3:0] peer_generation);
+      if (ctx_valid[engine][index] && ctx_generation[engine][index] == generation &&
+          ctx_peer_valid[engine][index] && ctx_peer_index[engine][index] == peer_index &&
+          ctx_peer_generation[engine][index] == peer_generation) begin
+        ctx_peer_valid[engine][index] = 0;
+      end
+    endfunction
+
+    // CONTEXT LOOKUP OF A CLEAN FRAME
+    function void lookup(ref_frame f, ref_result r);
+      int engine;
+      logic [63:0] key;
+      logic [8:0] index;
+      logic [3:0] old_generation;
+      logic [15:0] ahead;
+      engine = f.lane / 2;
+      key = make_key(f.s_id, f.d_id, f.f_ctl, f.ox_id);
+      index = ctx_index(key);
+      if (ctx_valid[engine][index] && ctx_key[engine][index] == key) begin
+        if (f.seq_id != ctx_seq_id[engine][index]) begin
+          ctx_seq_id[engine][index] = f.seq_id;
+          ctx_expected[engine][index] = f.seq_cnt + 16'd1;
+        end else if (f.seq_cnt == ctx_expected[engine][index]) begin
+          ctx_expected[engine][index] = f.seq_cnt + 16'd1;
+        end else begin
+          ahead = f.seq_cnt - ctx_expected[engine][index];
+          if (ahead < 16'h8000) begin
+            r.lost = 1;
+            ctx_expected[engine][index] = f.seq_cnt + 16'd1;
+          end else begin
+            r.out_of_order = 1;
+          end
+        end
+        if (f.rx_id != 16'hFFFF)
+          ctx_rx_id[engine][index] = f.rx_id;
+      end else begin
+        old_generation = ctx_generation[engine][index];
+        if (ctx_valid[engine][index]) begin
+          r.evicted = 1;
+          evictions[engine]++;
+          if (ctx_peer_valid[engine][index])
+            unlink(1 - engine, ctx_peer_index[engine][index], ctx_peer_generation[engine][index],
+                   index, old_generation);
+        end
+        r.new_exchange = 1;
+        ctx_valid[engine][index] = 1;
+        ctx_key[engine][index] = key;
+        ctx_generation[engine][index] = old_generation + 4'd1;
+        ctx_rx_id[engine][index] = f.rx_id;
+        ctx_seq_id[engine][index] = f.seq_id;
+        ctx_expected[engine][index] = f.seq_cnt + 16'd1;
+        ctx_peer_valid[engine][index] = 0;
+        ctx_peer_index[engine][index] = '0;
+        ctx_peer_generation[engine][index] = '0;
+      end
+      r.peer_valid = ctx_peer_valid[engine][index];
+      r.ctx_index = index;
+      r.ctx_generation = ctx_generation[engine][index];
+    endfunction
+
+    // CORRELATOR ACCESS OF A CLEAN FCP_CMND
+    // Store ages use an estimate of the core time at the store, so tests keep them away from the
+    // window edge. Lookup ages use the two EOF times, which are exact.
+    function void correlate(ref_frame f, longint eof_time, ref_result r);
+      bit origin;
+      logic [31:0] sig;
+      logic [7:0] index;
+      longint now_estimate;
+      longint age;
+      int command_engine;
+      int copy_engine;
+      origin = lane_origin(f.lane);
+      sig = signature(f.lun, f.cdb, f.fcp_dl, origin);
+      index = pending_index(sig);
+      r.pending = index;
+      if (f.lane == 0 || f.lane == 2) begin
+        now_estimate = eof_time + RELEASE_LATENCY + 3;
+        age = now_estimate - pend_time[index];
+        pend_ambiguous[index] = 0;
+        if (pend_valid[index] && age >= 0 && age <= window) begin
+          overwrites++;
+          pend_ambiguous[index] = 1;
+        end
+        pend_valid[index] = 1;
+        pend_origin[index] = origin;
+        pend_time[index] = eof_time;
+        pend_ctx_index[index] = r.ctx_index;
+        pend_ctx_generation[index] = r.ctx_generation;
+        pend_signature[index] = sig;
+      end else begin
+        age = eof_time - pend_time[index];
+        if (pend_valid[index] && pend_signature[index] == sig && age >= 0 && age <= window) begin
+          pend_valid[index] = 0;
+          pairs++;
+          r.paired = 1;
+          r.ambiguous = pend_ambiguous[index];
+          command_engine = pend_origin[index];
+          copy_engine = f.lane / 2;
+          peer_write(command_engine, pend_ctx_index[index], pend_ctx_generation[index],
+                     r.ctx_index, r.ctx_generation);
+          peer_write(copy_engine, r.ctx_index, r.ctx_generation,
+                     pend_ctx_index[index], pend_ctx_generation[index]);
+        end
+      end
+    endfunction
+
+    // One frame, in record order, with the EOF time of its record.
+    function ref_result process(ref_frame f, longint eof_time);
+      ref_result r;
+      r = new();
+      frames[f.lane]++;
+      r.crc_error = f.crc_error;
+      r.code_error = f.code_error;
+      r.truncated = f.truncated;
+      r.crc_free = f.truncated;
+      if (f.damaged) begin
+        errors[f.lane]++;
+        return r;
+      end
+      lookup(f, r);
+      if (f.fcp_cmnd) begin
+        r.fcp_cmnd = 1;
+        correlate(f, eof_time, r);
+      end
+      return r;
+    endfunction
+  endclass
+
+endpackage

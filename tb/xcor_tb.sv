@@ -1,0 +1,2443 @@
+`timescale 1ns/1ps
+
+module xcor_tb;
+  import xcor_ref_pkg::*;
+
+  localparam int LANES = xcor_pkg::LANES;
+  localparam int OFFSET_MAX = (xcor_pkg::LANE_BUFFER_DEPTH - 4) * 3 / 2;
+  localparam int LATENCY_LIMIT = 10;
+  localparam int DESKEW_LIMIT = 1;
+  localparam real RCLK_PERIOD_NS = 18.821;
+  localparam real PCLK_PERIOD_NS = 20.0;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_COUNTER_CLEAR = 12'h00C;
+  localparam logic [11:0] ADDR_LANE_OFFSET = 12'h010;
+  localparam logic [11:0] ADDR_WINDOW = 12'h020;
+  localparam logic [11:0] ADDR_LANE_DROPS = 12'h040;
+  localparam logic [11:0] ADDR_FRAMES = 12'h050;
+  localparam logic [11:0] ADDR_ERRORS = 12'h060;
+  localparam logic [11:0] ADDR_EVICTIONS = 12'h070;
+  localparam logic [11:0] ADDR_PEER_DROPS = 12'h078;
+  localparam logic [11:0] ADDR_PAIRS = 12'h080;
+  localparam logic [11:0] ADDR_OVERWRITES = 12'h084;
+  localparam logic [11:0] ADDR_RECORD_DROPS = 12'h088;
+  localparam logic [31:0] ID_VALUE = 32'h58434F52;
+
+  // RECORD FIELDS
+  localparam int FLAG_PEER_VALID = 1;
+  localparam int FLAG_AMBIGUOUS = 2;
+  localparam int FLAG_PAIRED = 3;
+  localparam int FLAG_EVICTED = 4;
+  localparam int FLAG_NEW_EXCHANGE = 5;
+  localparam int FLAG_LOST = 6;
+  localparam int FLAG_OUT_OF_ORDER = 7;
+  localparam int FLAG_TRUNCATED = 8;
+  localparam int FLAG_CODE_ERROR = 9;
+  localparam int FLAG_CRC_ERROR = 10;
+  localparam int FLAG_FCP_CMND = 11;
+
+  // FRAME TO SEND
+  class tb_frame;
+    logic [31:0] data[$];
+    logic [3:0] k[$];
+    logic err[$];
+    int gap_before = 2;
+    real not_before_ns = 0.0;
+    longint start_edge = 0;
+    int tag = -1;
+    int group = -1;
+    int exchange = -1;
+    int step = 0;
+    bit last_of_sequence = 0;
+    bit [11:0] expect_mask = 0;
+    bit [11:0] expect_value = 0;
+    bit seen = 0;
+    logic [127:0] record = 0;
+    real eof_ns = 0.0;
+
+    function void push(logic [31:0] word, logic [3:0] flags = 4'b0000, logic error = 1'b0);
+      data.push_back(word);
+      k.push_back(flags);
+      err.push_back(error);
+    endfunction
+
+    function void expect_flag(int bit_index, bit value);
+      expect_mask[bit_index] = 1'b1;
+      expect_value[bit_index] = value;
+    endfunction
+  endclass
+
+  // ONE FCP EXCHANGE OF THE WORKLOAD
+  class tb_exchange;
+    int id = 0;
+    int side = 0;  // 0 host on side A, 1 host on side B
+    bit write = 0;
+    int data_frames = 0;
+    int data_words[$];
+    logic [23:0] host_id = 0;
+    logic [23:0] target_alias = 0;
+    logic [23:0] host_alias = 0;
+    logic [23:0] target_id = 0;
+    logic [15:0] ox_host = 0;
+    logic [15:0] ox_target = 0;
+    logic [15:0] rx_host = 0;
+    logic [15:0] rx_target = 0;
+    logic [63:0] lun = 0;
+    logic [127:0] cdb = 0;
+    logic [31:0] fcp_dl = 0;
+    logic [8:0] ctx_host = 0;
+    logic [8:0] ctx_target = 0;
+    logic [7:0] pending = 0;
+    logic [7:0] seq_host = 0;
+    logic [7:0] seq_target = 0;
+    int copies_seen = 0;
+  endclass
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real core_period_ns = 12.549;
+  int fail_count = 0;
+  bit debug = 0;
+  int note_count = 0;
+
+  // CLOCKS AND RESETS
+  logic core_clk = 1'b0;
+  logic pclk = 1'b0;
+  logic [3:0] rclk = 4'b0000;
+  logic rst_core_n = 1'b0;
+  logic rst_pclk_n = 1'b0;
+  logic [3:0] rst_rclk_n = 4'b0000;
+  longint rclk_period_ps[4] = '{default: 0};
+  longint rclk_start_ps[4] = '{default: 0};
+  bit rclk_restart[4] = '{default: 0};
+  longint rclk_count[4] = '{default: 0};
+
+  // PORTS
+  logic [31:0] lane_data[4] = '{default: 0};
+  logic [3:0] lane_k[4] = '{default: 0};
+  logic lane_err[4] = '{default: 0};
+  logic [127:0] trace_tdata;
+  logic trace_tvalid;
+  logic trace_tready = 1'b1;
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [12:0] scan_in = '0;
+  logic [12:0] scan_out;
+
+  xcor dut (
+    .rclk0(rclk[0]),
+    .rclk1(rclk[1]),
+    .rclk2(rclk[2]),
+    .rclk3(rclk[3]),
+    .rst_rclk0_n(rst_rclk_n[0]),
+    .rst_rclk1_n(rst_rclk_n[1]),
+    .rst_rclk2_n(rst_rclk_n[2]),
+    .rst_rclk3_n(rst_rclk_n[3]),
+    .lane0_data(lane_data[0]),
+    .lane1_data(lane_data[1]),
+    .lane2_data(lane_data[2]),
+    .lane3_data(lane_data[3]),
+    .lane0_k(lane_k[0]),
+    .lane1_k(lane_k[1]),
+    .lane2_k(lane_k[2]),
+    .lane3_k(lane_k[3]),
+    .lane0_err(lane_err[0]),
+    .lane1_err(lane_err[1]),
+    .lane2_err(lane_err[2]),
+    .lane3_err(lane_err[3]),
+    .core_clk(core_clk),
+    .rst_core_n(rst_core_n),
+    .trace_tdata(trace_tdata),
+    .trace_tvalid(trace_tvalid),
+    .trace_tready(trace_tready),
+    .pclk(pclk),
+    .rst_pclk_n(rst_pclk_n),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // REPORTING
+  function automatic void fail(string message);
+    fail_count++;
+    if (fail_count <= 40)
+      $display("%0.3f ns ERROR %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    note_count++;
+    if (note_count <= 40)
+      $display("%0.3f ns NOTE %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d check(s) failed in run %s", fail_count, test_name);
+    end
+    $finish;
+  endtask
+
+  // RANDOM NUMBERS
+  // A local generator keeps every simulator on the same sequence for one seed.
+  longint unsigned random_state = 64'h9E3779B97F4A7C15;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  // CORE CLOCK AND PCLK
+  function automatic longint to_ps(real ns);
+    return longint'(ns * 1000.0 + 0.5);
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  task automatic run_core_clock();
+    longint period;
+    longint high;
+    period = to_ps(core_period_ns);
+    high = period / 2;
+    forever begin
+      #((period - high) / 1000.0);
+      core_clk = 1'b1;
+      #(high / 1000.0);
+      core_clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_pclk();
+    longint period;
+    period = to_ps(PCLK_PERIOD_NS);
+    #3.1;
+    forever begin
+      #((period / 2) / 1000.0);
+      pclk = 1'b1;
+      #((period - period / 2) / 1000.0);
+      pclk = 1'b0;
+    end
+  endtask
+
+  // RCLK GENERATORS
+  // Edges follow start + n x period exactly, so lanes with equal periods keep their phase.
+  task automatic run_rclk(int lane);
+    longint base;
+    longint edge_index;
+    longint next_edge;
+    longint delay;
+    base = rclk_start_ps[lane];
+    edge_index = 0;
+    forever begin
+      if (rclk_restart[lane]) begin
+        rclk_restart[lane] = 0;
+        base = rclk_start_ps[lane];
+        edge_index = 0;
+        rclk_count[lane] = 0;
+      end
+      next_edge = base + edge_index * rclk_period_ps[lane];
+      delay = next_edge - now_ps();
+      if (delay > 0)
+        #(delay / 1000.0);
+      rclk_count[lane]++;
+      rclk[lane] = 1'b1;
+      #((rclk_period_ps[lane] / 2) / 1000.0);
+      rclk[lane] = 1'b0;
+      edge_index++;
+    end
+  endtask
+
+  // Event controls take constant indexes, so a task can wait on any lane.
+  task automatic rclk_edge(int n, bit rising);
+    case ({n[1:0], rising})
+      3'b000: @(negedge rclk[0]);
+      3'b001: @(posedge rclk[0]);
+      3'b010: @(negedge rclk[1]);
+      3'b011: @(posedge rclk[1]);
+      3'b100: @(negedge rclk[2]);
+      3'b101: @(posedge rclk[2]);
+      3'b110: @(negedge rclk[3]);
+      default: @(posedge rclk[3]);
+    endcase
+  endtask
+
+  // Lanes must be idle. Every lane starts again at base + shift.
+  task automatic restart_rclks(real period_ns[4], real shift_ns[4]);
+    longint base;
+    base = now_ps() + 200000;
+    for (int n = 0; n < LANES; n++) begin
+      rclk_period_ps[n] = to_ps(period_ns[n]);
+      rclk_start_ps[n] = base + to_ps(shift_ns[n]);
+      rclk_restart[n] = 1;
+    end
+    #(300.0 + 40.0);
+  endtask
+
+  // CORE TIME
+  // The time counter reads 0 in the cycle after the second core edge that follows the
+  // release of rst_core_n, which the bench releases between edges.
+  real t_now0 = 0.0;
+  longint bench_now = 0;
+  int core_sync_count = 0;
+  bit core_time_valid = 0;
+
+  function automatic real core_cycles_at(real t_ns);
+    return (t_ns - t_now0) / core_period_ns;
+  endfunction
+
+  // CONFIGURATION IN FORCE
+  int offset_low[4] = '{default: 0};
+  int offset_high[4] = '{default: 0};
+  int window_written = 15'h7FFF;
+
+  // SCOREBOARD STATE
+  xcor_ref_model model;
+  ref_lane_parser parser[4];
+  ref_frame expect_q[4][$];
+  tb_frame frames_by_tag[$];
+  int offered = 0;
+  int received = 0;
+  int dropped = 0;
+  bit drops_allowed = 0;
+  int loss_records = 0;
+  int latency_max = 0;
+  bit latency_check = 0;
+  longint last_eof_time = 0;
+  int last_lane = 0;
+  bit have_last = 0;
+  real lag_min[4] = '{default: 0.0};
+  real lag_max[4] = '{default: 0.0};
+  real lag_limit_low = 0.0;
+  real lag_limit_high = 6.0;
+  int tie_count = 0;
+  longint group_min[int];
+  longint group_max[int];
+  int group_members[int];
+  real disturb_from[4][$];
+  real disturb_to[4][$];
+  bit lane_overflow_expected[4] = '{default: 0};
+  int lane_word_log_count[4] = '{default: 0};
+  bit lane_word_log_on = 0;
+  real lane_word_log_from = 0.0;
+  real lane_word_log_to = 0.0;
+
+  // Frames that overlap a disturbed interval of their lane may be missing.
+  function automatic void disturb(int lane, real from_ns, real to_ns);
+    disturb_from[lane].push_back(from_ns);
+    disturb_to[lane].push_back(to_ns);
+  endfunction
+
+  function automatic void close_disturbances(real to_ns);
+    for (int n = 0; n < LANES; n++)
+      for (int i = 0; i < disturb_to[n].size(); i++)
+        if (disturb_to[n][i] > 1.0e12)
+          disturb_to[n][i] = to_ns;
+  endfunction
+
+  function automatic bit disturbed(int lane, real from_ns, real to_ns);
+    for (int i = 0; i < disturb_from[lane].size(); i++)
+      if (from_ns <= disturb_to[lane][i] && to_ns >= disturb_from[lane][i])
+        return 1;
+    return 0;
+  endfunction
+
+  // EXPECTATION OF ONE ENDED FRAME
+  function automatic void frame_ended(ref_frame f);
+    real cycles;
+    real span;
+    if (disturbed(f.lane, f.sof_ns, f.eof_ns))
+      f.optional = 1;
+    cycles = core_cycles_at(f.eof_ns);
+    f.eof_low = longint'($floor(cycles + offset_low[f.lane] - lag_limit_high));
+    f.eof_high = longint'($ceil(cycles + offset_high[f.lane] - lag_limit_low));
+    span = (f.eof_ns - f.sof_ns) / core_period_ns;
+    f.sof_delta = int'(span + 0.5);
+    if (f.sof_delta > 1023)
+      f.sof_delta = 1023;
+    f.sof_slack = 2 + offset_high[f.lane] - offset_low[f.lane];
+    expect_q[f.lane].push_back(f);
+    if (!f.optional)
+      offered++;
+  endfunction
+
+  // WORD CAPTURED AT A LANE PIN
+  function automatic void lane_capture(int n, logic [31:0] data, logic [3:0] k, logic err, int tag);
+    bit outside_fill;
+    outside_fill = !parser[n].in_frame && is_fill(data, k);
+    if (!outside_fill) begin
+      if (lane_word_log_on && $realtime >= lane_word_log_from && $realtime <= lane_word_log_to)
+        lane_word_log_count[n]++;
+    end
+    parser[n].word(data, k, err, $realtime, tag);
+    if (lane_overflow_expected[n])
+      parser[n].mark_gap();
+    while (parser[n].ended.size() > 0) begin
+      ref_frame f;
+      f = parser[n].ended.pop_front();
+      if (f.forced_truncation && lane_overflow_expected[n])
+        f.loose = 1;
+      frame_ended(f);
+    end
+  endfunction
+
+  // LANE DRIVERS
+  tb_frame lane_frames[4][$];
+  tb_frame lane_current[4];
+  int lane_word_index[4] = '{default: 0};
+  int lane_gap_left[4] = '{default: 0};
+  logic [31:0] pin_data[4] = '{default: 0};
+  logic [3:0] pin_k[4] = '{default: 0};
+  logic pin_err[4] = '{default: 0};
+  int pin_tag[4] = '{default: 0};
+  bit pin_last[4] = '{default: 0};
+  bit pin_valid[4] = '{default: 0};
+  tb_frame pin_frame[4];
+  logic [31:0] next_data[4] = '{default: 0};
+  logic [3:0] next_k[4] = '{default: 0};
+  logic next_err[4] = '{default: 0};
+  int next_tag[4] = '{default: 0};
+  bit next_last[4] = '{default: 0};
+  tb_frame next_frame[4];
+  int lane_frames_sent[4] = '{default: 0};
+  bit occupancy_on = 0;
+  int occupancy_edges[4] = '{default: 0};
+  int occupancy_busy[4] = '{default: 0};
+
+  function automatic int queued_words(int n);
+    int total;
+    total = 0;
+    for (int i = 0; i < lane_frames[n].size(); i++)
+      total += lane_frames[n][i].data.size() + lane_frames[n][i].gap_before;
+    if (lane_current[n] != null)
+      total += lane_current[n].data.size() - lane_word_index[n];
+    return total;
+  endfunction
+
+  function automatic bit lane_idle(int n);
+    return lane_frames[n].size() == 0 && lane_current[n] == null;
+  endfunction
+
+  task automatic lane_edge(int n);
+    tb_frame f;
+    logic [31:0] word;
+    logic [3:0] flags;
+    logic error;
+    int tag;
+    bit last;
+    if (rst_rclk_n[n] === 1'b1 && pin_valid[n]) begin
+      lane_capture(n, pin_data[n], pin_k[n], pin_err[n], pin_tag[n]);
+      if (pin_last[n] && pin_frame[n] != null) begin
+        pin_frame[n].eof_ns = $realtime;
+        frame_on_line_done(n, pin_frame[n]);
+      end
+    end
+    pin_valid[n] = 1;
+    word = WORD_IDLE;
+    flags = 4'b1000;
+    error = 1'b0;
+    tag = -1;
+    last = 0;
+    f = null;
+    if (rst_rclk_n[n] !== 1'b1) begin
+      lane_current[n] = null;
+    end else begin
+      if (lane_current[n] == null && lane_frames[n].size() > 0) begin
+        f = lane_frames[n][0];
+        if ($realtime >= f.not_before_ns && rclk_count[n] >= f.start_edge) begin
+          void'(lane_frames[n].pop_front());
+          lane_current[n] = f;
+          lane_word_index[n] = 0;
+          lane_gap_left[n] = f.gap_before;
+        end
+      end
+      f = lane_current[n];
+      if (occupancy_on) begin
+        occupancy_edges[n]++;
+        if (f != null)
+          occupancy_busy[n]++;
+      end
+      if (f != null) begin
+        if (lane_gap_left[n] > 0) begin
+          lane_gap_left[n]--;
+        end else begin
+          word = f.data[lane_word_index[n]];
+          flags = f.k[lane_word_index[n]];
+          error = f.err[lane_word_index[n]];
+          tag = f.tag;
+          lane_word_index[n]++;
+          if (lane_word_index[n] == f.data.size()) begin
+            last = 1;
+            lane_current[n] = null;
+            lane_frames_sent[n]++;
+          end
+        end
+      end
+    end
+    next_data[n] = word;
+    next_k[n] = flags;
+    next_err[n] = error;
+    next_tag[n] = tag;
+    next_last[n] = last;
+    next_frame[n] = last ? f : null;
+  endtask
+
+  // The word chosen at a rising edge goes on the pins at the falling edge.
+  function automatic void lane_drive(int n);
+    pin_data[n] = next_data[n];
+    pin_k[n] = next_k[n];
+    pin_err[n] = next_err[n];
+    pin_tag[n] = next_tag[n];
+    pin_last[n] = next_last[n];
+    pin_frame[n] = next_frame[n];
+    lane_data[n] = next_data[n];
+    lane_k[n] = next_k[n];
+    lane_err[n] = next_err[n];
+  endfunction
+
+  for (genvar g = 0; g < LANES; g++) begin : gen_lane_driver
+    always @(posedge rclk[g])
+      lane_edge(g);
+    always @(negedge rclk[g])
+      lane_drive(g);
+  end
+
+  function automatic void register_frame(tb_frame f);
+    f.tag = frames_by_tag.size();
+    frames_by_tag.push_back(f);
+  endfunction
+
+  function automatic void send(int n, tb_frame f, int gap = 2);
+    if (f.tag < 0)
+      register_frame(f);
+    f.gap_before = gap;
+    lane_frames[n].push_back(f);
+  endfunction
+
+  task automatic wait_lanes_idle();
+    int guard;
+    guard = 0;
+    while (!(lane_idle(0) && lane_idle(1) && lane_idle(2) && lane_idle(3))) begin
+      #100;
+      guard++;
+      if (guard > 20000) begin
+        fail("lanes never went idle");
+        return;
+      end
+    end
+    #200;
+  endtask
+
+  function automatic bit expectations_done();
+    for (int n = 0; n < LANES; n++)
+      for (int i = 0; i < expect_q[n].size(); i++)
+        if (!expect_q[n][i].optional)
+          return 0;
+    return 1;
+  endfunction
+
+  // Waits for every expected record, then lets optional frames go.
+  task automatic wait_records(real limit_ns = 20000.0);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (!expectations_done() && $realtime < deadline)
+      #50;
+    #(40 * core_period_ns);
+    for (int n = 0; n < LANES; n++) begin
+      while (expect_q[n].size() > 0) begin
+        ref_frame f;
+        f = expect_q[n].pop_front();
+        if (!f.optional) begin
+          if (drops_allowed) begin
+            drop_frame(f);
+          end else begin
+            fail($sformatf("no record for %s, eof_time expected %0d..%0d", f.describe(), f.eof_low, f.eof_high));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic send_and_wait(int n, tb_frame f, int gap = 2);
+    real deadline;
+    send(n, f, gap);
+    deadline = $realtime + 30000.0;
+    while (!f.seen && $realtime < deadline)
+      #20;
+    if (!f.seen)
+      fail($sformatf("record of frame tag %0d on lane %0d never seen", f.tag, n));
+  endtask
+
+  // FRAME BUILDERS
+  function automatic tb_frame make_frame(logic [7:0] r_ctl, logic [23:0] d_id, logic [23:0] s_id,
+                                         logic [7:0] type_code, logic [23:0] f_ctl, logic [7:0] seq_id,
+                                         logic [15:0] seq_cnt, logic [15:0] ox_id, logic [15:0] rx_id,
+                                         logic [31:0] payload[$]);
+    tb_frame f;
+    logic [31:0] body[$];
+    logic [31:0] eof_words[4];
+    f = new();
+    body.push_back({r_ctl, d_id});
+    body.push_back({8'h00, s_id});
+    body.push_back({type_code, f_ctl});
+    body.push_back({seq_id, 8'h00, seq_cnt});
+    body.push_back({ox_id, rx_id});
+    body.push_back(32'h00000000);
+    foreach (payload[i])
+      body.push_back(payload[i]);
+    f.push(seq_cnt == 0 ? WORD_SOFI3 : WORD_SOFN3, 4'b1000);
+    foreach (body[i])
+      f.push(body[i]);
+    f.push(crc32_words(body, body.size()));
+    eof_words[0] = WORD_EOFN;
+    eof_words[1] = WORD_EOFT;
+    eof_words[2] = 32'hBC8AD5D5;
+    eof_words[3] = 32'hBC8A7575;
+    f.push(eof_words[random32() % 4], 4'b1000);
+    return f;
+  endfunction
+
+  function automatic void random_payload(ref logic [31:0] payload[$], int words);
+    payload.delete();
+    for (int i = 0; i < words; i++)
+      payload.push_back(random32());
+  endfunction
+
+  function automatic tb_frame make_command(logic [23:0] s_id, logic [23:0] d_id, logic [15:0] ox_id,
+                                           logic [7:0] seq_id, logic [63:0] lun, logic [127:0] cdb,
+                                           logic [31:0] fcp_dl);
+    logic [31:0] payload[$];
+    payload.push_back(lun[63:32]);
+    payload.push_back(lun[31:0]);
+    payload.push_back(32'h00000002);
+    payload.push_back(cdb[127:96]);
+    payload.push_back(cdb[95:64]);
+    payload.push_back(cdb[63:32]);
+    payload.push_back(cdb[31:0]);
+    payload.push_back(fcp_dl);
+    return make_frame(8'h06, d_id, s_id, 8'h08, 24'h290000, seq_id, 16'd0, ox_id, 16'hFFFF, payload);
+  endfunction
+
+  function automatic tb_frame make_data(logic [23:0] s_id, logic [23:0] d_id, bit responder,
+                                        logic [15:0] ox_id, logic [15:0] rx_id, logic [7:0] seq_id,
+                                        logic [15:0] seq_cnt, int words, logic [7:0] r_ctl = 8'h01);
+    logic [31:0] payload[$];
+    random_payload(payload, words);
+    return make_frame(r_ctl, d_id, s_id, 8'h08, {responder, 23'h080000}, seq_id, seq_cnt, ox_id, rx_id,
+                      payload);
+  endfunction
+
+  // Rebuilds the CRC word after the header or payload was changed on purpose.
+  function automatic void fix_crc(tb_frame f);
+    logic [31:0] body[$];
+    for (int i = 1; i < f.data.size() - 2; i++)
+      body.push_back(f.data[i]);
+    f.data[f.data.size() - 2] = crc32_words(body, body.size());
+  endfunction
+
+  // An OX_ID that puts the key at a chosen context index.
+  function automatic logic [15:0] ox_for_index(logic [23:0] originator, logic [23:0] responder,
+                                               logic [8:0] index);
+    logic [8:0] base;
+    logic [15:0] ox;
+    logic [6:0] high;
+    base = ctx_index({originator, responder, 16'h0000});
+    high = 7'(random32());
+    repeat (128) begin
+      ox = {high, base ^ index ^ {2'b00, high}};
+      if (ctx_index({originator, responder, ox}) == index && ox != 16'hFFFF)
+        return ox;
+      high++;
+    end
+    fail("no OX_ID reaches the context index");
+    return 16'h0000;
+  endfunction
+
+  // APB MASTER
+  // One process runs every transfer, so callers stay small.
+  bit apb_request = 0;
+  bit apb_request_write = 0;
+  logic [11:0] apb_request_address = 0;
+  logic [31:0] apb_request_wdata = 0;
+  bit apb_request_immediate = 0;
+  logic [31:0] apb_response_rdata = 0;
+  bit apb_response_slverr = 0;
+  int apb_response_waits = 0;
+  bit apb_response_abandoned = 0;
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit slverr, output int waits,
+                              output bit abandoned, input bit immediate = 0);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_wdata = wdata;
+    apb_request_immediate = immediate;
+    apb_request = 1;
+    wait (apb_request == 0);
+    rdata = apb_response_rdata;
+    slverr = apb_response_slverr;
+    waits = apb_response_waits;
+    abandoned = apb_response_abandoned;
+  endtask
+
+  task automatic run_apb_master();
+    forever begin
+      wait (apb_request == 1);
+      apb_cycle(apb_request_write, apb_request_address, apb_request_wdata, apb_response_rdata,
+                apb_response_slverr, apb_response_waits, apb_response_abandoned, apb_request_immediate);
+      apb_request = 0;
+    end
+  endtask
+
+  // Outputs change 1 ns after a pclk edge and inputs are sampled at the falling edge,
+  // so no simulator ordering at the rising edge matters.
+  task automatic apb_cycle(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                           output logic [31:0] rdata, output bit slverr, output int waits,
+                           output bit abandoned, input bit immediate);
+    abandoned = 0;
+    waits = 0;
+    rdata = '0;
+    slverr = 0;
+    if (!immediate) begin
+      @(posedge pclk);
+      #1;
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    forever begin
+      @(negedge pclk);
+      if (rst_pclk_n !== 1'b1) begin
+        abandoned = 1;
+        break;
+      end
+      if (apb_pready === 1'b1)
+        break;
+      if ($isunknown(apb_pready))
+        fail($sformatf("apb_pready unknown in an access to %03h", address));
+      waits++;
+      if (waits > 500) begin
+        fail($sformatf("APB access to %03h never completed", address));
+        break;
+      end
+    end
+    if (!abandoned) begin
+      rdata = apb_prdata;
+      slverr = apb_pslverr;
+      @(posedge pclk);
+      #1;
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  function automatic bit is_pclk_register(logic [11:0] address);
+    return address[11:2] == ADDR_ID[11:2] || address[11:2] == ADDR_CONTROL[11:2] ||
+           address[11:2] == ADDR_STATUS[11:2];
+  endfunction
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata, output bit slverr,
+                          input bit immediate = 0);
+    int waits;
+    bit abandoned;
+    apb_transfer(0, address, '0, rdata, slverr, waits, abandoned, immediate);
+    if (!abandoned && is_pclk_register(address) && waits != 0)
+      fail($sformatf("read of pclk register %03h took %0d wait states", address, waits));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata, output bit slverr,
+                           input bit immediate = 0);
+    int waits;
+    bit abandoned;
+    logic [31:0] unused;
+    apb_transfer(1, address, wdata, unused, slverr, waits, abandoned, immediate);
+    if (!abandoned && is_pclk_register(address) && waits != 0)
+      fail($sformatf("write of pclk register %03h took %0d wait states", address, waits));
+  endtask
+
+  task automatic check_read(input logic [11:0] address, input logic [31:0] expected, input bit expect_error,
+                            input string what);
+    logic [31:0] value;
+    bit slverr;
+    apb_read(address, value, slverr);
+    if (slverr !== expect_error)
+      fail($sformatf("%s: read of %03h gave PSLVERR %0b, expected %0b", what, address, slverr, expect_error));
+    else if (value !== expected)
+      fail($sformatf("%s: read of %03h gave %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] value, input string what);
+    bit slverr;
+    apb_write(address, value, slverr);
+    if (slverr !== 1'b0)
+      fail($sformatf("%s: write of %08h to %03h gave PSLVERR", what, value, address));
+  endtask
+
+  task automatic wait_core_ready(output real ready_ns, input real limit_ns = 40000.0);
+    logic [31:0] status;
+    bit slverr;
+    real deadline;
+    deadline = $realtime + limit_ns;
+    ready_ns = 0.0;
+    forever begin
+      apb_read(ADDR_STATUS, status, slverr);
+      if (slverr)
+        fail("STATUS read gave PSLVERR");
+      if (status[0] === 1'b1) begin
+        ready_ns = $realtime;
+        if (status[1] !== 1'b0)
+          fail($sformatf("STATUS %08h: core_ready with core_in_reset", status));
+        if (status[31:2] !== '0)
+          fail($sformatf("STATUS %08h: unused bits set", status));
+        return;
+      end
+      if ($realtime > deadline) begin
+        fail("core_ready never rose");
+        return;
+      end
+    end
+  endtask
+
+  task automatic set_offset(int n, int value);
+    write_ok(ADDR_LANE_OFFSET + 12'(4 * n), value, "LANE_OFFSET");
+    offset_low[n] = value;
+    offset_high[n] = value;
+  endtask
+
+  task automatic set_window(int value);
+    write_ok(ADDR_WINDOW, value, "WINDOW");
+    window_written = value;
+    model.window = value;
+  endtask
+
+  task automatic set_enables(logic [3:0] value);
+    write_ok(ADDR_CONTROL, {28'h0, value}, "CONTROL");
+  endtask
+
+  // COUNTERS AGAINST THE MODEL
+  int expected_lane_drops[4] = '{default: 0};
+  bit lane_drops_free = 0;
+
+  task automatic check_counters(string what);
+    logic [11:0] address[$];
+    int expected[$];
+    string name[$];
+    for (int n = 0; n < LANES; n++) begin
+      address.push_back(ADDR_FRAMES + 12'(4 * n));
+      expected.push_back(model.frames[n]);
+      name.push_back($sformatf("FRAMES%0d", n));
+      address.push_back(ADDR_ERRORS + 12'(4 * n));
+      expected.push_back(model.errors[n]);
+      name.push_back($sformatf("ERRORS%0d", n));
+      if (!lane_drops_free) begin
+        address.push_back(ADDR_LANE_DROPS + 12'(4 * n));
+        expected.push_back(expected_lane_drops[n]);
+        name.push_back($sformatf("LANE_DROPS%0d", n));
+      end
+    end
+    for (int e = 0; e < 2; e++) begin
+      address.push_back(ADDR_EVICTIONS + 12'(4 * e));
+      expected.push_back(model.evictions[e]);
+      name.push_back(e == 0 ? "EVICTIONS_A" : "EVICTIONS_B");
+      address.push_back(ADDR_PEER_DROPS + 12'(4 * e));
+      expected.push_back(model.peer_drops[e]);
+      name.push_back(e == 0 ? "PEER_DROPS_A" : "PEER_DROPS_B");
+    end
+    address.push_back(ADDR_PAIRS);
+    expected.push_back(model.pairs);
+    name.push_back("PAIRS");
+    address.push_back(ADDR_OVERWRITES);
+    expected.push_back(model.overwrites);
+    name.push_back("OVERWRITES");
+    address.push_back(ADDR_RECORD_DROPS);
+    expected.push_back(dropped);
+    name.push_back("RECORD_DROPS");
+    foreach (address[i])
+      check_read(address[i], xcor_ref_model::saturate(expected[i]), 0, {what, " ", name[i]});
+  endtask
+
+  // TRACE MONITOR
+  logic [127:0] previous_tdata = 0;
+  logic previous_tvalid = 0;
+  logic previous_tready = 0;
+  bit monitor_on = 0;
+
+  function automatic bit strict_match(ref_frame f, logic [127:0] record);
+    longint eof_time;
+    eof_time = record[127:96];
+    if (f.loose)
+      return 0;
+    if (eof_time < f.eof_low || eof_time > f.eof_high)
+      return 0;
+    return record[83:60] == f.s_id && record[59:36] == f.d_id && record[35:20] == f.ox_id &&
+           record[19:12] == f.r_ctl;
+  endfunction
+
+  function automatic void drop_frame(ref_frame f);
+    ref_result unused;
+    unused = model.process(f, (f.eof_low + f.eof_high) / 2);
+    dropped++;
+  endfunction
+
+  function automatic void check_record(ref_frame f, logic [127:0] record, longint cycle);
+    ref_result result;
+    longint eof_time;
+    logic [10:0] mask;
+    logic [10:0] got;
+    int latency;
+    real lag;
+    tb_frame sent;
+    eof_time = record[127:96];
+    result = model.process(f, eof_time);
+    received++;
+    if (debug)
+      $display("%0.3f ns record %s eof_time %0d flags %03h model %03h ctx %0d/%0d pending %02h", $realtime,
+               f.describe(), eof_time, record[11:0], {result.flags(), 1'b0}, result.ctx_index,
+               result.ctx_generation, result.pending);
+    mask = 11'h7FF;
+    if (result.crc_free)
+      mask[FLAG_CRC_ERROR - 1] = 1'b0;
+    if (f.any_damage) begin
+      mask[FLAG_CRC_ERROR - 1] = 1'b0;
+      mask[FLAG_CODE_ERROR - 1] = 1'b0;
+      mask[FLAG_TRUNCATED - 1] = 1'b0;
+      note($sformatf("%s cut by a disabled lane or a reset: record flags %03h", f.describe(), record[11:0]));
+    end
+    got = record[11:1];
+    if ((got & mask) !== (result.flags() & mask))
+      fail($sformatf("%s at eof_time %0d: flags %03h, model %03h under mask %03h", f.describe(), eof_time,
+                     record[11:0], {result.flags() & mask, record[0]}, {mask, 1'b1}));
+    if (result.crc_free && record[FLAG_CRC_ERROR])
+      note($sformatf("truncated %s also has crc_error", f.describe()));
+    if (!f.loose) begin
+      if (record[95:86] > f.sof_delta + f.sof_slack || record[95:86] + f.sof_slack < f.sof_delta)
+        fail($sformatf("%s: sof_delta %0d, expected %0d +/- %0d", f.describe(), record[95:86], f.sof_delta,
+                       f.sof_slack));
+      lag = core_cycles_at(f.eof_ns) + offset_low[f.lane] - eof_time;
+      if (!f.optional && lag < lag_min[f.lane])
+        lag_min[f.lane] = lag;
+      if (!f.optional && lag > lag_max[f.lane])
+        lag_max[f.lane] = lag;
+    end
+    if (f.damaged && record[11:1] != {1'b0, record[10:8], 7'b0})
+      fail($sformatf("damaged %s has context flags %03h", f.describe(), record[11:1]));
+    if (!drops_allowed && record[0])
+      fail($sformatf("%s: loss set with no record dropped", f.describe()));
+    if (record[0])
+      loss_records++;
+    latency = int'(cycle - (eof_time + RELEASE_LATENCY));
+    if (latency > latency_max)
+      latency_max = latency;
+    if (latency_check && latency > LATENCY_LIMIT)
+      fail($sformatf("%s: %0d cycles from release to record, limit %0d", f.describe(), latency, LATENCY_LIMIT));
+    if (f.tag >= 0 && f.tag < frames_by_tag.size()) begin
+      sent = frames_by_tag[f.tag];
+      sent.seen = 1;
+      sent.record = record;
+      if ((record[11:0] & sent.expect_mask) !== (sent.expect_value & sent.expect_mask))
+        fail($sformatf("%s: flags %03h where the test expects %03h under mask %03h", f.describe(), record[11:0],
+                       sent.expect_value & sent.expect_mask, sent.expect_mask));
+      if (sent.group >= 0) begin
+        if (!group_members.exists(sent.group)) begin
+          group_members[sent.group] = 0;
+          group_min[sent.group] = eof_time;
+          group_max[sent.group] = eof_time;
+        end
+        group_members[sent.group]++;
+        if (eof_time < group_min[sent.group])
+          group_min[sent.group] = eof_time;
+        if (eof_time > group_max[sent.group])
+          group_max[sent.group] = eof_time;
+      end
+    end
+  endfunction
+
+  function automatic void take_record(logic [127:0] record, longint cycle);
+    int lane;
+    longint eof_time;
+    int found;
+    lane = record[85:84];
+    eof_time = record[127:96];
+    if (have_last) begin
+      if (eof_time < last_eof_time || (eof_time == last_eof_time && lane <= last_lane))
+        fail($sformatf("record order: eof_time %0d lane %0d after eof_time %0d lane %0d", eof_time, lane,
+                       last_eof_time, last_lane));
+      if (eof_time == last_eof_time)
+        tie_count++;
+    end
+    have_last = 1;
+    last_eof_time = eof_time;
+    last_lane = lane;
+    found = -1;
+    for (int i = 0; i < expect_q[lane].size(); i++) begin
+      ref_frame candidate;
+      candidate = expect_q[lane][i];
+      if (strict_match(candidate, record)) begin
+        found = i;
+        break;
+      end
+      // A frame cut by a lane reset ends as truncated. One cut by a core reset or a
+      // disabled lane is not specified beyond being damaged.
+      if ((candidate.loose && record[FLAG_TRUNCATED]) ||
+          (!candidate.loose && candidate.optional && record[10:8] != 3'b000)) begin
+        if (!candidate.loose) begin
+          candidate.loose = 1;
+          candidate.any_damage = 1;
+          candidate.forced_truncation = 1;
+          candidate.decode();
+        end
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("record with no frame: lane %0d eof_time %0d s_id %06h d_id %06h ox_id %04h flags %03h (%0d frames waiting, first %s eof %0d..%0d)",
+                     lane, eof_time, record[83:60], record[59:36], record[35:20], record[11:0], expect_q[lane].size(),
+                     expect_q[lane].size() > 0 ? expect_q[lane][0].describe() : "none",
+                     expect_q[lane].size() > 0 ? expect_q[lane][0].eof_low : 0,
+                     expect_q[lane].size() > 0 ? expect_q[lane][0].eof_high : 0));
+      return;
+    end
+    for (int i = 0; i < found; i++) begin
+      ref_frame skipped;
+      skipped = expect_q[lane].pop_front();
+      if (!skipped.optional) begin
+        if (drops_allowed)
+          drop_frame(skipped);
+        else
+          fail($sformatf("no record for %s (eof_time %0d..%0d) before eof_time %0d", skipped.describe(),
+                         skipped.eof_low, skipped.eof_high, eof_time));
+      end
+    end
+    check_record(expect_q[lane].pop_front(), record, cycle);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (monitor_on) begin
+      if (rst_core_n !== 1'b1) begin
+        if (trace_tvalid !== 1'b0)
+          fail("trace_tvalid not low during core reset");
+      end else if (core_time_valid) begin
+        if ($isunknown(trace_tvalid))
+          fail("trace_tvalid unknown");
+        if (previous_tvalid === 1'b1 && previous_tready === 1'b0) begin
+          if (trace_tvalid !== 1'b1)
+            fail("trace_tvalid dropped before trace_tready took the record");
+          else if (trace_tdata !== previous_tdata)
+            fail("trace_tdata changed while waiting for trace_tready");
+        end
+        if (trace_tvalid === 1'b1 && trace_tready === 1'b1)
+          take_record(trace_tdata, bench_now);
+      end
+      previous_tvalid = rst_core_n === 1'b1 ? trace_tvalid : 1'b0;
+      previous_tready = trace_tready;
+      previous_tdata = trace_tdata;
+    end
+    if (rst_core_n !== 1'b1) begin
+      core_sync_count = 0;
+      core_time_valid = 0;
+    end else if (core_sync_count < 2) begin
+      core_sync_count++;
+      if (core_sync_count == 2) begin
+        t_now0 = $realtime;
+        bench_now = 0;
+        core_time_valid = 1;
+      end
+    end else begin
+      bench_now++;
+    end
+  end
+
+  // RESETS
+  task automatic release_core_reset();
+    @(negedge core_clk);
+    rst_core_n = 1'b1;
+  endtask
+
+  // A core reset loses every record in flight and every context.
+  task automatic assert_core_reset();
+    rst_core_n = 1'b0;
+    have_last = 0;
+    model.reset();
+    model.window = window_written;
+    for (int n = 0; n < LANES; n++) begin
+      expect_q[n].delete();
+      parser[n].clear();
+    end
+  endtask
+
+  int start_offsets[4] = '{default: 0};
+  int start_window = 15'h7FFF;
+  logic [3:0] start_enables = 4'hF;
+
+  task automatic bring_up();
+    real ready_ns;
+    bit slverr;
+    #(5 * RCLK_PERIOD_NS);
+    for (int n = 0; n < LANES; n++)
+      rst_rclk_n[n] = 1'b1;
+    @(negedge pclk);
+    rst_pclk_n = 1'b1;
+    #(3 * core_period_ns);
+    release_core_reset();
+    monitor_on = 1;
+    wait_core_ready(ready_ns);
+    for (int n = 0; n < LANES; n++)
+      if (start_offsets[n] != 0)
+        set_offset(n, start_offsets[n]);
+    if (start_window != 15'h7FFF)
+      set_window(start_window);
+    if (start_enables != 4'h0)
+      set_enables(start_enables);
+    #(20 * core_period_ns);
+  endtask
+
+  // CONCLUSION OF A RUN
+  task automatic report_lags();
+    for (int n = 0; n < LANES; n++)
+      if (lag_max[n] >= lag_min[n])
+        $display("lane %0d: tap to eof_time lag %0.2f .. %0.2f cycles", n, lag_min[n], lag_max[n]);
+  endtask
+
+  task automatic final_checks(bit counters = 1);
+    wait_lanes_idle();
+    wait_records();
+    if (counters)
+      check_counters("end of run");
+    report_lags();
+    $display("frames offered %0d, records %0d, dropped %0d, worst release to record %0d cycles", offered, received,
+             dropped, latency_max);
+  endtask
+
+  // WORKLOAD
+  tb_exchange exchanges[$];
+  bit live_ctx[2][512];
+  bit live_pending[256] = '{default: 0};
+  int live_exchanges = 0;
+  bit workload_mixed = 0;
+  int commands_started = 0;
+  int promised_words[4] = '{default: 0};
+  localparam int STEP_COMMAND = 1;
+  localparam int STEP_COMMAND_COPY = 2;
+  localparam int STEP_TARGET = 3;
+  localparam int STEP_TARGET_COPY = 4;
+  localparam int STEP_HOST_DATA = 5;
+  localparam int STEP_HOST_DATA_COPY = 6;
+  localparam real SWITCH_LATENCY_NS = 400.0;
+  localparam real TARGET_LATENCY_NS = 1000.0;
+
+  function automatic int host_tx(tb_exchange x);
+    return 2 * x.side;
+  endfunction
+
+  function automatic int host_rx(tb_exchange x);
+    return 2 * x.side + 1;
+  endfunction
+
+  function automatic int target_tx(tb_exchange x);
+    return 2 * (1 - x.side);
+  endfunction
+
+  function automatic int target_rx(tb_exchange x);
+    return 2 * (1 - x.side) + 1;
+  endfunction
+
+  function automatic logic [15:0] free_ox(int engine, logic [23:0] originator, logic [23:0] responder,
+                                          output logic [8:0] index);
+    logic [15:0] ox;
+    repeat (4000) begin
+      ox = random32();
+      index = ctx_index({originator, responder, ox});
+      if (ox != 16'hFFFF && !live_ctx[engine][index])
+        return ox;
+    end
+    index = ctx_index({originator, responder, ox});
+    return ox;
+  endfunction
+
+  function automatic int data_length();
+    if (!workload_mixed)
+      return 528;
+    case (random32() % 4)
+      0: return 528;
+      1: return random_range(1, 16);
+      2: return random_range(17, 528);
+      default: return random_range(64, 256);
+    endcase
+  endfunction
+
+  function automatic void start_exchange(int side, bit write);
+    tb_exchange x;
+    logic [31:0] sig;
+    tb_frame f;
+    x = new();
+    x.id = exchanges.size();
+    x.side = side;
+    x.write = write;
+    x.data_frames = workload_mixed ? random_range(1, 4) : random_range(2, 3);
+    for (int i = 0; i < x.data_frames; i++)
+      x.data_words.push_back(data_length());
+    x.host_id = {8'h10 + 8'(side), 8'(random32()), 8'h01};
+    x.target_alias = {8'h20 + 8'(side), 8'(random32() % 8), 8'h02};
+    x.host_alias = {8'h30 + 8'(1 - side), 8'(random32()), 8'h03};
+    x.target_id = {8'h40 + 8'(1 - side), 8'(random32() % 8), 8'h04};
+    x.ox_host = free_ox(side, x.host_id, x.target_alias, x.ctx_host);
+    x.ox_target = free_ox(1 - side, x.host_alias, x.target_id, x.ctx_target);
+    x.rx_host = random32();
+    x.rx_target = random32();
+    if (x.rx_host == 16'hFFFF)
+      x.rx_host = 16'h0001;
+    if (x.rx_target == 16'hFFFF)
+      x.rx_target = 16'h0002;
+    x.seq_host = 8'(random32());
+    x.seq_target = x.seq_host + 8'h80;
+    x.fcp_dl = 32'(x.data_frames) * 2048;
+    x.cdb = {x.write ? 8'h2A : 8'h28, 8'h00, 32'(random32()), 8'h00, 16'(x.data_frames * 4), 8'h00, 48'h0};
+    // The doubled CDB hash cancels in the pending index, so the LUN picks a free entry.
+    repeat (1000) begin
+      x.lun = {16'(random32()), 48'h0};
+      sig = signature(x.lun, x.cdb, x.fcp_dl, lane_origin(host_tx(x)));
+      if (!live_pending[pending_index(sig)])
+        break;
+    end
+    if (live_pending[pending_index(sig)])
+      fail("no free pending index for a workload command");
+    x.pending = pending_index(sig);
+    if (debug)
+      $display("%0.3f ns exchange %0d side %0d write %0b pending %02h live %0b", $realtime, x.id, side, write,
+               x.pending, live_pending[x.pending]);
+    live_pending[x.pending] = 1;
+    live_ctx[side][x.ctx_host] = 1;
+    live_ctx[1 - side][x.ctx_target] = 1;
+    live_exchanges++;
+    commands_started++;
+    exchanges.push_back(x);
+    f = make_command(x.host_id, x.target_alias, x.ox_host, x.seq_host, x.lun, x.cdb, x.fcp_dl);
+    f.exchange = x.id;
+    f.step = STEP_COMMAND;
+    foreach (x.data_words[i])
+      promised_words[data_lane(x)] += x.data_words[i] + 9;
+    // commands go ahead of queued data, as a switch port interleaves them
+    register_frame(f);
+    lane_frames[host_tx(x)].push_front(f);
+  endfunction
+
+  function automatic int data_lane(tb_exchange x);
+    return x.write ? host_tx(x) : target_tx(x);
+  endfunction
+
+  function automatic void data_queued(tb_exchange x);
+    foreach (x.data_words[i])
+      promised_words[data_lane(x)] -= x.data_words[i] + 9;
+  endfunction
+
+  // Called when the EOF of a workload frame is captured.
+  function automatic void frame_on_line_done(int n, tb_frame f);
+    tb_exchange x;
+    tb_frame next;
+    real at;
+    if (f.exchange < 0)
+      return;
+    x = exchanges[f.exchange];
+    at = $realtime;
+    case (f.step)
+      STEP_COMMAND: begin
+        next = make_command(x.host_alias, x.target_id, x.ox_target, x.seq_host, x.lun, x.cdb, x.fcp_dl);
+        next.exchange = x.id;
+        next.step = STEP_COMMAND_COPY;
+        next.not_before_ns = at + SWITCH_LATENCY_NS;
+        next.expect_flag(FLAG_PAIRED, 1);
+        send(target_rx(x), next);
+      end
+      STEP_COMMAND_COPY: begin
+        if (debug)
+          $display("%0.3f ns exchange %0d copy ended, pending %02h free", $realtime, x.id, x.pending);
+        live_pending[x.pending] = 0;
+        if (!x.write)
+          data_queued(x);
+        if (x.write) begin
+          next = make_data(x.target_id, x.host_alias, 1, x.ox_target, x.rx_target, x.seq_target, 0, 3, 8'h05);
+          next.last_of_sequence = 1;
+          next.exchange = x.id;
+          next.step = STEP_TARGET;
+          next.not_before_ns = at + TARGET_LATENCY_NS;
+          send(target_tx(x), next);
+        end else begin
+          for (int i = 0; i < x.data_frames; i++) begin
+            next = make_data(x.target_id, x.host_alias, 1, x.ox_target, x.rx_target, x.seq_target, 16'(i),
+                             x.data_words[i]);
+            next.exchange = x.id;
+            next.step = STEP_TARGET;
+            next.not_before_ns = at + TARGET_LATENCY_NS;
+            send(target_tx(x), next);
+          end
+          next = make_data(x.target_id, x.host_alias, 1, x.ox_target, x.rx_target, x.seq_target + 8'h01, 0, 6,
+                           8'h07);
+          next.last_of_sequence = 1;
+          next.exchange = x.id;
+          next.step = STEP_TARGET;
+          next.not_before_ns = at + TARGET_LATENCY_NS;
+          send(target_tx(x), next);
+        end
+      end
+      STEP_TARGET: begin
+        next = new();
+        next.data = f.data;
+        next.k = f.k;
+        next.err = f.err;
+        rewrite_header(next, x.target_alias, x.host_id, x.ox_host, x.rx_host);
+        next.exchange = x.id;
+        next.step = STEP_TARGET_COPY;
+        next.last_of_sequence = f.last_of_sequence;
+        next.not_before_ns = at + SWITCH_LATENCY_NS;
+        next.expect_flag(FLAG_PEER_VALID, 1);
+        send(host_rx(x), next);
+      end
+      STEP_TARGET_COPY: begin
+        if (f.last_of_sequence && x.write && x.copies_seen == 0) begin
+          x.copies_seen = 1;
+          data_queued(x);
+          for (int i = 0; i < x.data_frames; i++) begin
+            next = make_data(x.host_id, x.target_alias, 0, x.ox_host, x.rx_host, x.seq_host + 8'h01, 16'(i),
+                             x.data_words[i]);
+            next.exchange = x.id;
+            next.step = STEP_HOST_DATA;
+            next.last_of_sequence = i == x.data_frames - 1;
+            next.not_before_ns = at + TARGET_LATENCY_NS;
+            send(host_tx(x), next);
+          end
+        end else if (f.last_of_sequence) begin
+          live_ctx[x.side][x.ctx_host] = 0;
+          live_ctx[1 - x.side][x.ctx_target] = 0;
+          live_exchanges--;
+        end
+      end
+      STEP_HOST_DATA: begin
+        next = new();
+        next.data = f.data;
+        next.k = f.k;
+        next.err = f.err;
+        rewrite_header(next, x.host_alias, x.target_id, x.ox_target, x.rx_target);
+        next.exchange = x.id;
+        next.step = STEP_HOST_DATA_COPY;
+        next.last_of_sequence = f.last_of_sequence;
+        next.not_before_ns = at + SWITCH_LATENCY_NS;
+        next.expect_flag(FLAG_PEER_VALID, 1);
+        send(target_rx(x), next);
+      end
+      STEP_HOST_DATA_COPY: begin
+        if (f.last_of_sequence) begin
+          next = make_data(x.target_id, x.host_alias, 1, x.ox_target, x.rx_target, x.seq_target + 8'h01, 0, 6,
+                           8'h07);
+          next.last_of_sequence = 1;
+          next.exchange = x.id;
+          next.step = STEP_TARGET;
+          next.not_before_ns = at + TARGET_LATENCY_NS;
+          send(target_tx(x), next);
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // The switch rewrites S_ID, D_ID, OX_ID and RX_ID, and the CRC with them.
+  function automatic void rewrite_header(tb_frame f, logic [23:0] s_id, logic [23:0] d_id, logic [15:0] ox_id,
+                                         logic [15:0] rx_id);
+    f.data[1] = {f.data[1][31:24], d_id};
+    f.data[2] = {f.data[2][31:24], s_id};
+    f.data[5] = {ox_id, rx_id};
+    fix_crc(f);
+  endfunction
+
+  // A data lane that runs short gets a new exchange whose data will land on it.
+  function automatic void keep_lanes_busy(int low_words);
+    bit write;
+    for (int lane = 0; lane < LANES; lane += 2) begin
+      if (queued_words(lane) + promised_words[lane] < low_words && live_exchanges < 40) begin
+        write = workload_mixed ? random32() % 2 : 0;
+        start_exchange(write ? lane / 2 : 1 - lane / 2, write);
+      end
+    end
+  endfunction
+
+  task automatic run_workload();
+    real phase_end;
+    real deadline;
+    real pct;
+    $display("workload: maximum-length data frames on all lanes");
+    occupancy_on = 1;
+    workload_mixed = 0;
+    phase_end = $realtime + 60000.0;
+    while ($realtime < phase_end) begin
+      keep_lanes_busy(3000);
+      #200;
+    end
+    $display("workload: mixed lengths, reads and writes");
+    workload_mixed = 1;
+    phase_end = $realtime + 90000.0;
+    while ($realtime < phase_end) begin
+      keep_lanes_busy(2400);
+      #100;
+    end
+    occupancy_on = 0;
+    deadline = $realtime + 150000.0;
+    while (live_exchanges > 0 && $realtime < deadline)
+      #500;
+    if (live_exchanges > 0)
+      fail($sformatf("%0d exchanges never completed", live_exchanges));
+  endtask
+
+  function automatic void conclude_workload();
+    real pct;
+    if (model.pairs != commands_started)
+      fail($sformatf("%0d commands paired of %0d sent", model.pairs, commands_started));
+    pct = offered == 0 ? 0.0 : 100.0 * received / offered;
+    $display("exchanges %0d, frames per lane %0d %0d %0d %0d, evictions %0d %0d", commands_started,
+             lane_frames_sent[0], lane_frames_sent[1], lane_frames_sent[2], lane_frames_sent[3],
+             model.evictions[0], model.evictions[1]);
+    for (int n = 0; n < LANES; n++)
+      $display("lane %0d: frame words and minimum gaps on %0.1f%% of the words while traffic was offered", n,
+               100.0 * occupancy_busy[n] / occupancy_edges[n]);
+    $display("FIGURE line_rate_pct %0.2f", pct);
+    if (pct < 100.0)
+      fail($sformatf("line rate %0.2f%% below 100%%", pct));
+  endfunction
+
+  // LATENCY
+  task automatic run_latency();
+    tb_frame f;
+    logic [15:0] ox;
+    logic [63:0] lun;
+    logic [127:0] cdb;
+    latency_check = 1;
+    for (int round = 0; round < 3; round++) begin
+      if (round == 2) begin
+        for (int n = 0; n < LANES; n++)
+          set_offset(n, 5 * n + 3);
+      end
+      for (int n = 0; n < LANES; n++) begin
+        f = make_data(24'h0A0000 + 24'(n), 24'h0B0000, n % 2, 16'(16'h100 * round + n), 16'h0005, 8'h01, 0,
+                      random_range(0, 40));
+        send_and_wait(n, f);
+        #(150 * core_period_ns);
+      end
+      for (int side = 0; side < 2; side++) begin
+        lun = {32'h00010000, 32'(round)};
+        cdb = {8'h28, 24'h0, 32'(random32()), 64'h10};
+        ox = 16'h2000 + 16'(16 * round + side);
+        f = make_command(24'h0C0000, 24'h0D0000 + 24'(side), ox, 8'h01, lun, cdb, 32'h1000);
+        f.expect_flag(FLAG_FCP_CMND, 1);
+        send_and_wait(2 * side, f);
+        #(150 * core_period_ns);
+        f = make_command(24'h0E0000, 24'h0F0000 + 24'(side), ox, 8'h01, lun, cdb, 32'h1000);
+        f.expect_flag(FLAG_PAIRED, 1);
+        send_and_wait(side == 0 ? 3 : 1, f);
+        #(150 * core_period_ns);
+      end
+    end
+  endtask
+
+  // DESKEW
+  int deskew_groups = 0;
+
+  task automatic run_deskew();
+    real periods[4];
+    real shifts[4];
+    int plan[4][4];
+    real ppm[4];
+    int spread;
+    logic [31:0] value;
+    bit slverr;
+    tb_frame f;
+    int group;
+    plan = '{'{18, 12, 6, 0}, '{6, 18, 0, 12}, '{12, 0, 18, 6}, '{0, 6, 12, 18}};
+    ppm = '{0.0, 100.0, -100.0, 0.0};
+    group = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int n = 0; n < LANES; n++)
+        set_offset(n, plan[phase][n]);
+      for (int n = 0; n < LANES; n++) begin
+        periods[n] = RCLK_PERIOD_NS * (1.0 + ppm[phase] * 1.0e-6);
+        shifts[n] = (OFFSET_MAX - plan[phase][n]) * core_period_ns + 0.37 * phase;
+      end
+      $display("deskew: offsets %0d %0d %0d %0d, rclk %0.4f ns", plan[phase][0], plan[phase][1], plan[phase][2],
+               plan[phase][3], periods[0]);
+      restart_rclks(periods, shifts);
+      for (int frame = 0; frame < 3; frame++) begin
+        for (int n = 0; n < LANES; n++) begin
+          f = make_data(24'h500000 + 24'(n), 24'h600000, 0, 16'(16'h300 + 16 * phase + frame), 16'h0007,
+                        8'(phase), 16'(frame), 528);
+          f.group = group;
+          f.start_edge = 20;
+          send(n, f, 2);
+        end
+        group++;
+      end
+      wait_lanes_idle();
+      wait_records();
+      for (int n = 0; n < LANES; n++) begin
+        apb_read(ADDR_LANE_DROPS + 12'(4 * n), value, slverr);
+        if (value !== 32'h0 || slverr)
+          fail($sformatf("deskew phase %0d: LANE_DROPS%0d reads %0d", phase, n, value));
+      end
+    end
+    deskew_groups = group;
+  endtask
+
+  function automatic void conclude_deskew();
+    int spread;
+    spread = 0;
+    for (int g = 0; g < deskew_groups; g++) begin
+      if (!group_members.exists(g) || group_members[g] != LANES) begin
+        fail($sformatf("deskew group %0d has %0d records", g, group_members.exists(g) ? group_members[g] : 0));
+      end else if (group_max[g] - group_min[g] > spread) begin
+        spread = int'(group_max[g] - group_min[g]);
+      end
+    end
+    $display("FIGURE deskew_spread_cycles %0d", spread);
+    if (spread > DESKEW_LIMIT)
+      fail($sformatf("deskew spread %0d cycles, limit %0d", spread, DESKEW_LIMIT));
+  endfunction
+
+  // BACKGROUND TRAFFIC FOR THE RESET RUNS
+  bit background_on = 0;
+  int background_count = 0;
+
+  // Every frame opens its own exchange, so its flags do not depend on what a reset removed.
+  function automatic tb_frame background_frame(int n);
+    tb_frame f;
+    logic [15:0] ox;
+    logic [8:0] index;
+    ox = free_ox(n / 2, 24'h700000 + 24'(n), 24'h710000 + 24'(background_count), index);
+    live_ctx[n / 2][index] = 1;
+    f = make_data(24'h700000 + 24'(n), 24'h710000 + 24'(background_count), 0, ox, 16'hFFFF, 8'h01, 0,
+                  random_range(0, 60));
+    background_count++;
+    return f;
+  endfunction
+
+  task automatic run_background();
+    while (background_on) begin
+      for (int n = 0; n < LANES; n++)
+        if (queued_words(n) < 80)
+          send(n, background_frame(n), random_range(2, 8));
+      #100;
+    end
+  endtask
+
+  // Exchanges use fresh indexes until the table is half full, then start again.
+  function automatic void recycle_indexes();
+    for (int e = 0; e < 2; e++)
+      for (int i = 0; i < 512; i++)
+        live_ctx[e][i] = 0;
+  endfunction
+
+  // CORE RESET
+  task automatic run_reset_core();
+    logic [31:0] value;
+    logic [31:0] status;
+    bit slverr;
+    int waits;
+    bit abandoned;
+    real assert_ns;
+    real release_ns;
+    real ready_ns;
+    real sync_ns;
+    int expected_words;
+    int offsets[4];
+    tb_frame f;
+    logic [63:0] lun;
+    logic [127:0] cdb;
+    offsets = start_offsets;
+    background_on = 1;
+    fork
+      run_background();
+    join_none
+    #15000;
+
+    // access cut by the reset
+    fork
+      begin
+        apb_transfer(0, ADDR_FRAMES, '0, value, slverr, waits, abandoned);
+        if (!slverr)
+          fail($sformatf("read of FRAMES0 cut by core reset ended without PSLVERR (%0d wait states)", waits));
+      end
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #3;
+        assert_ns = $realtime;
+        for (int n = 0; n < LANES; n++)
+          disturb(n, assert_ns, 1.0e13);
+        assert_core_reset();
+      end
+    join
+    #(30 * core_period_ns);
+
+    // accesses during the reset
+    apb_read(ADDR_STATUS, status, slverr);
+    if (slverr || status[1:0] !== 2'b10)
+      fail($sformatf("STATUS during core reset reads %08h, PSLVERR %0b, expected core_in_reset only", status, slverr));
+    apb_read(ADDR_FRAMES + 12'h4, value, slverr);
+    if (!slverr)
+      fail("FRAMES1 read during core reset ended without PSLVERR");
+    apb_write(ADDR_LANE_OFFSET, 32'h3, slverr);
+    if (!slverr)
+      fail("LANE_OFFSET0 write during core reset ended without PSLVERR");
+    check_read(ADDR_ID, ID_VALUE, 0, "ID during core reset");
+
+    // release, then an access in the first cycle after it
+    @(negedge core_clk);
+    rst_core_n = 1'b1;
+    release_ns = $realtime;
+    lane_word_log_on = 1;
+    lane_word_log_from = release_ns;
+    lane_word_log_to = 1.0e13;
+    for (int n = 0; n < LANES; n++)
+      lane_word_log_count[n] = 0;
+    apb_write(ADDR_LANE_OFFSET, 32'h5, slverr);
+    if (!slverr)
+      fail("LANE_OFFSET0 write in the first pclk cycle after core reset ended without PSLVERR");
+    apb_read(ADDR_LANE_DROPS, value, slverr);
+    if (!slverr)
+      fail("LANE_DROPS0 read before core_ready ended without PSLVERR");
+    wait_core_ready(ready_ns);
+    lane_word_log_to = ready_ns;
+    sync_ns = ready_ns - release_ns;
+    $display("core reset: core_ready %0.0f ns (%0.0f cycles) after release", sync_ns, sync_ns / core_period_ns);
+    if (sync_ns < 512 * core_period_ns)
+      fail($sformatf("core_ready %0.0f ns after release, before a 512-entry sweep could end", sync_ns));
+    close_disturbances(ready_ns);
+
+    // configuration kept in pclk and loaded again
+    for (int n = 0; n < LANES; n++)
+      check_read(ADDR_LANE_OFFSET + 12'(4 * n), offsets[n], 0, "offset after core reset");
+    check_read(ADDR_WINDOW, 300, 0, "window after core reset");
+    for (int n = 0; n < LANES; n++) begin
+      apb_read(ADDR_LANE_DROPS + 12'(4 * n), value, slverr);
+      expected_words = lane_word_log_count[n];
+      $display("core reset: LANE_DROPS%0d %0d, words captured between release and core_ready %0d", n, value,
+               expected_words);
+      if (slverr || value > expected_words + 16 || value + 16 < expected_words)
+        fail($sformatf("LANE_DROPS%0d reads %0d after core reset, %0d words arrived while not ready", n, value,
+                       expected_words));
+    end
+    lane_word_log_on = 0;
+    #20000;
+    background_on = 0;
+    wait_lanes_idle();
+    wait_records();
+
+    // window reloaded: 300 cycles pairs at 150 and not at 450
+    recycle_indexes();
+    lun = 64'h0002000000000000;
+    for (int i = 0; i < 2; i++) begin
+      cdb = {8'h28, 24'h0, 32'h5000 + 32'(i), 64'h20};
+      f = make_command(24'h810000, 24'h820000, 16'h0100 + 16'(i), 8'h01, lun, cdb, 32'h800);
+      send_and_wait(0, f);
+      #((i == 0 ? 150 : 450) * core_period_ns);
+      f = make_command(24'h830000, 24'h840000, 16'h0200 + 16'(i), 8'h01, lun, cdb, 32'h800);
+      f.expect_flag(FLAG_PAIRED, i == 0);
+      send_and_wait(3, f);
+    end
+    lane_drops_free = 1;
+  endtask
+
+  // PCLK RESET
+  task automatic run_reset_pclk();
+    logic [31:0] value;
+    bit slverr;
+    real assert_ns;
+    real ready_ns;
+    int offsets[4];
+    tb_frame f;
+    logic [63:0] lun;
+    logic [127:0] cdb;
+    offsets = start_offsets;
+    background_on = 1;
+    fork
+      run_background();
+    join_none
+    #15000;
+
+    // reset in the middle of an access
+    fork
+      begin
+        int waits;
+        bit abandoned;
+        apb_transfer(0, ADDR_PAIRS, '0, value, slverr, waits, abandoned);
+      end
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #2;
+        assert_ns = $realtime;
+        for (int n = 0; n < LANES; n++) begin
+          disturb(n, assert_ns - 2000.0, 1.0e13);
+          offset_low[n] = 0;
+        end
+        rst_pclk_n = 1'b0;
+      end
+    join
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    #(10 * PCLK_PERIOD_NS);
+    @(negedge pclk);
+    rst_pclk_n = 1'b1;
+
+    // first cycle after the reset: enable the lanes again
+    apb_write(ADDR_CONTROL, 32'hF, slverr, 1);
+    if (slverr)
+      fail("CONTROL write in the first pclk cycle after rst_pclk_n ended with PSLVERR");
+    apb_read(ADDR_CONTROL, value, slverr);
+    if (value !== 32'hF) begin
+      fail($sformatf("CONTROL reads %08h after the write in the first cycle after rst_pclk_n", value));
+      set_enables(4'hF);
+    end
+    check_read(ADDR_ID, ID_VALUE, 0, "ID after pclk reset");
+    wait_core_ready(ready_ns);
+    for (int n = 0; n < LANES; n++) begin
+      check_read(ADDR_LANE_OFFSET + 12'(4 * n), 0, 0, "offset after pclk reset");
+      offset_high[n] = offsets[n];
+    end
+    check_read(ADDR_WINDOW, 15'h7FFF, 0, "window after pclk reset");
+    model.window = 15'h7FFF;
+    window_written = 15'h7FFF;
+    #(2000);
+    close_disturbances($realtime);
+    for (int n = 0; n < LANES; n++)
+      offset_high[n] = 0;
+    #20000;
+    background_on = 0;
+    wait_lanes_idle();
+    wait_records();
+
+    // window back at its reset value: a copy 400 cycles late still pairs
+    recycle_indexes();
+    lun = 64'h0003000000000000;
+    cdb = {8'h28, 24'h0, 32'h6000, 64'h30};
+    f = make_command(24'h910000, 24'h920000, 16'h0300, 8'h01, lun, cdb, 32'h800);
+    send_and_wait(2, f);
+    #(400 * core_period_ns);
+    f = make_command(24'h930000, 24'h940000, 16'h0400, 8'h01, lun, cdb, 32'h800);
+    f.expect_flag(FLAG_PAIRED, 1);
+    send_and_wait(1, f);
+  endtask
+
+  // LANE RESETS
+  task automatic run_reset_lane();
+    logic [31:0] value;
+    bit slverr;
+    real assert_ns;
+    real release_ns;
+    real reach_ns;
+    tb_frame f;
+    int offsets[4];
+    offsets = start_offsets;
+    background_on = 1;
+    fork
+      run_background();
+    join_none
+    #8000;
+    for (int step = 0; step < 3 * LANES; step++) begin
+      int n;
+      n = step % LANES;
+      // wait until lane n is inside a frame
+      while (!parser[n].in_frame || $realtime - parser[n].current.sof_ns < 200.0)
+        rclk_edge(n, 1);
+      #3;
+      assert_ns = $realtime;
+      reach_ns = assert_ns - (offsets[n] + RELEASE_LATENCY + 8) * core_period_ns;
+      if (parser[n].current.sof_ns > reach_ns)
+        parser[n].current.optional = 1;
+      parser[n].cut(assert_ns);
+      while (parser[n].ended.size() > 0) begin
+        ref_frame cut;
+        cut = parser[n].ended.pop_front();
+        cut.eof_low = 0;
+        cut.eof_high = 64'hFFFFFFFF;
+        expect_q[n].push_back(cut);
+        if (!cut.optional)
+          offered++;
+      end
+      rst_rclk_n[n] = 1'b0;
+      #(8 * RCLK_PERIOD_NS);
+      rclk_edge(n, 0);
+      f = background_frame(n);
+      lane_frames[n].push_front(f);
+      register_frame(f);
+      f.gap_before = 0;
+      rst_rclk_n[n] = 1'b1;
+      release_ns = $realtime;
+      disturb(n, release_ns, release_ns + 4 * RCLK_PERIOD_NS);
+      fork
+        begin
+          apb_read(ADDR_LANE_DROPS + 12'(4 * n), value, slverr);
+          if (slverr || value !== 0)
+            fail($sformatf("LANE_DROPS%0d in the first pclk cycle after rst_rclk%0d_n: %0d, PSLVERR %0b", n, n,
+                           value, slverr));
+        end
+      join_none
+      #(4000.0 + random_range(0, 3000));
+    end
+    #5000;
+    background_on = 0;
+  endtask
+
+  // ERRORS
+  task automatic run_errors();
+    tb_frame f;
+    logic [23:0] host;
+    logic [23:0] target;
+    logic [15:0] ox;
+    logic [15:0] other_ox;
+    logic [15:0] bad_ox;
+    logic [15:0] count;
+    logic [31:0] value;
+    bit slverr;
+    host = 24'h0A0101;
+    target = 24'h0B0202;
+    ox = 16'h1234;
+    count = 0;
+
+    // live exchange X, and Y at the index that a bit error in X's OX_ID reaches
+    bad_ox = ox ^ 16'h0010;
+    other_ox = ox_for_index(24'h0C0303, target, ctx_index({host, target, bad_ox}));
+    f = make_data(host, target, 0, ox, 16'hFFFF, 8'h01, count++, 12);
+    f.expect_flag(FLAG_NEW_EXCHANGE, 1);
+    send_and_wait(0, f);
+    f = make_data(24'h0C0303, target, 0, other_ox, 16'hFFFF, 8'h01, 0, 12);
+    f.expect_flag(FLAG_NEW_EXCHANGE, 1);
+    send_and_wait(0, f);
+
+    // CRC error with X's key and a later SEQ_CNT
+    f = make_data(host, target, 0, ox, 16'hFFFF, 8'h01, count + 5, 12);
+    f.data[9] ^= 32'h00000100;
+    f.expect_flag(FLAG_CRC_ERROR, 1);
+    send_and_wait(0, f);
+    send_and_wait(0, clean_next(host, target, ox, count));
+
+    // header bit error that lands on Y's index
+    f = make_data(host, target, 0, ox, 16'hFFFF, 8'h01, count, 12);
+    f.data[5] ^= {16'h0010, 16'h0};
+    f.expect_flag(FLAG_CRC_ERROR, 1);
+    send_and_wait(0, f);
+    send_and_wait(0, clean_next(host, target, ox, count));
+    f = make_data(24'h0C0303, target, 0, other_ox, 16'hFFFF, 8'h01, 1, 12);
+    f.expect_mask = 12'h0F0;
+    f.expect_value = 12'h000;
+    send_and_wait(0, f);
+
+    // code errors on header words and on the EOF
+    f = make_data(host, target, 0, ox, 16'hFFFF, 8'h01, count + 3, 12);
+    f.err[4] = 1'b1;
+    f.expect_flag(FLAG_CODE_ERROR, 1);
+    send_and_wait(0, f);
+    f = make_data(host, target, 0, ox, 16'hFFFF, 8'h02, 0, 12);
+    f.k[2] = 4'b0100;
+    f.expect_flag(FLAG_CODE_ERROR, 1);
+    send_and_wait(0, f);
+    f = make_data(host, target, 0, ox, 16'hFFFF, 8'h02, 0, 12);
+    f.err[f.data.size() - 1] = 1'b1;
+    f.expect_flag(FLAG_CODE_ERROR, 1);
+    send_and_wait(0, f);
+    send_and_wait(0, clean_next(host, target, ox, count));
+
+    // runts
+    f = make_data(host, target, 0, ox, 16'hFFFF, 8'h03, 0, 0);
+    f.data = '{f.data[0], f.data[1], f.data[2], f.data[3], f.data[f.data.size() - 1]};
+    f.k = '{4'b1000, 4'b0000, 4'b0000, 4'b0000, 4'b1000};
+    f.err = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+    f.expect_flag(FLAG_TRUNCATED, 1);
+    send_and_wait(0, f);
+    f = make_data(host, target, 0, ox, 16'hFFFF, 8'h03, 0, 0);
+    f.data.delete(f.data.size() - 2);
+    f.k.delete(f.k.size() - 2);
+    f.err.delete(f.err.size() - 2);
+    f.expect_flag(FLAG_TRUNCATED, 1);
+    send_and_wait(0, f);
+    f = new();
+    f.push(WORD_SOFI3, 4'b1000);
+    f.push(WORD_EOFT, 4'b1000);
+    f.expect_flag(FLAG_TRUNCATED, 1);
+    send_and_wait(2, f);
+    send_and_wait(0, clean_next(host, target, ox, count));
+
+    // SOF before EOF
+    f = make_data(host, target, 0, ox, 16'hFFFF, 8'h04, 0, 30);
+    repeat (20) begin
+      f.data.pop_back();
+      f.k.pop_back();
+      f.err.pop_back();
+    end
+    f.expect_flag(FLAG_TRUNCATED, 1);
+    send(0, f, 2);
+    send_and_wait(0, clean_next(host, target, ox, count), 0);
+
+    // too long, one of them past the sof_delta range
+    f = make_data(24'h0D0404, target, 0, 16'h0042, 16'hFFFF, 8'h01, 0, 529);
+    f.expect_flag(FLAG_TRUNCATED, 1);
+    send_and_wait(1, f);
+    f = make_data(24'h0D0404, target, 0, 16'h0043, 16'hFFFF, 8'h01, 0, 700);
+    f.expect_flag(FLAG_TRUNCATED, 1);
+    send_and_wait(3, f);
+    f = make_data(24'h0D0404, target, 0, 16'h0044, 16'hFFFF, 8'h01, 0, 528);
+    f.expect_mask = 12'h700;
+    f.expect_value = 12'h000;
+    send_and_wait(3, f);
+
+    // ordered sets and errors outside frames are ignored
+    f = new();
+    f.push(WORD_R_RDY, 4'b1000);
+    f.push(WORD_ARB, 4'b1000);
+    f.push(WORD_IDLE, 4'b1000, 1'b1);
+    f.push(32'h12345678, 4'b0000);
+    f.push(WORD_EOFN, 4'b1000);
+    send(2, f);
+    send_and_wait(2, make_data(24'h0E0505, target, 0, 16'h0050, 16'hFFFF, 8'h01, 0, 20));
+
+    // lane buffer overflow from an offset above OFFSET_MAX
+    set_offset(1, 60);
+    lane_overflow_expected[1] = 1;
+    f = make_data(24'h0F0606, target, 0, 16'h0060, 16'hFFFF, 8'h01, 0, 528);
+    send(1, f);
+    wait_lanes_idle();
+    lane_overflow_expected[1] = 0;
+    #(300 * core_period_ns);
+    send_and_wait(1, make_data(24'h0F0606, target, 0, 16'h0062, 16'hFFFF, 8'h01, 0, 4));
+    set_offset(1, 0);
+    apb_read(ADDR_LANE_DROPS + 12'h4, value, slverr);
+    $display("errors: LANE_DROPS1 %0d after the overflow", value);
+    if (slverr || value == 0)
+      fail($sformatf("LANE_DROPS1 reads %0d after an overflow", value));
+
+    // later traffic still leaves
+    for (int n = 0; n < LANES; n++)
+      send(n, make_data(24'h111100 + 24'(n), target, 0, 16'h0070 + 16'(n), 16'hFFFF, 8'h01, 0, 30));
+    send_and_wait(0, clean_next(host, target, ox, count));
+    expected_lane_drops[1] = value;
+  endtask
+
+  // The next clean frame of X, which must carry no sequence or context flag.
+  function automatic tb_frame clean_next(logic [23:0] host, logic [23:0] target, logic [15:0] ox,
+                                         ref logic [15:0] count);
+    tb_frame f;
+    f = make_data(host, target, 0, ox, 16'hFFFF, 8'h01, count, 12);
+    count++;
+    f.expect_mask = 12'hFF2;
+    f.expect_value = 12'h000;
+    return f;
+  endfunction
+
+  // BACK-PRESSURE
+  task automatic run_backpressure();
+    real until_ns;
+    int burst_drops;
+    drops_allowed = 1;
+    background_on = 1;
+    fork
+      run_background();
+    join_none
+    #3000;
+    @(negedge core_clk);
+    trace_tready = 1'b0;
+    #4000;
+    @(negedge core_clk);
+    trace_tready = 1'b1;
+    #6000;
+    background_on = 0;
+    wait_lanes_idle();
+    wait_records();
+    burst_drops = dropped;
+    $display("backpressure: %0d records dropped in one stall, %0d records with loss", burst_drops, loss_records);
+    if (burst_drops == 0)
+      fail("a stall of 4 us dropped no record");
+    if (loss_records != 1)
+      fail($sformatf("%0d records with loss after one stall, expected 1", loss_records));
+
+    // random ready, no drops
+    recycle_indexes();
+    background_on = 1;
+    fork
+      run_background();
+    join_none
+    until_ns = $realtime + 20000.0;
+    while ($realtime < until_ns) begin
+      @(negedge core_clk);
+      trace_tready = random32() % 3 != 0;
+    end
+    @(negedge core_clk);
+    trace_tready = 1'b1;
+    background_on = 0;
+    wait_lanes_idle();
+    wait_records();
+    if (dropped != burst_drops)
+      fail($sformatf("%0d records dropped with trace_tready low one cycle in three", dropped - burst_drops));
+  endtask
+
+  // SEQUENCES
+  task automatic sequence_frame(int n, logic [7:0] seq_id, logic [15:0] seq_cnt, bit lost, bit out_of_order,
+                                bit new_exchange, bit responder = 0);
+    tb_frame f;
+    logic [23:0] host;
+    logic [23:0] target;
+    host = 24'h210000 + 24'(n / 2);
+    target = 24'h220000;
+    if (responder)
+      f = make_data(target, host, 1, 16'h4321, 16'h0077, seq_id, seq_cnt, 4);
+    else
+      f = make_data(host, target, 0, 16'h4321, 16'hFFFF, seq_id, seq_cnt, 4);
+    f.expect_flag(FLAG_LOST, lost);
+    f.expect_flag(FLAG_OUT_OF_ORDER, out_of_order);
+    f.expect_flag(FLAG_NEW_EXCHANGE, new_exchange);
+    f.expect_flag(FLAG_EVICTED, 0);
+    send_and_wait(n, f);
+  endtask
+
+  task automatic run_sequence();
+    for (int side = 0; side < 2; side++) begin
+      int n;
+      n = 2 * side;
+      sequence_frame(n, 8'h01, 16'd0, 0, 0, 1);
+      sequence_frame(n, 8'h01, 16'd1, 0, 0, 0);
+      sequence_frame(n, 8'h01, 16'd2, 0, 0, 0);
+      sequence_frame(n, 8'h01, 16'd4, 1, 0, 0);
+      sequence_frame(n, 8'h01, 16'd3, 0, 1, 0);
+      sequence_frame(n, 8'h01, 16'd5, 0, 0, 0);
+      sequence_frame(n, 8'h01, 16'd5, 0, 1, 0);
+      sequence_frame(n + 1, 8'h02, 16'd7, 0, 0, 0, 1);
+      sequence_frame(n + 1, 8'h02, 16'd8, 0, 0, 0, 1);
+      sequence_frame(n + 1, 8'h02, 16'd10, 1, 0, 0, 1);
+      sequence_frame(n, 8'h03, 16'hFFFF, 0, 0, 0);
+      sequence_frame(n, 8'h03, 16'h0000, 0, 0, 0);
+      sequence_frame(n, 8'h03, 16'h8000, 1, 0, 0);
+      sequence_frame(n, 8'h03, 16'h0001, 0, 1, 0);
+      sequence_frame(n, 8'h03, 16'h8001, 0, 0, 0);
+      sequence_frame(n, 8'h03, 16'h0001, 1, 0, 0);
+      sequence_frame(n, 8'h03, 16'h0002, 0, 0, 0);
+      sequence_frame(n, 8'h04, 16'h0003, 0, 0, 0);
+      sequence_frame(n, 8'h04, 16'h0002, 0, 1, 0);
+    end
+  endtask
+
+  // CORRELATION
+  int unique_cdb = 0;
+
+  function automatic logic [127:0] next_cdb();
+    unique_cdb++;
+    return {8'h2A, 24'h0, 32'(unique_cdb) * 32'h00010203, 64'h18};
+  endfunction
+
+  task automatic correlate_pair(int command_lane, logic [23:0] host, logic [15:0] ox, logic [15:0] copy_ox,
+                                logic [127:0] cdb, bit expect_pair, bit expect_ambiguous,
+                                real delay_cycles = 60.0);
+    tb_frame f;
+    f = make_command(host, 24'h330000, ox, 8'h01, 64'h0004000000000000, cdb, 32'h2000);
+    send_and_wait(command_lane, f);
+    #(delay_cycles * core_period_ns);
+    f = make_command(host + 24'h010000, 24'h340000, copy_ox, 8'h01, 64'h0004000000000000, cdb, 32'h2000);
+    f.expect_flag(FLAG_PAIRED, expect_pair);
+    f.expect_flag(FLAG_AMBIGUOUS, expect_ambiguous);
+    send_and_wait(command_lane == 0 ? 3 : 1, f);
+  endtask
+
+  task automatic response(int n, logic [23:0] s_id, logic [23:0] d_id, logic [15:0] ox, logic [7:0] seq_id,
+                          bit peer_valid, bit new_exchange = 0, bit evicted = 0, bit responder = 1);
+    tb_frame f;
+    f = make_data(s_id, d_id, responder, ox, 16'h0099, seq_id, 0, 6, 8'h07);
+    f.expect_flag(FLAG_PEER_VALID, peer_valid);
+    f.expect_flag(FLAG_NEW_EXCHANGE, new_exchange);
+    f.expect_flag(FLAG_EVICTED, evicted);
+    send_and_wait(n, f);
+  endtask
+
+  task automatic run_correlation();
+    tb_frame f;
+    logic [127:0] cdb;
+    logic [8:0] index;
+    logic [15:0] ox;
+    int edge_at;
+    int edge_past;
+    int tries;
+    real delay;
+    longint command_time;
+    longint delta;
+    int window;
+
+    // context of the command evicted before its copy arrives
+    cdb = next_cdb();
+    f = make_command(24'h400001, 24'h410001, 16'h0101, 8'h01, 64'h0005000000000000, cdb, 32'h400);
+    send_and_wait(0, f);
+    index = ctx_index({24'h400001, 24'h410001, 16'h0101});
+    ox = ox_for_index(24'h400002, 24'h410002, index);
+    f = make_data(24'h400002, 24'h410002, 0, ox, 16'hFFFF, 8'h01, 0, 8);
+    f.expect_flag(FLAG_EVICTED, 1);
+    send_and_wait(1, f);
+    f = make_command(24'h420001, 24'h430001, 16'h0201, 8'h01, 64'h0005000000000000, cdb, 32'h400);
+    f.expect_flag(FLAG_PAIRED, 1);
+    f.expect_flag(FLAG_PEER_VALID, 0);
+    send_and_wait(3, f);
+    #(40 * core_period_ns);
+    response(2, 24'h430001, 24'h420001, 16'h0201, 8'h09, 1);
+    response(1, 24'h410002, 24'h400002, ox, 8'h09, 0);
+
+    // identical commands from both sides
+    cdb = next_cdb();
+    f = make_command(24'h440001, 24'h450001, 16'h0301, 8'h01, 64'h0006000000000000, cdb, 32'h800);
+    send(0, f);
+    f = make_command(24'h460001, 24'h470001, 16'h0302, 8'h01, 64'h0006000000000000, cdb, 32'h800);
+    send_and_wait(2, f);
+    #(40 * core_period_ns);
+    f = make_command(24'h480001, 24'h490001, 16'h0303, 8'h01, 64'h0006000000000000, cdb, 32'h800);
+    f.expect_flag(FLAG_PAIRED, 1);
+    f.expect_flag(FLAG_AMBIGUOUS, 0);
+    send(3, f);
+    f = make_command(24'h4A0001, 24'h4B0001, 16'h0304, 8'h01, 64'h0006000000000000, cdb, 32'h800);
+    f.expect_flag(FLAG_PAIRED, 1);
+    f.expect_flag(FLAG_AMBIGUOUS, 0);
+    send_and_wait(1, f);
+    #(40 * core_period_ns);
+    response(2, 24'h490001, 24'h480001, 16'h0303, 8'h09, 1);
+    response(1, 24'h450001, 24'h440001, 16'h0301, 8'h09, 1);
+    response(0, 24'h4B0001, 24'h4A0001, 16'h0304, 8'h09, 1);
+    response(3, 24'h470001, 24'h460001, 16'h0302, 8'h09, 1);
+
+    // two identical commands from one side in flight
+    cdb = next_cdb();
+    f = make_command(24'h4C0001, 24'h4D0001, 16'h0401, 8'h01, 64'h0007000000000000, cdb, 32'h800);
+    send_and_wait(0, f);
+    #(100 * core_period_ns);
+    f = make_command(24'h4C0001, 24'h4D0001, 16'h0402, 8'h01, 64'h0007000000000000, cdb, 32'h800);
+    send_and_wait(0, f);
+    #(40 * core_period_ns);
+    f = make_command(24'h4E0001, 24'h4F0001, 16'h0403, 8'h01, 64'h0007000000000000, cdb, 32'h800);
+    f.expect_flag(FLAG_PAIRED, 1);
+    f.expect_flag(FLAG_AMBIGUOUS, 1);
+    send_and_wait(3, f);
+    f = make_command(24'h4E0001, 24'h4F0001, 16'h0404, 8'h01, 64'h0007000000000000, cdb, 32'h800);
+    f.expect_flag(FLAG_PAIRED, 0);
+    send_and_wait(3, f);
+    #(40 * core_period_ns);
+    response(1, 24'h4D0001, 24'h4C0001, 16'h0402, 8'h09, 1);
+    response(1, 24'h4D0001, 24'h4C0001, 16'h0401, 8'h09, 0);
+    if (model.overwrites != 1)
+      fail($sformatf("model counts %0d overwrites, the test made 1", model.overwrites));
+
+    // eviction after pairing clears the other side's link
+    cdb = next_cdb();
+    correlate_pair(0, 24'h500001, 16'h0501, 16'h0502, cdb, 1, 0);
+    #(40 * core_period_ns);
+    response(2, 24'h340000, 24'h510001, 16'h0502, 8'h09, 1);
+    response(1, 24'h330000, 24'h500001, 16'h0501, 8'h09, 1);
+    index = ctx_index({24'h500001, 24'h330000, 16'h0501});
+    ox = ox_for_index(24'h500009, 24'h330009, index);
+    f = make_data(24'h500009, 24'h330009, 0, ox, 16'hFFFF, 8'h01, 0, 8);
+    f.expect_flag(FLAG_EVICTED, 1);
+    send_and_wait(0, f);
+    #(40 * core_period_ns);
+    response(2, 24'h340000, 24'h510001, 16'h0502, 8'h0A, 0);
+
+    // window edges: age = window pairs, window + 1 does not
+    window = 100;
+    set_window(window);
+    edge_at = 0;
+    edge_past = 0;
+    tries = 0;
+    while ((edge_at < 2 || edge_past < 2) && tries < 40) begin
+      int command_lane;
+      command_lane = tries % 2 == 0 ? 0 : 2;
+      cdb = next_cdb();
+      f = make_command(24'h600000 + 24'(tries), 24'h610000, 16'h0600 + 16'(tries), 8'h01, 64'h0008000000000000,
+                       cdb, 32'h200);
+      send_and_wait(command_lane, f);
+      command_time = f.record[127:96];
+      // aim the copy's EOF at the edge, dithered by a fraction of a cycle
+      delay = (window + (tries % 4 < 2 ? 0 : 1)) * core_period_ns + (tries % 2) * 0.4 * core_period_ns -
+              (f.data.size() + 2) * RCLK_PERIOD_NS - ($realtime - f.eof_ns);
+      if (delay > 0)
+        #(delay);
+      f = make_command(24'h620000 + 24'(tries), 24'h630000, 16'h0700 + 16'(tries), 8'h01, 64'h0008000000000000,
+                       cdb, 32'h200);
+      send_and_wait(command_lane == 0 ? 3 : 1, f);
+      delta = longint'(f.record[127:96]) - command_time;
+      if (delta == window) begin
+        edge_at++;
+        if (!f.record[FLAG_PAIRED])
+          fail($sformatf("copy at age %0d = window did not pair", delta));
+      end else if (delta == window + 1) begin
+        edge_past++;
+        if (f.record[FLAG_PAIRED])
+          fail($sformatf("copy at age %0d = window + 1 paired", delta));
+      end
+      tries++;
+      #(150 * core_period_ns);
+    end
+    $display("correlation: window edge reached %0d times at the window and %0d times one past it", edge_at,
+             edge_past);
+    if (edge_at == 0 || edge_past == 0)
+      fail("the window edge was not reached from both sides");
+  endtask
+
+  // RECORD ORDER
+  task automatic run_order();
+    real periods[4];
+    real shifts[4];
+    tb_frame f;
+    int words;
+    recycle_indexes();
+    for (int round = 0; round < 6; round++) begin
+      send(1, make_data(24'h770001, 24'h780001, 0, 16'(16'h0800 + round), 16'hFFFF, 8'h01, 16'(round), 528));
+      for (int i = 0; i < 20; i++) begin
+        words = random_range(0, 24);
+        send(0, make_data(24'h770002, 24'h780002, 0, 16'(16'h0900 + 32 * round + i), 16'hFFFF, 8'h01, 0, words),
+             random_range(2, 6));
+        send(2, make_data(24'h770003, 24'h780003, 0, 16'(16'h0A00 + 32 * round + i), 16'hFFFF, 8'h01, 0,
+                          random_range(0, 100)), random_range(2, 4));
+        send(3, make_data(24'h770004, 24'h780004, 0, 16'(16'h0B00 + 32 * round + i), 16'hFFFF, 8'h01, 0, words),
+             random_range(2, 3));
+      end
+      wait_lanes_idle();
+    end
+    wait_records();
+
+    // equal EOF times: same phase on every lane, and offsets that cancel a shift
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int n = 0; n < LANES; n++) begin
+        periods[n] = RCLK_PERIOD_NS;
+        shifts[n] = phase == 0 ? 0.0 : (3 - n) * 2 * core_period_ns;
+      end
+      for (int n = 0; n < LANES; n++)
+        if (phase == 1)
+          set_offset(n, 2 * n);
+      restart_rclks(periods, shifts);
+      for (int i = 0; i < 8; i++) begin
+        words = random_range(0, 40);
+        for (int n = 0; n < LANES; n++) begin
+          f = make_data(24'h790000 + 24'(n), 24'h7A0000, 0, 16'(16'h0C00 + 64 * phase + 8 * n + i), 16'hFFFF,
+                        8'h01, 0, words);
+          f.start_edge = 10;
+          send(n, f, 3);
+        end
+      end
+      wait_lanes_idle();
+      wait_records();
+    end
+    $display("order: %0d records with the eof_time of the record before", tie_count);
+    if (tie_count == 0)
+      fail("no two records shared an eof_time");
+  endtask
+
+  // APB
+  task automatic run_apb();
+    logic [31:0] value;
+    bit slverr;
+    logic [11:0] unmapped[$];
+
+    // reset values
+    check_read(ADDR_ID, ID_VALUE, 0, "ID");
+    check_read(ADDR_CONTROL, 0, 0, "CONTROL reset");
+    check_read(ADDR_STATUS, 1, 0, "STATUS ready");
+    for (int n = 0; n < LANES; n++)
+      check_read(ADDR_LANE_OFFSET + 12'(4 * n), 0, 0, "LANE_OFFSET reset");
+    check_read(ADDR_WINDOW, 15'h7FFF, 0, "WINDOW reset");
+    check_counters("reset");
+
+    // read-back and unused bits
+    write_ok(ADDR_CONTROL, 32'hFFFFFFF5, "CONTROL");
+    check_read(ADDR_CONTROL, 32'h5, 0, "CONTROL read-back");
+    for (int n = 0; n < LANES; n++) begin
+      write_ok(ADDR_LANE_OFFSET + 12'(4 * n), 32'hABCDEF00 + 32'(17 * n + 1), "LANE_OFFSET");
+      check_read(ADDR_LANE_OFFSET + 12'(4 * n), 32'(17 * n + 1), 0, "LANE_OFFSET read-back");
+    end
+    write_ok(ADDR_WINDOW, 32'hFFFF1234, "WINDOW");
+    check_read(ADDR_WINDOW, 32'h1234, 0, "WINDOW read-back");
+    write_ok(ADDR_WINDOW, 32'h00008000, "WINDOW");
+    check_read(ADDR_WINDOW, 32'h0, 0, "WINDOW bit 15");
+    check_read(ADDR_ID | 12'h003, ID_VALUE, 0, "ID with address bits 1:0 set");
+    check_read(ADDR_CONTROL | 12'h002, 32'h5, 0, "CONTROL with address bits 1:0 set");
+
+    // read-only registers keep their value
+    apb_write(ADDR_ID, 32'h0, slverr);
+    note($sformatf("write to ID ended with PSLVERR %0b", slverr));
+    check_read(ADDR_ID, ID_VALUE, 0, "ID after a write");
+    apb_write(ADDR_FRAMES, 32'h1234, slverr);
+    note($sformatf("write to FRAMES0 ended with PSLVERR %0b", slverr));
+    check_read(ADDR_FRAMES, 0, 0, "FRAMES0 after a write");
+    apb_write(ADDR_STATUS, 32'h0, slverr);
+    check_read(ADDR_STATUS, 1, 0, "STATUS after a write");
+
+    // unmapped addresses
+    unmapped = '{12'h024, 12'h028, 12'h03C, 12'h08C, 12'h090, 12'h0FC, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      check_read(unmapped[i], 0, 1, "unmapped read");
+      apb_write(unmapped[i], 32'hFFFFFFFF, slverr);
+      if (!slverr)
+        fail($sformatf("write to unmapped %03h ended without PSLVERR", unmapped[i]));
+    end
+
+    // counters count, then clear
+    for (int n = 0; n < LANES; n++)
+      write_ok(ADDR_LANE_OFFSET + 12'(4 * n), 0, "LANE_OFFSET");
+    for (int n = 0; n < LANES; n++) begin
+      offset_low[n] = 0;
+      offset_high[n] = 0;
+    end
+    write_ok(ADDR_WINDOW, 15'h7FFF, "WINDOW");
+    set_enables(4'hF);
+    #(20 * core_period_ns);
+    for (int n = 0; n < LANES; n++) begin
+      send(n, make_data(24'hA00000 + 24'(n), 24'hA10000, 0, 16'h0D00, 16'hFFFF, 8'h01, 0, 10));
+      f_bad(n);
+    end
+    wait_lanes_idle();
+    wait_records();
+    check_counters("after traffic");
+    write_ok(ADDR_COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR");
+    model.clear_counters();
+    check_counters("after COUNTER_CLEAR");
+    apb_read(ADDR_COUNTER_CLEAR, value, slverr);
+    note($sformatf("read of COUNTER_CLEAR gave %08h, PSLVERR %0b", value, slverr));
+
+    // lanes disabled: words are discarded and make no record
+    set_enables(4'h0);
+    #(20 * core_period_ns);
+    for (int n = 0; n < LANES; n++)
+      disturb(n, $realtime, 1.0e13);
+    for (int n = 0; n < LANES; n++)
+      send(n, make_data(24'hA20000 + 24'(n), 24'hA10000, 0, 16'h0E00, 16'hFFFF, 8'h01, 0, 10));
+    wait_lanes_idle();
+    #(100 * core_period_ns);
+    for (int n = 0; n < LANES; n++)
+      if (expect_q[n].size() != 1)
+        fail($sformatf("a disabled lane %0d made a record", n));
+  endtask
+
+  function automatic void f_bad(int n);
+    tb_frame f;
+    f = make_data(24'hA00000 + 24'(n), 24'hA10000, 0, 16'h0D00, 16'hFFFF, 8'h01, 1, 10);
+    f.data[8] ^= 32'h1;
+    send(n, f);
+  endfunction
+
+  // MAIN
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period_ns))
+      ;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    debug = $test$plusargs("debug");
+    random_state = random_state ^ (64'(seed) * 64'hD1B54A32D192ED03);
+    void'(random32());
+    model = new();
+    recycle_indexes();
+    for (int n = 0; n < LANES; n++) begin
+      parser[n] = new(n);
+      lag_min[n] = 1.0e9;
+      lag_max[n] = -1.0e9;
+      rclk_period_ps[n] = to_ps(RCLK_PERIOD_NS);
+      rclk_start_ps[n] = to_ps(1.0 + 4.7 * n);
+      lane_data[n] = WORD_IDLE;
+      lane_k[n] = 4'b1000;
+      lane_err[n] = 1'b0;
+    end
+    if (crc32_words('{32'h31323334, 32'h35363738}, 2) != 32'h9AE0DAAF)
+      fail("CRC-32 of the model does not match zlib");
+    $display("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
+    fork
+      run_core_clock();
+      run_pclk();
+      run_rclk(0);
+      run_rclk(1);
+      run_rclk(2);
+      run_rclk(3);
+    join_none
+    fork
+      run_apb_master();
+    join_none
+    case (test_name)
+      "reset_core": begin
+        start_offsets = '{11, 14, 17, 12};
+        start_window = 300;
+      end
+      "reset_pclk": begin
+        start_offsets = '{4, 9, 0, 13};
+        start_window = 200;
+      end
+      "reset_lane": start_offsets = '{3, 0, 7, 5};
+      "apb": start_enables = 4'h0;
+      default: ;
+    endcase
+    bring_up();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "deskew": run_deskew();
+      "reset_core": run_reset_core();
+      "reset_pclk": run_reset_pclk();
+      "reset_lane": run_reset_lane();
+      "errors": run_errors();
+      "backpressure": run_backpressure();
+      "sequence": run_sequence();
+      "correlation": run_correlation();
+      "order": run_order();
+      "apb": run_apb();
+      default: fail({"unknown test ", test_name});
+    endcase
+    final_checks();
+    case (test_name)
+      "workload": conclude_workload();
+      "latency": $display("FIGURE eof_to_record_cycles %0d", latency_max);
+      "deskew": conclude_deskew();
+      default: ;
+    endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    #1000000.0;
+    fail("watchdog: the run did not end within 1 ms of simulated time");
+    finish_run();
+  end
+
+endmodule
