@@ -182,12 +182,16 @@ A frame is damaged when any of these holds:
 
 - CRC error: the CRC word differs from the CRC-32 of the header and payload
   (specification, section Frame parser).
-- Code error: ``laneN_err`` on any word from SOF to EOF, a K flag on any word
-  between them, or an EOF whose K flags are not ``4'b1000``.
-- Truncated: fewer than seven words between SOF and EOF, more than 535, an
-  SOF before the EOF (the frame ends there, and the new SOF starts the next
-  frame), a lane buffer overflow inside the frame, or a reset of the lane
-  (either domain) inside the frame.
+- Code error: ``laneN_err`` on any word from SOF to EOF, or a K flag on any
+  word between them.
+- Truncated: fewer than seven words between SOF and EOF, more than 535 (the
+  frame still ends at its EOF), an SOF before the EOF (the frame ends there,
+  and the new SOF starts the next frame), a lane buffer overflow inside the
+  frame, a reset of the lane (either domain) inside the frame, or the lane
+  disabled or the core leaving the ready state inside the frame.
+
+The CRC check of a frame that ends early takes its last received word as the
+CRC word, so such a frame usually also shows ``crc_error``.
 
 Trace records
 -------------
@@ -367,7 +371,8 @@ read 0 and ignore writes. An address not listed completes with
      - core
      - Bits 15:0 records dropped at a full record queue
 
-Counters are 16 bits, saturate at ``16'hFFFF``, and are cleared by
+Writes to read-only registers complete without error and change nothing.
+``COUNTER_CLEAR`` reads 0. Counters are 16 bits, saturate at ``16'hFFFF``, and are cleared by
 ``rst_core_n`` and by ``COUNTER_CLEAR``. A read returns the value at the core
 cycle in which the request arrived there.
 
@@ -398,7 +403,8 @@ edge.
    * - ``rst_rclkN_n``
      - Lane N's input registers and buffer write side clear. The core side of
        that lane buffer clears once it sees the reset. A frame in progress on
-       that lane ends as truncated. Other lanes carry on.
+       that lane ends as truncated. Other lanes carry on. A lane reset alone
+       is not a buffer overflow, so ``LANE_DROPSn`` does not count it.
    * - ``rst_core_n``
      - Everything in core_clk clears: time counter (restarts at 0), lane
        buffer read sides, parsers, merger, record queue, counters, core
@@ -421,7 +427,10 @@ APB accesses and resets:
   ``apb_pslverr``. A write so cut may or may not have taken effect before the
   reset, and the reset clears it in either case.
 - *pclk* registers are always accessible while ``rst_pclk_n`` is high.
-- The first access after any reset ends behaves as any other access.
+- The first access after any reset ends behaves as any other access, also
+  when its setup phase falls in the first pclk cycle after ``rst_pclk_n``
+  rises, while the synchronized reset is still releasing. Such an access
+  waits (``apb_pready`` low) until the register block is out of reset.
 
 Contention
 ----------

@@ -99,6 +99,8 @@ oldest word is released when
 at most one word a cycle. Its corrected time is ``ts + offset[N]``, extended
 to 32 bits from ``now``. Words of a disabled lane are read and discarded.
 Until the core is ready (see Resets) words are read, discarded and counted.
+A frame in progress when its lane is disabled, or when the core stops being
+ready, ends there as truncated (the lane pulses ``cut`` to its parser).
 
 The lanes never stall. A buffer that would overflow drops the word, and the
 next word written carries the gap bit. The parser treats a gap inside a frame
@@ -365,8 +367,9 @@ Context key, 64 bits:
 Correlator signature, 32 bits:
 
 - ``cdb_hash`` (16 bits) is the XOR of the eight 16-bit slices of FCP_CDB.
-- ``signature = lun[63:32] ^ lun[31:0] ^ {cdb_hash, cdb_hash} ^ fcp_dl ^
-  {origin, 31'b0}``, with origin 0 for A and 1 for B.
+- ``signature = lun[63:32] ^ lun[31:0] ^ {cdb_hash, 16'h0000} ^ fcp_dl ^
+  {origin, 31'b0}``, with origin 0 for A and 1 for B. The CDB hash enters
+  once, so that its bytes do not cancel in the pending index.
 - ``pending_index`` (8 bits) is the XOR of the four bytes of the signature.
 
 Context engine
@@ -537,8 +540,11 @@ EOF time), context index (9), generation (4), and the signature (32).
   and peer writes go to both engines: the command's engine gets the copy's
   context as peer, the copy's engine the command's.
 - *Scrub*: in every cycle with no request, the correlator reads the next
-  entry in turn and frees it if its age exceeds the window. Every entry is
-  visited at least once in 256 free cycles.
+  entry in turn and frees it if its age exceeds the window by more than 32
+  cycles. The scrub measures age from ``now``, and a lookup from the copy's
+  EOF time, which trails ``now`` by the release latency and the pipeline
+  (under 32 cycles), so an entry that a copy can still pair with is never
+  scrubbed. Every entry is visited at least once in 256 free cycles.
 - The window is at most ``15'h7FFF`` (411 us), so an expired entry is
   scrubbed long before its 16-bit age wraps at 822 us, provided that one
   cycle in 1,600 is free (a lookup rate far above the lanes' maximum of four
