@@ -58,11 +58,14 @@ foreach {clock chains} {core_clk {0 1 2 3 4 5 6 7} rclk0 8 rclk1 9 rclk2 10 rclk
 
 # FUNCTIONAL PORTS
 # They keep their functional budgets, so that paths through flops that are
-# not yet scan flops stay constrained.
+# not yet scan flops stay constrained. In shift the lane inputs count from
+# the mean arrival like every other port, since pin timing serves only the
+# functional hand-off from the PHY.
 foreach lane {0 1 2 3} {
+  set outside [at_mean_arrival rclk$lane]
   set lane_inputs [get_ports [list lane${lane}_data* lane${lane}_k* lane${lane}_err]]
-  set_input_delay -clock rclk$lane -max 7.5 $lane_inputs
-  set_input_delay -clock rclk$lane -min 1.0 $lane_inputs
+  set_input_delay {*}$outside -max 7.5 $lane_inputs
+  set_input_delay {*}$outside -min 1.0 $lane_inputs
 }
 
 set outside [at_mean_arrival core_clk]

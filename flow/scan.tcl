@@ -238,6 +238,18 @@ proc sync_inside {chain} {
   return [concat [lrange $inner 0 [expr {$middle - 1}]] $edge [lrange $inner $middle end]]
 }
 
+# The last flop drives scan_out, so it must be one with a reset: a flop
+# without one leaves scan_out unknown after reset in the functional mode.
+proc reset_last {chain} {
+  for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+    set inst [lindex $chain $i]
+    if {[$inst findITerm RESET_B] ne "NULL" && ![is_sync $inst]} {
+      return [concat [lreplace $chain $i $i] [list $inst]]
+    }
+  }
+  error "scan: no flop with a reset to end the chain"
+}
+
 proc output_net {inst} {
   set iterm [$inst findITerm Q]
   set net [$iterm getNet]
@@ -358,7 +370,7 @@ proc scan_stitch {} {
 
   set report {}
   dict for {chain points} $chains {
-    set order [sync_inside [u_order $points 20.0]]
+    set order [reset_last [sync_inside [u_order $points 20.0]]]
     set previous [port_net $block scan_in\[$chain\]]
     foreach inst $order {
       [$inst findITerm SCD] connect $previous

@@ -30,7 +30,6 @@ sdc = ["constraints/xcor_shift.sdc"]
 name = "lane*"
 modes = ["shift"]
 input_ns = [1.0, 7.5]
-against = "pin"
 
 [[timing.port]]
 name = "trace_*"
