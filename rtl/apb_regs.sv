@@ -63,6 +63,24 @@ module apb_regs
   assign setup = apb_psel && !apb_penable;
   assign access = apb_psel && apb_penable;
 
+  // ACCESS START
+  // An access whose setup phase fell while the synchronized reset was still
+  // low starts from its access phase instead, one cycle late.
+  logic setup_seen;
+  logic start;
+
+  assign start = setup || (access && !setup_seen);
+
+  always_ff @(posedge pclk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
+      setup_seen <= 1'b0;
+    end else if (access && apb_pready) begin
+      setup_seen <= 1'b0;
+    end else if (start) begin
+      setup_seen <= 1'b1;
+    end
+  end
+
   // CROSSING SIGNALS
   logic        req_toggle;
   logic [5:0]  req_addr;
@@ -198,7 +216,7 @@ module apb_regs
       load_needed <= 1'b1;
       load_index <= '0;
     end else begin
-      if (setup && is_core_reg) begin
+      if (start && is_core_reg) begin
         apb_pending <= 1'b1;
       end
 
@@ -252,13 +270,13 @@ module apb_regs
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
-      if (setup && is_pclk_reg) begin
+      if (start && is_pclk_reg) begin
         apb_pready <= 1'b1;
         apb_prdata <= pclk_rdata;
-      end else if (setup && !is_core_reg) begin
+      end else if (start && !is_core_reg) begin
         apb_pready <= 1'b1;
         apb_pslverr <= 1'b1;
-      end else if (setup && core_in_reset) begin
+      end else if (start && core_in_reset) begin
         apb_pready <= 1'b1;
         apb_pslverr <= 1'b1;
       end else if (core_in_reset && (apb_pending || (waiting && !req_load))) begin

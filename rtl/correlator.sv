@@ -222,7 +222,11 @@ module correlator
 
   // E2 COMPARE
   // Stores and scrubs age the entry against now, a lookup against the
-  // copy's own EOF time.
+  // copy's own EOF time. That time trails now by up to 31 cycles, so the
+  // scrub waits SCRUB_SLACK past the window to avoid freeing an entry that
+  // a copy can still pair with.
+  localparam logic [15:0] SCRUB_SLACK = 16'd32;
+
   logic        store;
   logic        lookup;
   logic        scrubbing;
@@ -245,7 +249,7 @@ module correlator
 
   assign paired = lookup && stored.valid && (stored.signature == e2_access.command.signature) && in_window;
   assign overwrote = store && live;
-  assign expired = scrubbing && stored.valid && !live;
+  assign expired = scrubbing && stored.valid && (age > {1'b0, window} + SCRUB_SLACK);
 
   // E2 UPDATE
   entry_t updated;

@@ -191,6 +191,8 @@ module frame_parser
   // FCP_CMND SIGNATURE
   // The signature is a plain XOR of FCP_LUN, the folded FCP_CDB, FCP_DL and
   // the origin, so it is accumulated word by word at payload words 0, 1 and 3 to 7.
+  // The fold enters the upper half only, since a copy in both halves would
+  // cancel in the byte XOR of the pending index.
   logic [31:0] signature;
   logic [15:0] cdb_fold;
 
@@ -205,7 +207,7 @@ module frame_parser
           signature <= signature ^ word.data;
         end
         10'd9, 10'd10, 10'd11, 10'd12: begin
-          signature <= signature ^ {cdb_fold, cdb_fold};
+          signature <= signature ^ {cdb_fold, 16'h0000};
         end
         default: begin
         end

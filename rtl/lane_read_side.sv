@@ -38,28 +38,6 @@ module lane_read_side
     logic [15:0] time_low;
   } slot_t;
 
-  // LANE RESET SEEN
-  // The write side restarts at pointer 0 after its reset. Until the read
-  // pointer has walked back to 0, every word read is stale and is discarded.
-  logic running_seen;
-  logic flush;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      running_seen <= 1'b0;
-      flush <= 1'b1;
-      cut <= 1'b0;
-    end else begin
-      running_seen <= lane_running;
-      cut <= running_seen && !lane_running;
-      if (!lane_running) begin
-        flush <= 1'b1;
-      end else if (read_gray == '0) begin
-        flush <= 1'b0;
-      end
-    end
-  end
-
   // BUFFER READ
   logic [POINTER_BITS-1:0] write_code;
   logic [POINTER_BITS-1:0] read_position;
@@ -81,15 +59,22 @@ module lane_read_side
     .q     (write_code)
   );
 
-  assign available = (write_code != read_gray) && !(flush && read_gray == '0);
-  assign discard = flush || !lane_running || !enable || !core_ready;
+  assign available = write_code != read_gray;
+  assign discard = !lane_running || !enable || !core_ready;
   assign fetch_free = !fetch_valid || push;
   assign read_enable = available && (discard || fetch_free);
   assign read_slot = storage[read_index];
   assign read_position_next = (read_position == LAST) ? FIRST : read_position + 1'b1;
 
+  // The write side restarts at FIRST after its reset, so the read pointer
+  // waits there while the lane is seen in reset. The jump is safe because the
+  // write side samples it only once it is running again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_position <= FIRST;
+      read_index <= '0;
+      read_gray <= '0;
+    end else if (!lane_running) begin
       read_position <= FIRST;
       read_index <= '0;
       read_gray <= '0;
@@ -107,7 +92,7 @@ module lane_read_side
     if (!rst_n) begin
       drop <= 1'b0;
     end else begin
-      drop <= read_enable && !flush && lane_running && enable && (!core_ready || read_slot.gap);
+      drop <= read_enable && lane_running && enable && (!core_ready || read_slot.gap);
     end
   end
 
@@ -180,6 +165,45 @@ module lane_read_side
         stage[position] <= corrected;
       end else if (pop && position < RELEASE_DEPTH - 1) begin
         stage[position] <= stage[(position + 1) % RELEASE_DEPTH];
+      end
+    end
+  end
+
+  // FRAME CUT
+  // A lane reset cuts the parser at once, since it also clears the release
+  // stage. When the lane stops being accepted, the words fetched before still
+  // go out, so the cut waits until the last of them has been popped. A frame
+  // whose EOF was fetched in time then ends normally.
+  logic                  running_seen;
+  logic                  accepting;
+  logic                  stopped;
+  logic                  cut_waiting;
+  logic [COUNT_BITS:0]   cut_ahead;     // accepted words not yet popped
+  logic [COUNT_BITS:0]   held;
+
+  assign stopped = accepting && !(enable && core_ready);
+  assign held = (COUNT_BITS + 1)'(count) + (COUNT_BITS + 1)'(fetch_valid) - (COUNT_BITS + 1)'(pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_seen <= 1'b0;
+      accepting <= 1'b0;
+      cut_waiting <= 1'b0;
+      cut_ahead <= '0;
+      cut <= 1'b0;
+    end else begin
+      running_seen <= lane_running;
+      accepting <= enable && core_ready;
+      cut <= (running_seen && !lane_running) || (lane_running && cut_waiting && cut_ahead == '0);
+      if (!lane_running) begin
+        cut_waiting <= 1'b0;
+      end else if (stopped && !cut_waiting) begin
+        cut_waiting <= 1'b1;
+        cut_ahead <= held;
+      end else if (cut_waiting && cut_ahead == '0) begin
+        cut_waiting <= 1'b0;
+      end else if (cut_waiting && pop) begin
+        cut_ahead <= cut_ahead - 1'b1;
       end
     end
   end

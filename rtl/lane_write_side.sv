@@ -110,8 +110,6 @@ module lane_write_side #(
     end
   end
 
-  // A reset of the other side can leave the distance anywhere below 2 x DEPTH,
-  // so every value from DEPTH up counts as full until the reader catches up.
   assign distance = {1'b0, write_position} - {1'b0, read_position} + (write_position < read_position ? (POINTER_BITS + 1)'(2 * DEPTH) : '0);
   assign full = distance >= (POINTER_BITS + 1)'(DEPTH);
   assign write_enable = keep && !full;
@@ -134,8 +132,14 @@ module lane_write_side #(
 
   assign write_position_next = (write_position == LAST) ? FIRST : write_position + 1'b1;
 
+  // Both pointers go back to FIRST while either side sees a reset, so the
+  // buffer restarts empty and a reset never shows as an overflow.
   always_ff @(posedge rclk or negedge rst_n) begin
     if (!rst_n) begin
+      write_position <= FIRST;
+      write_index <= '0;
+      write_gray <= '0;
+    end else if (!core_running) begin
       write_position <= FIRST;
       write_index <= '0;
       write_gray <= '0;
