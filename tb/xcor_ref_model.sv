@@ -77,7 +77,7 @@ package xcor_ref_pkg;
     cdb_hash = 16'h0000;
     for (int i = 0; i < 8; i++)
       cdb_hash = cdb_hash ^ cdb[i*16 +: 16];
-    return lun[63:32] ^ lun[31:0] ^ {cdb_hash, cdb_hash} ^ fcp_dl ^ {origin, 31'h0};
+    return lun[63:32] ^ lun[31:0] ^ {cdb_hash, 16'h0000} ^ fcp_dl ^ {origin, 31'h0};
   endfunction
 
   function automatic logic [7:0] pending_index(logic [31:0] sig);
@@ -98,7 +98,7 @@ package xcor_ref_pkg;
     real sof_ns = 0.0;  // capture of the SOF at the pin
     real eof_ns = 0.0;  // capture of the word that ended the frame
     bit ended_by_sof = 0;
-    bit forced_truncation = 0;  // lane reset or overflow inside the frame
+    bit forced_truncation = 0;  // lane reset, disable or overflow inside the frame
     bit optional = 0;  // may never reach the parser
     bit loose = 0;  // end time and header not predictable
     bit any_damage = 0;  // cut where the error bits are not specified
@@ -212,7 +212,7 @@ package xcor_ref_pkg;
       end
     endfunction
 
-    // A reset of the lane cuts the frame in progress.
+    // A reset or a disable of the lane cuts the frame in progress.
     function void cut(real t_ns);
       if (!in_frame)
         return;
@@ -244,7 +244,7 @@ package xcor_ref_pkg;
     bit paired = 0;
     bit ambiguous = 0;
     bit peer_valid = 0;
-    bit crc_free = 0;  // CRC flag of a truncated frame is not defined
+    bit crc_free = 0;  // cut at a point the bench does not know
     logic [8:0] ctx_index = 0;
     logic [3:0] ctx_generation = 0;
     logic [7:0] pending = 0;
@@ -338,15 +338,17 @@ package xcor_ref_pkg;
     endfunction
 
     // PEER PORT
-    function void peer_write(int engine, logic [8:0] index, logic [3:0] generation,
-                             logic [8:0] peer_index, logic [3:0] peer_generation);
+    // A dropped write returns 0. The caller sends the unlink of the other half.
+    function bit peer_write(int engine, logic [8:0] index, logic [3:0] generation,
+                            logic [8:0] peer_index, logic [3:0] peer_generation);
       if (ctx_valid[engine][index] && ctx_generation[engine][index] == generation) begin
         ctx_peer_valid[engine][index] = 1;
         ctx_peer_index[engine][index] = peer_index;
         ctx_peer_generation[engine][index] = peer_generation;
-      end else begin
-        peer_drops[engine]++;
+        return 1;
       end
+      peer_drops[engine]++;
+      return 0;
     endfunction
 
     function void unlink(int engine, logic [8:0] index, logic [3:0] generation,
@@ -415,6 +417,8 @@ package xcor_ref_pkg;
     // window edge. Lookup ages use the two EOF times, which are exact.
     function void correlate(ref_frame f, longint eof_time, ref_result r);
       bit origin;
+      bit command_linked;
+      bit copy_linked;
       logic [31:0] sig;
       logic [7:0] index;
       longint now_estimate;
@@ -448,10 +452,18 @@ package xcor_ref_pkg;
           r.ambiguous = pend_ambiguous[index];
           command_engine = pend_origin[index];
           copy_engine = f.lane / 2;
-          peer_write(command_engine, pend_ctx_index[index], pend_ctx_generation[index],
-                     r.ctx_index, r.ctx_generation);
-          peer_write(copy_engine, r.ctx_index, r.ctx_generation,
-                     pend_ctx_index[index], pend_ctx_generation[index]);
+          command_linked = peer_write(command_engine, pend_ctx_index[index], pend_ctx_generation[index],
+                                      r.ctx_index, r.ctx_generation);
+          copy_linked = peer_write(copy_engine, r.ctx_index, r.ctx_generation,
+                                   pend_ctx_index[index], pend_ctx_generation[index]);
+          // Both writes enter the peer ports in one cycle, so an unlink from a dropped write
+          // always comes after the other engine's write.
+          if (!command_linked)
+            unlink(copy_engine, r.ctx_index, r.ctx_generation, pend_ctx_index[index],
+                   pend_ctx_generation[index]);
+          if (!copy_linked)
+            unlink(command_engine, pend_ctx_index[index], pend_ctx_generation[index], r.ctx_index,
+                   r.ctx_generation);
         end
       end
     endfunction
@@ -464,7 +476,7 @@ package xcor_ref_pkg;
       r.crc_error = f.crc_error;
       r.code_error = f.code_error;
       r.truncated = f.truncated;
-      r.crc_free = f.truncated;
+      r.crc_free = f.loose || f.words.size() == 0;
       if (f.damaged) begin
         errors[f.lane]++;
         return r;

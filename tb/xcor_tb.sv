@@ -7,6 +7,7 @@ module xcor_tb;
   localparam int OFFSET_MAX = (xcor_pkg::LANE_BUFFER_DEPTH - 4) * 3 / 2;
   localparam int LATENCY_LIMIT = 10;
   localparam int DESKEW_LIMIT = 1;
+  localparam int FIRST_ACCESS_WAITS = 4;  // pclk cycles, the release synchronizer and margin
   localparam real RCLK_PERIOD_NS = 18.821;
   localparam real PCLK_PERIOD_NS = 20.0;
 
@@ -55,6 +56,7 @@ module xcor_tb;
     bit last_of_sequence = 0;
     bit [11:0] expect_mask = 0;
     bit [11:0] expect_value = 0;
+    bit [11:0] model_free = 0;  // flags whose value depends on an order the bench leaves free
     bit seen = 0;
     logic [127:0] record = 0;
     real eof_ns = 0.0;
@@ -109,9 +111,9 @@ module xcor_tb;
   logic core_clk = 1'b0;
   logic pclk = 1'b0;
   logic [3:0] rclk = 4'b0000;
-  logic rst_core_n = 1'b0;
-  logic rst_pclk_n = 1'b0;
-  logic [3:0] rst_rclk_n = 4'b0000;
+  logic rst_core_n = 1'b1;  // asserted at 1 ns
+  logic rst_pclk_n = 1'b1;
+  logic [3:0] rst_rclk_n = 4'b1111;
   longint rclk_period_ps[4] = '{default: 0};
   longint rclk_start_ps[4] = '{default: 0};
   bit rclk_restart[4] = '{default: 0};
@@ -348,6 +350,7 @@ module xcor_tb;
   real disturb_from[4][$];
   real disturb_to[4][$];
   bit lane_overflow_expected[4] = '{default: 0};
+  bit core_cut_any_damage = 0;  // a core reset cut leaves only some damage bit defined
   int lane_word_log_count[4] = '{default: 0};
   bit lane_word_log_on = 0;
   real lane_word_log_from = 0.0;
@@ -932,12 +935,15 @@ module xcor_tb;
                f.describe(), eof_time, record[11:0], {result.flags(), 1'b0}, result.ctx_index,
                result.ctx_generation, result.pending);
     mask = 11'h7FF;
+    if (f.tag >= 0 && f.tag < frames_by_tag.size())
+      mask = mask & ~frames_by_tag[f.tag].model_free[11:1];
     if (result.crc_free)
       mask[FLAG_CRC_ERROR - 1] = 1'b0;
     if (f.any_damage) begin
       mask[FLAG_CRC_ERROR - 1] = 1'b0;
       mask[FLAG_CODE_ERROR - 1] = 1'b0;
-      mask[FLAG_TRUNCATED - 1] = 1'b0;
+      if (core_cut_any_damage)
+        mask[FLAG_TRUNCATED - 1] = 1'b0;
       note($sformatf("%s cut by a disabled lane or a reset: record flags %03h", f.describe(), record[11:0]));
     end
     got = record[11:1];
@@ -945,7 +951,7 @@ module xcor_tb;
       fail($sformatf("%s at eof_time %0d: flags %03h, model %03h under mask %03h", f.describe(), eof_time,
                      record[11:0], {result.flags() & mask, record[0]}, {mask, 1'b1}));
     if (result.crc_free && record[FLAG_CRC_ERROR])
-      note($sformatf("truncated %s also has crc_error", f.describe()));
+      note($sformatf("%s has crc_error, which is not checked for it", f.describe()));
     if (!f.loose) begin
       if (record[95:86] > f.sof_delta + f.sof_slack || record[95:86] + f.sof_slack < f.sof_delta)
         fail($sformatf("%s: sof_delta %0d, expected %0d +/- %0d", f.describe(), record[95:86], f.sof_delta,
@@ -1008,13 +1014,17 @@ module xcor_tb;
     found = -1;
     for (int i = 0; i < expect_q[lane].size(); i++) begin
       ref_frame candidate;
+      bit cut_after_eof;
       candidate = expect_q[lane][i];
-      if (strict_match(candidate, record)) begin
+      // A clean frame near a reset or a disable may have been cut although its EOF had
+      // been captured, and then it can also match by its eof_time.
+      cut_after_eof = candidate.optional && !candidate.damaged && record[10:8] != 3'b000;
+      if (strict_match(candidate, record) && !cut_after_eof) begin
         found = i;
         break;
       end
-      // A frame cut by a lane reset ends as truncated. One cut by a core reset or a
-      // disabled lane is not specified beyond being damaged.
+      // A frame cut by a lane reset, a disable or a pclk reset ends as truncated. One cut by
+      // a core reset is not specified beyond being damaged.
       if ((candidate.loose && record[FLAG_TRUNCATED]) ||
           (!candidate.loose && candidate.optional && record[10:8] != 3'b000)) begin
         if (!candidate.loose) begin
@@ -1230,7 +1240,7 @@ module xcor_tb;
     x.seq_target = x.seq_host + 8'h80;
     x.fcp_dl = 32'(x.data_frames) * 2048;
     x.cdb = {x.write ? 8'h2A : 8'h28, 8'h00, 32'(random32()), 8'h00, 16'(x.data_frames * 4), 8'h00, 48'h0};
-    // The doubled CDB hash cancels in the pending index, so the LUN picks a free entry.
+    // The LUN picks a free pending entry.
     repeat (1000) begin
       x.lun = {16'(random32()), 48'h0};
       sig = signature(x.lun, x.cdb, x.fcp_dl, lane_origin(host_tx(x)));
@@ -1586,6 +1596,7 @@ module xcor_tb;
     logic [63:0] lun;
     logic [127:0] cdb;
     offsets = start_offsets;
+    core_cut_any_damage = 1;
     background_on = 1;
     fork
       run_background();
@@ -1709,9 +1720,20 @@ module xcor_tb;
         @(posedge pclk);
         #2;
         assert_ns = $realtime;
+        // The cleared enables cut every frame that has reached its parser, also one whose EOF
+        // is still in the lane. A frame whose SOF is still in the lane is discarded, so each
+        // cut frame may also be missing.
         for (int n = 0; n < LANES; n++) begin
           disturb(n, assert_ns - 2000.0, 1.0e13);
           offset_low[n] = 0;
+          foreach (expect_q[n][i])
+            if (expect_q[n][i].eof_ns > assert_ns - 2000.0 && !expect_q[n][i].optional) begin
+              expect_q[n][i].optional = 1;
+              offered--;
+            end
+          if (parser[n].in_frame)
+            parser[n].current.optional = 1;
+          cut_frame(n, assert_ns);
         end
         rst_pclk_n = 1'b0;
       end
@@ -1723,9 +1745,19 @@ module xcor_tb;
     rst_pclk_n = 1'b1;
 
     // first cycle after the reset: enable the lanes again
-    apb_write(ADDR_CONTROL, 32'hF, slverr, 1);
-    if (slverr)
-      fail("CONTROL write in the first pclk cycle after rst_pclk_n ended with PSLVERR");
+    // The register block is still leaving reset, so this one access may wait a few cycles.
+    begin
+      int waits;
+      bit abandoned;
+      logic [31:0] unused;
+      apb_transfer(1, ADDR_CONTROL, 32'hF, unused, slverr, waits, abandoned, 1);
+      $display("reset_pclk: CONTROL write in the first pclk cycle after the release took %0d wait states", waits);
+      if (slverr)
+        fail("CONTROL write in the first pclk cycle after rst_pclk_n ended with PSLVERR");
+      if (waits > FIRST_ACCESS_WAITS)
+        fail($sformatf("CONTROL write in the first pclk cycle after rst_pclk_n took %0d wait states, limit %0d",
+                       waits, FIRST_ACCESS_WAITS));
+    end
     apb_read(ADDR_CONTROL, value, slverr);
     if (value !== 32'hF) begin
       fail($sformatf("CONTROL reads %08h after the write in the first cycle after rst_pclk_n", value));
@@ -1761,6 +1793,20 @@ module xcor_tb;
     send_and_wait(1, f);
   endtask
 
+  // The frame in progress on lane n ends as truncated, at a time the bench does not know.
+  function automatic void cut_frame(int n, real at_ns);
+    parser[n].cut(at_ns);
+    while (parser[n].ended.size() > 0) begin
+      ref_frame cut;
+      cut = parser[n].ended.pop_front();
+      cut.eof_low = 0;
+      cut.eof_high = 64'hFFFFFFFF;
+      expect_q[n].push_back(cut);
+      if (!cut.optional)
+        offered++;
+    end
+  endfunction
+
   // LANE RESETS
   task automatic run_reset_lane();
     logic [31:0] value;
@@ -1787,16 +1833,7 @@ module xcor_tb;
       reach_ns = assert_ns - (offsets[n] + RELEASE_LATENCY + 8) * core_period_ns;
       if (parser[n].current.sof_ns > reach_ns)
         parser[n].current.optional = 1;
-      parser[n].cut(assert_ns);
-      while (parser[n].ended.size() > 0) begin
-        ref_frame cut;
-        cut = parser[n].ended.pop_front();
-        cut.eof_low = 0;
-        cut.eof_high = 64'hFFFFFFFF;
-        expect_q[n].push_back(cut);
-        if (!cut.optional)
-          offered++;
-      end
+      cut_frame(n, assert_ns);
       rst_rclk_n[n] = 1'b0;
       #(8 * RCLK_PERIOD_NS);
       rclk_edge(n, 0);
@@ -1933,6 +1970,27 @@ module xcor_tb;
     send(2, f);
     send_and_wait(2, make_data(24'h0E0505, target, 0, 16'h0050, 16'hFFFF, 8'h01, 0, 20));
 
+    // lane disabled inside a frame, then enabled again before its EOF
+    f = make_data(24'h0E0606, target, 0, 16'h0058, 16'hFFFF, 8'h01, 0, 528);
+    f.expect_flag(FLAG_TRUNCATED, 1);
+    f.expect_flag(FLAG_CODE_ERROR, 0);
+    f.expect_flag(FLAG_FCP_CMND, 0);
+    send(2, f);
+    while (!parser[2].in_frame || $realtime - parser[2].current.sof_ns < 3000.0)
+      rclk_edge(2, 1);
+    set_enables(4'hB);
+    cut_frame(2, $realtime);
+    #(1000.0);
+    set_enables(4'hF);
+    wait_lanes_idle();
+    #(40 * core_period_ns);
+    if (!f.seen)
+      fail("no truncated record for the frame cut by the lane disable");
+    f = make_data(24'h0E0606, target, 0, 16'h0059, 16'hFFFF, 8'h01, 0, 20);
+    f.expect_mask = 12'h700;
+    f.expect_value = 12'h000;
+    send_and_wait(2, f);
+
     // lane buffer overflow from an offset above OFFSET_MAX
     set_offset(1, 60);
     lane_overflow_expected[1] = 1;
@@ -2055,6 +2113,169 @@ module xcor_tb;
       sequence_frame(n, 8'h04, 16'h0003, 0, 0, 0);
       sequence_frame(n, 8'h04, 16'h0002, 0, 1, 0);
     end
+    pipeline_cases();
+  endtask
+
+  // CONTEXT PIPELINE CASES
+  // Lanes 0 and 1 start their frames at the same edge number, so the lane offsets set how
+  // many cycles apart their requests reach engine A. Lane 1 runs 2 ns behind lane 0, because
+  // the simulator may move an edge by up to 1 ns, and a tie would leave the order free.
+  task automatic send_pair(tb_frame first, tb_frame second, int delay_edges = 0);
+    longint start;
+    real deadline;
+    start = (rclk_count[0] > rclk_count[1] ? rclk_count[0] : rclk_count[1]) + 8 + delay_edges;
+    first.start_edge = start;
+    second.start_edge = start;
+    send(0, first, 2);
+    send(1, second, 2);
+    deadline = $realtime + 20000.0;
+    while (!(first.seen && second.seen) && $realtime < deadline)
+      #20;
+    if (!(first.seen && second.seen))
+      fail("records of a lane 0 and lane 1 pair never seen");
+  endtask
+
+  function automatic int eof_distance(tb_frame first, tb_frame second);
+    return int'(longint'(second.record[127:96]) - longint'(first.record[127:96]));
+  endfunction
+
+  task automatic pipeline_cases();
+    real periods[4];
+    real shifts[4];
+    tb_frame f;
+    tb_frame g;
+    logic [23:0] host;
+    logic [23:0] target;
+    logic [15:0] ox;
+    logic [15:0] copy_ox;
+    logic [8:0] index;
+    logic [63:0] lun;
+    logic [127:0] cdb;
+    logic [31:0] drops;
+    bit slverr;
+    int distance;
+    int linked_from;
+    int unlinked_until;
+    bit reached[5] = '{default: 0};
+    for (int n = 0; n < LANES; n++) begin
+      periods[n] = RCLK_PERIOD_NS;
+      shifts[n] = n == 1 ? 2.0 : 3.3 * n;
+    end
+    restart_rclks(periods, shifts);
+
+    // lookups on one index 1 to 4 cycles apart, a miss then hits
+    // An offset of d gives a distance of d or d + 1, so the offsets repeat at varying start
+    // edges until every distance has been seen.
+    $display("sequence: back-to-back lookups");
+    set_offset(0, 0);
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      int d;
+      d = 1 + attempt % 4;
+      if (attempt >= 4 && reached[1] && reached[2] && reached[3] && reached[4])
+        break;
+      set_offset(1, d);
+      host = 24'h230000 + 24'(attempt);
+      target = 24'h240000;
+      ox = 16'h5100 + 16'(attempt);
+      f = make_data(host, target, 0, ox, 16'hFFFF, 8'h01, 0, 8);
+      f.expect_flag(FLAG_NEW_EXCHANGE, 1);
+      g = make_data(target, host, 1, ox, 16'h0055, 8'h02, 0, 8);
+      g.expect_mask = 12'h0F0;
+      g.expect_value = 12'h000;
+      send_pair(f, g, attempt % 3);
+      distance = eof_distance(f, g);
+      if (distance >= 1 && distance <= 4)
+        reached[distance] = 1;
+      // The lane 1 frame must see the SEQ_CNT that the lane 0 frame set, else it is lost.
+      f = make_data(host, target, 0, ox, 16'hFFFF, 8'h02, 3, 8);
+      f.expect_flag(FLAG_LOST, 1);
+      g = make_data(target, host, 1, ox, 16'h0055, 8'h02, 4, 8);
+      g.expect_mask = 12'h0F0;
+      g.expect_value = 12'h000;
+      send_pair(f, g, (attempt + 1) % 3);
+      $display("sequence: lane 1 offset %0d, lookups %0d and %0d cycles apart", d, distance, eof_distance(f, g));
+      distance = eof_distance(f, g);
+      if (distance >= 1 && distance <= 4)
+        reached[distance] = 1;
+    end
+    for (int d = 1; d <= 4; d++)
+      if (!reached[d])
+        fail($sformatf("no two lookups on one index were %0d cycles apart", d));
+
+    // A copy on lane 1 opens its context at index X in engine A, and its peer write follows
+    // about eight cycles later. A lane 0 frame on X comes 2 to 13 cycles after the copy.
+    $display("sequence: peer write next to a lookup");
+    set_offset(1, 0);
+    linked_from = -1;
+    unlinked_until = -1;
+    for (int evict = 0; evict < 2; evict++) begin
+      for (int d = 2; d <= 13; d++) begin
+        set_offset(0, d);
+        lun = {32'h000D0000, 8'(evict), 8'(d), 16'h0};
+        cdb = next_cdb();
+        host = 24'h250000 + 24'(16 * evict + d);
+        f = make_command(host, 24'h260000, 16'h5200 + 16'(d), 8'h01, lun, cdb, 32'h200);
+        send_and_wait(2, f);
+        #(60 * core_period_ns);
+        copy_ox = 16'h5300 + 16'(32 * evict + d);
+        f = make_command(24'h270000, 24'h280000 + 24'(16 * evict + d), copy_ox, 8'h01, lun, cdb, 32'h200);
+        f.expect_flag(FLAG_PAIRED, 1);
+        index = ctx_index({24'h270000, 24'h280000 + 24'(16 * evict + d), copy_ox});
+        if (evict) begin
+          // a miss on X just before the peer write must make the write see the new generation
+          ox = ox_for_index(24'h290000 + 24'(d), 24'h2A0000, index);
+          g = make_data(24'h290000 + 24'(d), 24'h2A0000, 0, ox, 16'hFFFF, 8'h01, 0, 8);
+          g.expect_flag(FLAG_EVICTED, 1);
+          g.expect_flag(FLAG_PEER_VALID, 0);
+        end else begin
+          // a hit on X after the peer write, up to the write's commit edge
+          g = make_data(24'h280000 + 24'(16 * evict + d), 24'h270000, 1, copy_ox, 16'h0066, 8'h10, 0, 8);
+          g.expect_flag(FLAG_NEW_EXCHANGE, 0);
+          g.model_free[FLAG_PEER_VALID] = 1'b1;
+        end
+        apb_read(ADDR_PEER_DROPS, drops, slverr);
+        send_pair(g, f);
+        distance = eof_distance(f, g);
+
+        // both halves of the pair after the dust settles
+        #(40 * core_period_ns);
+        if (evict) begin
+          // Either order leaves no link: a dropped write unlinks the command's context, and an
+          // eviction after the write unlinks it too. Only PEER_DROPS_A tells them apart.
+          begin
+            logic [31:0] after;
+            apb_read(ADDR_PEER_DROPS, after, slverr);
+            if (after == drops + 1) begin
+              model.peer_drops[0]++;
+              $display("sequence: eviction %0d cycles after the copy went ahead of the peer write", distance);
+            end else if (after != drops) begin
+              fail($sformatf("PEER_DROPS_A went from %0d to %0d in one pair", drops, after));
+            end
+          end
+          f = make_data(24'h290000 + 24'(d), 24'h2A0000, 0, ox, 16'hFFFF, 8'h01, 1, 8);
+          f.expect_flag(FLAG_PEER_VALID, 0);
+          f.expect_flag(FLAG_NEW_EXCHANGE, 0);
+          send_and_wait(0, f);
+        end else begin
+          if (g.record[FLAG_PEER_VALID] && (linked_from < 0 || distance < linked_from))
+            linked_from = distance;
+          if (!g.record[FLAG_PEER_VALID] && distance > unlinked_until)
+            unlinked_until = distance;
+          f = make_data(24'h280000 + 24'(16 * evict + d), 24'h270000, 1, copy_ox, 16'h0066, 8'h10, 1, 8);
+          f.expect_flag(FLAG_PEER_VALID, 1);
+          send_and_wait(0, f);
+        end
+        f = make_data(24'h260000, host, 1, 16'h5200 + 16'(d), 16'h0077, 8'h11, 0, 8);
+        f.expect_flag(FLAG_PEER_VALID, !evict);
+        f.expect_flag(FLAG_NEW_EXCHANGE, 0);
+        send_and_wait(3, f);
+      end
+    end
+    $display("sequence: lookups on the copy's index saw its peer write from %0d cycles after the copy, and not up to %0d",
+             linked_from, unlinked_until);
+    if (linked_from < 0 || unlinked_until < 0)
+      fail("the lookups on the copy's index did not reach both sides of its peer write");
+    set_offset(0, 0);
   endtask
 
   // CORRELATION
@@ -2101,7 +2322,8 @@ module xcor_tb;
     longint delta;
     int window;
 
-    // context of the command evicted before its copy arrives
+    // half link: the command's context is evicted before its copy arrives
+    $display("correlation: half link");
     cdb = next_cdb();
     f = make_command(24'h400001, 24'h410001, 16'h0101, 8'h01, 64'h0005000000000000, cdb, 32'h400);
     send_and_wait(0, f);
@@ -2115,8 +2337,43 @@ module xcor_tb;
     f.expect_flag(FLAG_PEER_VALID, 0);
     send_and_wait(3, f);
     #(40 * core_period_ns);
-    response(2, 24'h430001, 24'h420001, 16'h0201, 8'h09, 1);
+    // Engine A drops its write and unlinks the copy's context, which engine B had linked.
+    response(2, 24'h430001, 24'h420001, 16'h0201, 8'h09, 0);
     response(1, 24'h410002, 24'h400002, ox, 8'h09, 0);
+    check_read(ADDR_PEER_DROPS, 1, 0, "half link PEER_DROPS_A");
+    check_read(ADDR_PEER_DROPS + 12'h4, 0, 0, "half link PEER_DROPS_B");
+
+    // commands whose signatures differ only in the CDB
+    $display("correlation: CDB only");
+    begin
+      logic [127:0] cdb_other;
+      logic [7:0] entry[2];
+      cdb = next_cdb();
+      cdb_other = cdb;
+      for (int i = 0; i < 256; i++) begin
+        cdb_other[71:64] = 8'(i);
+        if (pending_index(signature(64'h000B000000000000, cdb_other, 32'h400, 0)) !=
+            pending_index(signature(64'h000B000000000000, cdb, 32'h400, 0)))
+          break;
+      end
+      entry[0] = pending_index(signature(64'h000B000000000000, cdb, 32'h400, 0));
+      entry[1] = pending_index(signature(64'h000B000000000000, cdb_other, 32'h400, 0));
+      $display("correlation: CDB only, pending entries %02h and %02h", entry[0], entry[1]);
+      f = make_command(24'h440101, 24'h450101, 16'h0281, 8'h01, 64'h000B000000000000, cdb, 32'h400);
+      send_and_wait(0, f);
+      f = make_command(24'h440101, 24'h450101, 16'h0282, 8'h01, 64'h000B000000000000, cdb_other, 32'h400);
+      send_and_wait(0, f);
+      #(40 * core_period_ns);
+      f = make_command(24'h460101, 24'h470101, 16'h0283, 8'h01, 64'h000B000000000000, cdb, 32'h400);
+      f.expect_flag(FLAG_PAIRED, 1);
+      f.expect_flag(FLAG_AMBIGUOUS, 0);
+      send_and_wait(3, f);
+      f = make_command(24'h460101, 24'h470101, 16'h0284, 8'h01, 64'h000B000000000000, cdb_other, 32'h400);
+      f.expect_flag(FLAG_PAIRED, 1);
+      f.expect_flag(FLAG_AMBIGUOUS, 0);
+      send_and_wait(3, f);
+      check_read(ADDR_OVERWRITES, model.overwrites, 0, "CDB only OVERWRITES");
+    end
 
     // identical commands from both sides
     cdb = next_cdb();
@@ -2213,6 +2470,70 @@ module xcor_tb;
              edge_past);
     if (edge_at == 0 || edge_past == 0)
       fail("the window edge was not reached from both sides");
+    scrub_slack(window);
+  endtask
+
+  // SCRUB SLACK
+  // A scrub that freed an entry as soon as its age passed the window would catch some of
+  // these copies in the cycles between their EOF time and their lookup. The scrub visits
+  // about 26 entries between two commands, and the entries step by 17, so the point where
+  // the scrub meets an entry moves by about 9 per command and passes all 256 in 32 commands.
+  task automatic scrub_slack(int window);
+    real periods[4];
+    real shifts[4];
+    longint start;
+    int lead_edges;
+    int at_window;
+    int below_window;
+    tb_frame commands[$];
+    tb_frame copies[$];
+    logic [63:0] lun;
+    logic [127:0] cdb;
+    logic [7:0] base_entry;
+    logic [7:0] entry;
+    logic [15:0] ox;
+    $display("correlation: scrub slack");
+    lead_edges = int'($floor((window - 0.5) * core_period_ns / RCLK_PERIOD_NS));
+    for (int n = 0; n < LANES; n++) begin
+      periods[n] = RCLK_PERIOD_NS;
+      shifts[n] = 0.0;
+    end
+    shifts[3] = (window - 0.5) * core_period_ns - lead_edges * RCLK_PERIOD_NS;
+    restart_rclks(periods, shifts);
+    start = rclk_count[0] + 10;
+    cdb = next_cdb();
+    base_entry = pending_index(signature(64'h000C000000000000, cdb, 32'h600, 0));
+    for (int i = 0; i < 32; i++) begin
+      entry = 8'h05 + 8'(17 * i);
+      lun = {56'h000C0000000000, base_entry ^ entry};
+      ox = ox_for_index(24'h640000 + 24'(i), 24'h650000, 9'h180 + 9'(i));
+      commands.push_back(make_command(24'h640000 + 24'(i), 24'h650000, ox, 8'h01, lun, cdb, 32'h600));
+      ox = ox_for_index(24'h660000 + 24'(i), 24'h670000, 9'h1A0 + 9'(i));
+      copies.push_back(make_command(24'h660000 + 24'(i), 24'h670000, ox, 8'h01, lun, cdb, 32'h600));
+    end
+    commands[0].start_edge = start;
+    copies[0].start_edge = start + lead_edges;
+    foreach (commands[i]) begin
+      send(0, commands[i], 2);
+      send(3, copies[i], 2);
+    end
+    wait_lanes_idle();
+    wait_records();
+    at_window = 0;
+    below_window = 0;
+    foreach (copies[i]) begin
+      longint age;
+      age = longint'(copies[i].record[127:96]) - longint'(commands[i].record[127:96]);
+      if (age == window)
+        at_window++;
+      else if (age < window)
+        below_window++;
+      if (age <= window && !copies[i].record[FLAG_PAIRED])
+        fail($sformatf("scrub slack: copy %0d at age %0d, window %0d, did not pair", i, age, window));
+    end
+    $display("correlation: scrub slack, %0d copies at age = window and %0d below it", at_window, below_window);
+    if (at_window == 0)
+      fail("scrub slack: no copy reached age = window");
   endtask
 
   // RECORD ORDER
@@ -2293,15 +2614,14 @@ module xcor_tb;
     check_read(ADDR_ID | 12'h003, ID_VALUE, 0, "ID with address bits 1:0 set");
     check_read(ADDR_CONTROL | 12'h002, 32'h5, 0, "CONTROL with address bits 1:0 set");
 
-    // read-only registers keep their value
-    apb_write(ADDR_ID, 32'h0, slverr);
-    note($sformatf("write to ID ended with PSLVERR %0b", slverr));
+    // writes to read-only registers complete and change nothing
+    write_ok(ADDR_ID, 32'h0, "ID");
     check_read(ADDR_ID, ID_VALUE, 0, "ID after a write");
-    apb_write(ADDR_FRAMES, 32'h1234, slverr);
-    note($sformatf("write to FRAMES0 ended with PSLVERR %0b", slverr));
-    check_read(ADDR_FRAMES, 0, 0, "FRAMES0 after a write");
-    apb_write(ADDR_STATUS, 32'h0, slverr);
+    write_ok(ADDR_STATUS, 32'h0, "STATUS");
     check_read(ADDR_STATUS, 1, 0, "STATUS after a write");
+    write_ok(ADDR_FRAMES, 32'h1234, "FRAMES0");
+    check_read(ADDR_FRAMES, 0, 0, "FRAMES0 after a write");
+    check_read(ADDR_COUNTER_CLEAR, 0, 0, "COUNTER_CLEAR");
 
     // unmapped addresses
     unmapped = '{12'h024, 12'h028, 12'h03C, 12'h08C, 12'h090, 12'h0FC, 12'h100, 12'h400, 12'h800, 12'hFFC};
@@ -2329,11 +2649,16 @@ module xcor_tb;
     wait_lanes_idle();
     wait_records();
     check_counters("after traffic");
+    write_ok(ADDR_FRAMES + 12'h4, 32'h0, "FRAMES1");
+    write_ok(ADDR_ERRORS + 12'h8, 32'hFFFF, "ERRORS2");
+    write_ok(ADDR_LANE_DROPS, 32'h1, "LANE_DROPS0");
+    write_ok(ADDR_PAIRS, 32'h5, "PAIRS");
+    write_ok(ADDR_RECORD_DROPS, 32'h0, "RECORD_DROPS");
+    check_counters("after writes to counters");
+    check_read(ADDR_COUNTER_CLEAR, 0, 0, "COUNTER_CLEAR after traffic");
     write_ok(ADDR_COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR");
     model.clear_counters();
     check_counters("after COUNTER_CLEAR");
-    apb_read(ADDR_COUNTER_CLEAR, value, slverr);
-    note($sformatf("read of COUNTER_CLEAR gave %08h, PSLVERR %0b", value, slverr));
 
     // lanes disabled: words are discarded and make no record
     set_enables(4'h0);
@@ -2375,7 +2700,7 @@ module xcor_tb;
       lag_min[n] = 1.0e9;
       lag_max[n] = -1.0e9;
       rclk_period_ps[n] = to_ps(RCLK_PERIOD_NS);
-      rclk_start_ps[n] = to_ps(1.0 + 4.7 * n);
+      rclk_start_ps[n] = to_ps(2.0 + 4.7 * n);
       lane_data[n] = WORD_IDLE;
       lane_k[n] = 4'b1000;
       lane_err[n] = 1'b0;
@@ -2394,6 +2719,14 @@ module xcor_tb;
     fork
       run_apb_master();
     join_none
+
+    // Every reset starts released and falls at 1 ns, so each asynchronous reset has an edge
+    // whatever value a simulator gives a signal at time 0.
+    #1.0;
+    rst_core_n = 1'b0;
+    rst_pclk_n = 1'b0;
+    rst_rclk_n = 4'b0000;
+
     case (test_name)
       "reset_core": begin
         start_offsets = '{11, 14, 17, 12};
