@@ -8,8 +8,11 @@ export NUM_CORES = 8
 # KIT
 export PDK_ROOT ?= /opt/pdk
 KIT_REF = $(PDK_ROOT)/sky130A/libs.ref
-export TECH_LEF = $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-export SC_LEF = $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# Sign-off reads the sky130hd platform's technology and merged cell LEF, whose
+# antenna rules differ from the kit's own, so the flow repairs against them.
+export FLOW_HOME ?= /opt/orfs/flow
+export TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+export SC_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 export SLOW_LIB = $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB = $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export SRAM_DIR = $(KIT_REF)/sky130_sram_macros

@@ -1,5 +1,8 @@
 set design_db $::env(FLOW_BUILD)/floorplan.odb
 source flow/setup.tcl
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
 source flow/scan.tcl
 
 set block [ord::get_db_block]

@@ -1,0 +1,113 @@
+# BACK END
+# Included after flow/flow.mk, whose input stamps it shares.
+export BACKEND_THREADS ?= 4
+export TIMING_SDC = $(SDC_FILE)
+export SHIFT_SDC = constraints/xcor_shift.sdc
+
+# CLOCK TREES
+# The tree builder keeps 0.1 ns of the skew limits in hand for the SRAM taps
+# and for routing (core 0.6 ns, lanes 0.5 ns).
+export CORE_CLOCK_SKEW = 0.5
+export LANE_CLOCK_SKEW = 0.4
+export CORE_CLOCK_INSERTION = 3.5
+export LANE_CLOCK_INSERTION = 3.0
+export CORE_CLOCK_SKEW_LIMIT = 0.6
+export LANE_CLOCK_SKEW_LIMIT = 0.5
+export HOLD_MARGIN = 0.15
+export ECO_HOLD_TARGET ?= 0
+
+# ROUTING
+# Adjustments of 0.45, 0.35 and 0.1 left 251 tracks of overflow along the
+# east edge of the lane regions and at the mouths of the SRAM channels;
+# these leave none.
+export ROUTE_ADJUST_MET1 = 0.20
+export ROUTE_ADJUST_MET2 = 0.10
+export ROUTE_ADJUST_UPPER = 0.05
+export ALLOW_OVERFLOW ?= 0
+export ANTENNA_ITERATIONS = 5
+export ANTENNA_MARGIN = 30
+export DIODE_CELL = sky130_fd_sc_hd__diode_2
+
+# FINISH
+export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+export KLAYOUT_TECH = /opt/orfs/flow/platforms/sky130hd/sky130hd.lyt
+export CELL_GDS = $(KIT_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+export SRAM_GDS = $(foreach sram,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# PARASITICS AND CHECKS
+export SIGNOFF_PARASITICS ?= build/signoff/xcor/parasitics
+export SIGNOFF_ANTENNA ?= build/signoff/xcor/antenna/antenna.rpt
+export GRAY_DELAY_LIMIT ?= 8.0
+export GRAY_SPREAD_LIMIT ?= 1.5
+
+BACKEND_SCRIPTS = $(FLOW_SCRIPTS) flow/backend.mk
+cts_INPUTS = $(BACKEND_SCRIPTS) flow/cts.tcl $(FLOW_BUILD)/place.odb $(SDC_FILE)
+route_INPUTS = $(BACKEND_SCRIPTS) flow/route.tcl $(FLOW_BUILD)/cts.odb $(SDC_FILE)
+finish_INPUTS = $(BACKEND_SCRIPTS) flow/finish.tcl $(FLOW_BUILD)/route.odb
+eco_INPUTS = $(BACKEND_SCRIPTS) flow/eco.tcl $(FLOW_BUILD)/final.odb $(SDC_FILE) \
+  $(wildcard $(SIGNOFF_PARASITICS)/*.spef $(SIGNOFF_ANTENNA))
+views_INPUTS = $(BACKEND_SCRIPTS) flow/views.tcl $(FLOW_BUILD)/final.odb $(SDC_FILE) $(SHIFT_SDC)
+
+$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb
+$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/eco.inputs $(FLOW_BUILD)/views.inputs: $(FLOW_BUILD)/final.odb
+
+# STAGES
+# A failed stage leaves no database behind, so make starts it again.
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
+	$(LAYOUT) -log $(FLOW_BUILD)/cts.log flow/cts.tcl >/dev/null || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
+	$(LAYOUT) -log $(FLOW_BUILD)/route.log flow/route.tcl >/dev/null || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/finish.inputs
+	$(LAYOUT) -log $(FLOW_BUILD)/finish.log flow/finish.tcl >/dev/null || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
+	$(LAYOUT) -log $(FLOW_BUILD)/eco.log flow/eco.tcl >/dev/null || { rm -f $@; exit 1; }
+
+VIEW_SESSIONS = abstract shift slow fast
+$(FLOW_BUILD)/views/xcor.lef: $(FLOW_BUILD)/views.inputs
+	@mkdir -p $(FLOW_BUILD)/views
+	for session in $(VIEW_SESSIONS); do \
+	  VIEW_SESSION=$$session $(LAYOUT) -log $(FLOW_BUILD)/views_$$session.log flow/views.tcl >/dev/null \
+	    || { rm -f $@; exit 1; }; \
+	done
+
+.PHONY: cts route finish eco views layout-picture check-clocks check-gray
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+finish: $(FLOW_BUILD)/final.odb
+eco: $(FLOW_BUILD)/eco.odb
+views: $(FLOW_BUILD)/views/xcor.lef
+
+# PICTURES
+# The layout at 800 px from the final DEF, and beside the route stage's
+# congestion table a map of its wire demand (RUDY). The script is written
+# here.
+runs/xcor_layout.png: $(FLOW_BUILD)/final.odb flow/backend.mk
+	@printf '%s\n' \
+	  'read_lef $$::env(TECH_LEF)' \
+	  'read_lef $$::env(SC_LEF)' \
+	  'foreach sram $$::env(SRAM_MASTERS) { read_lef $$::env(FLOW_BUILD)/kit/$$sram.lef }' \
+	  'read_def $$::env(FLOW_BUILD)/final.def' \
+	  'save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} runs/xcor_layout.png' \
+	  'save_image -width 800 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} -display_option {Nets/Signal false} -display_option {Nets/Clock false} -display_option {Nets/Power false} -display_option {Nets/Ground false} $$::env(FLOW_BUILD)/reports/route_congestion.png' \
+	  >$(FLOW_BUILD)/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -log $(FLOW_BUILD)/layout_picture.log \
+	  $(FLOW_BUILD)/layout_picture.tcl >/dev/null || { rm -f $@; exit 1; }
+
+layout-picture: runs/xcor_layout.png
+
+# CHECKS
+# Each runs one openroad session a corner on CHECK_DEF, with sign-off's SPEF
+# files when SLOW_SPEF and FAST_SPEF name them.
+CHECK_DEF ?= $(FLOW_BUILD)/final.def
+export CHECK_DEF
+
+check-clocks:
+	openroad -no_splash -exit scripts/check_clocks.tcl
+
+check-gray:
+	openroad -no_splash -exit scripts/check_gray.tcl

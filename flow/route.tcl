@@ -1,0 +1,127 @@
+set ::clock_tree_built 1
+set design_db $::env(FLOW_BUILD)/cts.odb
+source flow/setup.tcl
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
+set_thread_count $::env(BACKEND_THREADS)
+
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
+  -left $::env(CONB_PADDING) -right $::env(CONB_PADDING)
+
+# Port budgets follow the tree, and the tree's arrivals follow the wires.
+estimate_parasitics -placement
+read_sdc $::env(TIMING_SDC)
+
+# LAYERS
+# Signals stay on met1 to met4; met5 holds the grid and the block pins.
+# The adjustments are set here and not earlier, because the placer reads
+# them too and packed a flat block until it overflowed.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment met1 $::env(ROUTE_ADJUST_MET1)
+set_global_routing_layer_adjustment met2 $::env(ROUTE_ADJUST_MET2)
+set_global_routing_layer_adjustment met3-met4 $::env(ROUTE_ADJUST_UPPER)
+
+# GLOBAL ROUTE
+proc overflow {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set total 0
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
+      incr total $tracks
+    }
+  }
+  close $in
+  return $total
+}
+
+set congestion $reports/route_congestion.rpt
+file delete $congestion
+set start [clock seconds]
+global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion -verbose
+puts "global route: [expr {[clock seconds] - $start}] s"
+set tracks [overflow $congestion]
+puts "global route overflow: $tracks tracks"
+if {$tracks > 0 && !$::env(ALLOW_OVERFLOW)} {
+  error "global route: $tracks tracks of overflow, see $congestion"
+}
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set start [clock seconds]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+puts "repair on global routes: [expr {[clock seconds] - $start}] s"
+set tracks [overflow $congestion]
+puts "global route overflow after repair: $tracks tracks"
+if {$tracks > 0 && !$::env(ALLOW_OVERFLOW)} {
+  error "global route: $tracks tracks of overflow after repair, see $congestion"
+}
+
+# ANTENNAS
+# The SRAM pins carry a gate area only in the run-time LEF copies, so the
+# nets into them are protected here.
+estimate_parasitics -global_routing
+set diodes [repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
+  -ratio_margin $::env(ANTENNA_MARGIN)]
+puts "antenna repair: $diodes"
+check_placement
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count $::env(SETUP_PATH_COUNT) \
+  -fields {slew cap fanout} -digits 3 > $reports/grt_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count $::env(SETUP_PATH_COUNT) \
+  -fields {slew cap fanout} -digits 3 > $reports/grt_hold.rpt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
+
+# DETAILED ROUTE
+set start [clock seconds]
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+puts "detailed route: [expr {[clock seconds] - $start}] s"
+
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set in [open $reports/route_drc.rpt]
+  while {[gets $in line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $in
+}
+puts "router violations: $markers"
+
+check_antennas -report_file $reports/route_antenna.rpt
+report_design_area
+
+# DATABASE
+# The DEF is written before any extraction, which drops the router's patches.
+write_db $build/route.odb
+write_def $build/route.def
+
+# TIMING ON THE ROUTED WIRES
+extract_parasitics -for_timing
+read_sdc $::env(TIMING_SDC)
+report_checks -path_delay max -corner slow -group_path_count $::env(SETUP_PATH_COUNT) \
+  -fields {slew cap fanout} -digits 3 > $reports/route_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count $::env(SETUP_PATH_COUNT) \
+  -fields {slew cap fanout} -digits 3 > $reports/route_hold.rpt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3

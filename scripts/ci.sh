@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Runs the continuous-integration steps in order and prints one closing line.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL"
+    fi
+}
+
+CONFIG=signoff/xcor.toml
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+
+# FUNCTION
+step function signoff run "$CONFIG" --only "$FUNCTION_CHECKS" -j 8 --out build/ci/signoff-function
+
+# FLOW THROUGH PLACEMENT
+step synthesis make synth
+step floorplan make floorplan
+step placement make place
+
+# EQUIVALENCE OF THE PLACED NETLIST
+step equivalence make eqcheck-place
+
+# CONSTRAINTS AND TAPS ON THE PLACED DATABASE
+step early signoff run "$CONFIG" --early build/xcor/place.def -j 8 --out build/ci/signoff-early
+
+# FLOORPLAN AND SCAN TARGETS
+step floorplan-targets make check-floorplan
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
