@@ -22,3 +22,9 @@ eqcheck: $(EQ_NETLIST)
 	&& sed 's|@PDK_ROOT@|$(PDK_ROOT)|g' tools/eqcheck.yaml >$$run/job.yaml \
 	&& cd $$run && { eqcheck --config job.yaml >eqcheck.out 2>&1; status=$$?; \
 	  grep -h 'Verdict' eqcheck.out; exit $$status; }
+
+# The placed netlist carries the stitched scan chains and the repair
+# buffers; it is compared with scan_en held at 0.
+.PHONY: eqcheck-place
+eqcheck-place: $(FLOW_BUILD)/place.v
+	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_BUILD)/place.v EQ_DIR=$(FLOW_BUILD)/eqcheck-place
