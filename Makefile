@@ -7,11 +7,11 @@ BUILD := build
 DESIGN := xcor
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-include tools/synth.mk
-include tools/eqcheck.mk
 include tools/pnr.mk
 include flow/flow.mk
 include flow/backend.mk
+include tools/synth.mk
+include tools/eqcheck.mk
 include model/model.mk
 include scripts/checks.mk
 

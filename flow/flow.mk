@@ -49,3 +49,8 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/picture.tcl
 
 picture: $(FLOW_BUILD)/place.png
 	cp $< runs/place.png
+
+# STAGE NETLISTS
+$(FLOW_BUILD)/place.v: $(FLOW_BUILD)/place.odb flow/netlist.tcl
+	NETLIST_STAGE=place $(LAYOUT) -log $(FLOW_BUILD)/place_netlist.log flow/netlist.tcl >/dev/null \
+	  || { tail -n 20 $(FLOW_BUILD)/place_netlist.log; exit 1; }
