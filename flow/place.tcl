@@ -48,6 +48,11 @@ global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 puts "timing-driven global placement: [expr {[clock seconds] - $start}] s"
 
+# PORT BUFFERS
+# Every switching port gets its own buffer beside the pin, so the block's
+# port load and drive do not depend on the logic behind it.
+buffer_ports -inputs -outputs
+
 # DESIGN REPAIR
 # scan_en is held by case analysis in the functional SDC, so its tree is
 # built only with -case_ports.

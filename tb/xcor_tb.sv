@@ -315,8 +315,14 @@ module xcor_tb;
   int core_sync_count = 0;
   bit core_time_valid = 0;
 
+  real t_last_edge = 0.0;
+
+  // The simulator rounds the clock's half periods, so long runs use the period measured
+  // since the release, not the nominal one.
   function automatic real core_cycles_at(real t_ns);
-    return (t_ns - t_now0) / core_period_ns;
+    if (bench_now < 1000)
+      return (t_ns - t_now0) / core_period_ns;
+    return (t_ns - t_now0) * bench_now / (t_last_edge - t_now0);
   endfunction
 
   // CONFIGURATION IN FORCE
@@ -609,7 +615,7 @@ module xcor_tb;
                                          logic [31:0] payload[$]);
     tb_frame f;
     logic [31:0] body[$];
-    logic [31:0] eof_words[4];
+    logic [2:0] form;
     f = new();
     body.push_back({r_ctl, d_id});
     body.push_back({8'h00, s_id});
@@ -623,12 +629,16 @@ module xcor_tb;
     foreach (body[i])
       f.push(body[i]);
     f.push(crc32_words(body, body.size()));
-    eof_words[0] = WORD_EOFN;
-    eof_words[1] = WORD_EOFT;
-    eof_words[2] = 32'hBC8AD5D5;
-    eof_words[3] = 32'hBC8A7575;
-    f.push(eof_words[random32() % 4], 4'b1000);
+    form = 3'(random32() % 8);
+    f.push(eof_word(form), 4'b1000);
     return f;
+  endfunction
+
+  // EOF forms 0 to 7: second byte 95 or 8A, then two bytes of 75, D5, F5 or 35.
+  function automatic logic [31:0] eof_word(logic [2:0] form);
+    logic [7:0] codes[4];
+    codes = '{8'h75, 8'hD5, 8'hF5, 8'h35};
+    return {8'hBC, form[2] ? 8'h8A : 8'h95, codes[form[1:0]], codes[form[1:0]]};
   endfunction
 
   function automatic void random_payload(ref logic [31:0] payload[$], int words);
@@ -901,6 +911,8 @@ module xcor_tb;
   logic previous_tvalid = 0;
   logic previous_tready = 0;
   bit monitor_on = 0;
+  int held_count = 0;
+  int held_time_bit12 = 0;
 
   function automatic bit strict_match(ref_frame f, logic [127:0] record);
     longint eof_time;
@@ -1073,8 +1085,14 @@ module xcor_tb;
           else if (trace_tdata !== previous_tdata)
             fail("trace_tdata changed while waiting for trace_tready");
         end
-        if (trace_tvalid === 1'b1 && trace_tready === 1'b1)
+        if (trace_tvalid === 1'b1 && trace_tready === 1'b1) begin
+          if (previous_tvalid === 1'b1 && previous_tready === 1'b0) begin
+            held_count++;
+            if (trace_tdata[108])
+              held_time_bit12++;
+          end
           take_record(trace_tdata, bench_now);
+        end
       end
       previous_tvalid = rst_core_n === 1'b1 ? trace_tvalid : 1'b0;
       previous_tready = trace_tready;
@@ -1087,11 +1105,13 @@ module xcor_tb;
       core_sync_count++;
       if (core_sync_count == 2) begin
         t_now0 = $realtime;
+        t_last_edge = $realtime;
         bench_now = 0;
         core_time_valid = 1;
       end
     end else begin
       bench_now++;
+      t_last_edge = $realtime;
     end
   end
 
@@ -1991,6 +2011,50 @@ module xcor_tb;
     f.expect_value = 12'h000;
     send_and_wait(2, f);
 
+    // IDLE and ARB inside a frame are K words there, not fill words
+    for (int n = 0; n < LANES; n++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        f = make_data(24'h121200 + 24'(n), target, 0, 16'h0080 + 16'(2 * n + kind), 16'hFFFF, 8'h01, 0, 6);
+        f.data.insert(9, kind == 0 ? WORD_IDLE : WORD_ARB);
+        f.k.insert(9, 4'b1000);
+        f.err.insert(9, 1'b0);
+        f.expect_flag(FLAG_CODE_ERROR, 1);
+        f.expect_flag(FLAG_TRUNCATED, 0);
+        f.model_free[FLAG_CRC_ERROR] = 1'b1;
+        send(n, f);
+      end
+    end
+    wait_lanes_idle();
+    wait_records();
+
+    // every EOF form, at an offset far above OFFSET_MAX
+    // Short frames between long runs of fill words fit the lane buffer only when the fill
+    // words after each EOF are deleted, so an EOF that the lane input misses shows as drops.
+    // Each form is followed once by IDLE and once by ARB, because IDLE is itself close to
+    // an EOF code and can hide a miss.
+    for (int n = 0; n < LANES; n++)
+      set_offset(n, 60);
+    for (int form = 0; form < 16; form++) begin
+      for (int n = 0; n < LANES; n++) begin
+        f = make_data(24'h131300 + 24'(n), target, 0, 16'h0090 + 16'(16 * n + form), 16'hFFFF, 8'h01, 0, 2);
+        f.data[f.data.size() - 1] = eof_word(3'(form));
+        if (form >= 8)
+          repeat (60) f.push(WORD_ARB, 4'b1000);
+        f.expect_mask = 12'h700;
+        f.expect_value = 12'h000;
+        send(n, f, form >= 8 ? 2 : 60);
+      end
+    end
+    wait_lanes_idle();
+    #(100 * core_period_ns);
+    wait_records();
+    for (int n = 0; n < LANES; n++) begin
+      set_offset(n, 0);
+      apb_read(ADDR_LANE_DROPS + 12'(4 * n), value, slverr);
+      if (slverr || value != 0)
+        fail($sformatf("LANE_DROPS%0d reads %0d after short frames with every EOF form", n, value));
+    end
+
     // lane buffer overflow from an offset above OFFSET_MAX
     set_offset(1, 60);
     lane_overflow_expected[1] = 1;
@@ -2056,8 +2120,12 @@ module xcor_tb;
     fork
       run_background();
     join_none
+    // The phase runs past core cycle 8192, so that records with eof_time bit 12 set also wait
+    // in the skid buffer.
+    held_count = 0;
+    held_time_bit12 = 0;
     until_ns = $realtime + 20000.0;
-    while ($realtime < until_ns) begin
+    while ($realtime < until_ns || bench_now < 8800) begin
       @(negedge core_clk);
       trace_tready = random32() % 3 != 0;
     end
@@ -2068,6 +2136,10 @@ module xcor_tb;
     wait_records();
     if (dropped != burst_drops)
       fail($sformatf("%0d records dropped with trace_tready low one cycle in three", dropped - burst_drops));
+    $display("backpressure: %0d records waited for trace_tready, %0d of them with eof_time bit 12 set", held_count,
+             held_time_bit12);
+    if (held_time_bit12 == 0)
+      fail("no record with eof_time bit 12 set waited for trace_tready");
   endtask
 
   // SEQUENCES
@@ -2120,19 +2192,21 @@ module xcor_tb;
   // Lanes 0 and 1 start their frames at the same edge number, so the lane offsets set how
   // many cycles apart their requests reach engine A. Lane 1 runs 2 ns behind lane 0, because
   // the simulator may move an edge by up to 1 ns, and a tie would leave the order free.
-  task automatic send_pair(tb_frame first, tb_frame second, int delay_edges = 0);
+  task automatic send_pair(tb_frame first, tb_frame second, int delay_edges = 0, int first_lane = 0,
+                           int second_lane = 1);
     longint start;
     real deadline;
-    start = (rclk_count[0] > rclk_count[1] ? rclk_count[0] : rclk_count[1]) + 8 + delay_edges;
+    start = (rclk_count[first_lane] > rclk_count[second_lane] ? rclk_count[first_lane] : rclk_count[second_lane]) +
+            8 + delay_edges;
     first.start_edge = start;
     second.start_edge = start;
-    send(0, first, 2);
-    send(1, second, 2);
+    send(first_lane, first, 2);
+    send(second_lane, second, 2);
     deadline = $realtime + 20000.0;
     while (!(first.seen && second.seen) && $realtime < deadline)
       #20;
     if (!(first.seen && second.seen))
-      fail("records of a lane 0 and lane 1 pair never seen");
+      fail($sformatf("records of a lane %0d and lane %0d pair never seen", first_lane, second_lane));
   endtask
 
   function automatic int eof_distance(tb_frame first, tb_frame second);
@@ -2276,6 +2350,91 @@ module xcor_tb;
     if (linked_from < 0 || unlinked_until < 0)
       fail("the lookups on the copy's index did not reach both sides of its peer write");
     set_offset(0, 0);
+    same_cycle_lookups();
+    engine_b_lookups();
+  endtask
+
+  // LOOKUPS OF LANES 0 AND 1 IN ONE CYCLE
+  // A lone lane 0 frame moves the rotation on to the odd lane, so in the tie that follows
+  // the lane 0 request is the one that waits in its holding register. Its responder ID has
+  // bit 19 (key bit 35) clear, and the lookup must still hit its exchange.
+  task automatic same_cycle_lookups();
+    tb_frame f;
+    tb_frame g;
+    logic [23:0] host;
+    logic [15:0] ox;
+    logic [15:0] other_ox;
+    int ties;
+    $display("sequence: lane 0 and lane 1 lookups in one cycle");
+    set_offset(1, 0);
+    ties = 0;
+    for (int attempt = 0; attempt < 12 && ties < 3; attempt++) begin
+      host = 24'h2F0000 + 24'(attempt);
+      ox = 16'h5600 + 16'(attempt);
+      f = make_data(host, 24'h310000, 0, ox, 16'hFFFF, 8'h01, 0, 8);
+      f.expect_flag(FLAG_NEW_EXCHANGE, 1);
+      send_and_wait(0, f);
+      #(20 * core_period_ns);
+      other_ox = 16'h5700 + 16'(attempt);
+      if (ctx_index({24'h320000, 24'h330000, other_ox}) == ctx_index({host, 24'h310000, ox}))
+        other_ox = other_ox + 16'h0100;
+      f = make_data(host, 24'h310000, 0, ox, 16'hFFFF, 8'h01, 1, 8);
+      f.expect_mask = 12'h0F0;
+      f.expect_value = 12'h000;
+      g = make_data(24'h320000, 24'h330000, 0, other_ox, 16'hFFFF, 8'h01, 0, 8);
+      send_pair(f, g, attempt % 3);
+      if (eof_distance(f, g) == 0)
+        ties++;
+    end
+    $display("sequence: %0d pairs of lookups with equal EOF times", ties);
+    if (ties == 0)
+      fail("no lane 0 and lane 1 lookups had equal EOF times");
+  endtask
+
+  // ENGINE B LOOKUPS ON TWO INDEXES
+  // A lane 2 lookup whose responder ID has bit 4 (key bit 20) set is followed 1 to 4 cycles
+  // later by a lane 3 lookup on another index, a hit on an exchange whose key has that bit
+  // clear. Lane 3 runs 3.3 ns behind lane 2.
+  task automatic engine_b_lookups();
+    tb_frame f;
+    tb_frame g;
+    logic [23:0] host;
+    logic [15:0] ox;
+    logic [15:0] other_ox;
+    int distance;
+    bit reached[5] = '{default: 0};
+    $display("sequence: engine B lookups on two indexes");
+    set_offset(2, 0);
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      int d;
+      d = 1 + attempt % 4;
+      if (attempt >= 4 && reached[1] && reached[2] && reached[3] && reached[4])
+        break;
+      set_offset(3, d);
+      host = 24'h340000 + 24'(attempt);
+      ox = 16'h5800 + 16'(attempt);
+      g = make_data(host, 24'h350000, 0, ox, 16'hFFFF, 8'h01, 0, 8);
+      g.expect_flag(FLAG_NEW_EXCHANGE, 1);
+      send_and_wait(3, g);
+      #(20 * core_period_ns);
+      other_ox = 16'h5900 + 16'(attempt);
+      if (ctx_index({24'h360000, 24'h370010, other_ox}) == ctx_index({host, 24'h350000, ox}))
+        other_ox = other_ox + 16'h0100;
+      f = make_data(24'h360000, 24'h370010, 0, other_ox, 16'hFFFF, 8'h01, 0, 8);
+      f.expect_flag(FLAG_NEW_EXCHANGE, 1);
+      g = make_data(host, 24'h350000, 0, ox, 16'hFFFF, 8'h01, 1, 8);
+      g.expect_mask = 12'h0F0;
+      g.expect_value = 12'h000;
+      send_pair(f, g, attempt % 3, 2, 3);
+      distance = eof_distance(f, g);
+      $display("sequence: lane 3 offset %0d, engine B lookups %0d cycles apart", d, distance);
+      if (distance >= 1 && distance <= 4)
+        reached[distance] = 1;
+    end
+    for (int d = 1; d <= 4; d++)
+      if (!reached[d])
+        fail($sformatf("no two engine B lookups were %0d cycles apart", d));
+    set_offset(3, 0);
   endtask
 
   // CORRELATION
@@ -2471,6 +2630,43 @@ module xcor_tb;
     if (edge_at == 0 || edge_past == 0)
       fail("the window edge was not reached from both sides");
     scrub_slack(window);
+    time_wrap();
+  endtask
+
+  // PAST THE 16-BIT TIME WRAP
+  // A copy 66,176 cycles after its command has a 16-bit age of 640, inside the full window.
+  // Only the scrub, which must free the entry long before its age wraps, keeps it from
+  // pairing. Records after the wrap carry the whole 32-bit eof_time.
+  task automatic time_wrap();
+    localparam longint COPY_AGE = 64'd65536 + 64'd640;
+    tb_frame f;
+    logic [127:0] cdb;
+    longint command_time;
+    longint age;
+    real delay;
+    $display("correlation: copy past the 16-bit time wrap");
+    set_window(15'h7FFF);
+    // Commands of the window tests that never paired are still valid in the model, which has
+    // no scrub, so the command takes an entry that none of them holds.
+    cdb = next_cdb();
+    while (model.pend_valid[pending_index(signature(64'h000E000000000000, cdb, 32'h400, 0))])
+      cdb = next_cdb();
+    f = make_command(24'h680001, 24'h690001, 16'h0901, 8'h01, 64'h000E000000000000, cdb, 32'h400);
+    send_and_wait(0, f);
+    command_time = f.record[127:96];
+    delay = COPY_AGE * core_period_ns - (f.data.size() + 2) * RCLK_PERIOD_NS - ($realtime - f.eof_ns);
+    #(delay);
+    f = make_command(24'h6A0001, 24'h6B0001, 16'h0902, 8'h01, 64'h000E000000000000, cdb, 32'h400);
+    f.expect_flag(FLAG_PAIRED, 0);
+    send_and_wait(3, f);
+    age = longint'(f.record[127:96]) - command_time;
+    $display("correlation: copy at eof_time %0d, %0d cycles after its command", f.record[127:96], age);
+    if (f.record[127:96] < 32'd65536 || age < 65536)
+      fail($sformatf("copy meant to follow the time wrap has eof_time %0d, age %0d", f.record[127:96], age));
+
+    // a fresh pair after the wrap
+    cdb = next_cdb();
+    correlate_pair(2, 24'h6C0001, 16'h0903, 16'h0904, cdb, 1, 0, 100.0);
   endtask
 
   // SCRUB SLACK
@@ -2768,8 +2964,8 @@ module xcor_tb;
 
   // WATCHDOG
   initial begin
-    #1000000.0;
-    fail("watchdog: the run did not end within 1 ms of simulated time");
+    #2000000.0;
+    fail("watchdog: the run did not end within 2 ms of simulated time");
     finish_run();
   end
 
