@@ -6,12 +6,16 @@ synth = "build/xcor/synth/xcor.v"
 def = "build/xcor/final.def"
 gds = "build/xcor/final/xcor.gds"
 
+# The layout is made with run-time copies of the SRAM LEFs that give each
+# input pin a gate area, so antenna rules are checked on the nets into them.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/xcor/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/xcor/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[mode]]
