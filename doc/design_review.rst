@@ -51,7 +51,8 @@ yet is marked open in the last column.
      - high
      - Floorplan ordered by data flow: lanes and parsers, then correlator,
        merger and registers, then engines.
-     - First global route with zero overflow (runs/)
+     - First global route with zero overflow (run R1 in runs/README.rst,
+       congestion map runs/route_congestion.png)
    * - R5
      - Frames reach the engines while the sweep after a core reset is still
        clearing, so stale contexts give wrong flags.
@@ -64,14 +65,16 @@ yet is marked open in the last column.
      - medium
      - Generation count in each context, stored with the pending command; a
        peer write applies only when it matches, else it is counted.
-     - Bench run ``test=correlation``
+     - Bench run ``test=correlation``, case "context evicted before its
+       copy"
    * - R7
      - A 64-bit pending entry cannot hold LUN, CDB hash and FCP_DL, nor the
        side, so identical commands from both sides pair wrongly.
      - medium
      - Entry of valid, origin, time, context index, generation and a 32-bit
        signature that includes the origin. Pairing is on a 40-bit hash.
-     - Bench run ``test=correlation``
+     - Bench run ``test=correlation``, case "identical commands from both
+       sides"
    * - R8
      - EOF-ordered merge of SOF-stamped records: a short frame ends before a
        long one that began earlier, so SOF times run backwards.
@@ -85,8 +88,8 @@ yet is marked open in the last column.
      - medium
      - Clock budget of 1.5 ns trunk, 1.7 ns gates and leaves, 0.3 ns margin.
        Clock pin over the sinks' centroid, gated sinks within about 2.6 mm.
-     - First clock tree run, insertion and skew per tree at ss and ff
-       (open)
+     - Clock check on the routed layout: core insertion 2.46 to 2.98 ns
+       and skew 0.51 ns at ss (run R1, scripts/check_clocks.tcl)
    * - S1
      - Two identical commands from one side in flight share a signature and
        index, so the second store overwrites the first and the first copy
@@ -97,7 +100,8 @@ yet is marked open in the last column.
        entry is marked, so the pair it gives is flagged ambiguous. A bucket
        of several slots that pairs each copy with its own command is not
        built.
-     - Bench run ``test=correlation`` (flags); correct pairing still open
+     - Bench run ``test=correlation`` (flags); correct pairing is open and
+       listed in signoff/pending
    * - S2
      - With real Gray delays (1 ns timebase path, 8 ns read-pointer path) at
        offset 18 and depth 16, a two-entry release stage drops word n+16.
@@ -113,7 +117,8 @@ yet is marked open in the last column.
      - Only a domain's own reset clears its registers asynchronously. Each
        side sees the other's reset through a synchronizer and clears
        itself synchronously, marking a cut frame truncated.
-     - Bench runs ``test=reset_lanes``, ``test=reset_core``; crossings check
+     - Bench runs ``test=reset_lane``, ``test=reset_core``; crossings check
+       at sign-off (runs/signoff_second.rst)
        at sign-off
    * - S4
      - An unmatched command outlives its 16-bit time (822 us) and pairs with
@@ -121,7 +126,8 @@ yet is marked open in the last column.
      - medium
      - Correlator sweep after core reset, scrub of expired entries in free
        cycles, window limited to 15 bits (411 us).
-     - Bench runs ``test=correlation`` and ``test=reset_core``
+     - Bench runs ``test=correlation`` (a copy 830 us after its command
+       does not pair) and ``test=reset_core``
    * - S5
      - After a core reset alone, lanes resume with offset 0 and the reset
        window while APB reads back the programmed values.
@@ -135,4 +141,5 @@ yet is marked open in the last column.
      - medium
      - Peer generation stored beside the peer index, and an unlink sent to
        the other engine on every eviction of a linked context.
-     - Bench run ``test=correlation``
+     - Bench run ``test=correlation``, cases "eviction after pairing" and
+       "half link" (the second from the exchange model's counterexample)

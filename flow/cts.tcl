@@ -309,7 +309,11 @@ lappend lane_gated {*}$gated
 lappend lane_roots {*}$roots
 lassign [split_roots $core_nets [net_names $quadrant_nets]] core_gated core_roots
 
-set tree_options [list -buf_list $clock_cells -root_buf sky130_fd_sc_hd__clkbuf_16 -apply_ndr none]
+# The sink slew limit is set at the slow corner so that the clock pins stay
+# under sign-off's 150 ps at the typical one; the tree builder alone left a
+# few gated leaves at 151 ps there.
+set tree_options [list -buf_list $clock_cells -root_buf sky130_fd_sc_hd__clkbuf_16 -apply_ndr none \
+  -max_sink_slew $::env(CLOCK_SINK_SLEW)]
 set start [clock seconds]
 foreach {nets skew} [list $lane_gated $::env(LANE_CLOCK_SKEW) $lane_roots $::env(LANE_CLOCK_SKEW) \
     $core_gated $::env(CORE_CLOCK_SKEW) $core_roots $::env(CORE_CLOCK_SKEW)] {

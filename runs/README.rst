@@ -1,0 +1,100 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are at ss_100C_1v60 for
+setup and ff_n40C_1v95 for hold, in ns. Placement rows time with ideal
+clocks. Overflow is global-route overflow in tracks (a trial route for
+placement rows). DRC counts the router's markers, and KLayout's where a
+sign-off run gave them. Area is the die. The records named in the last
+column give the cause, the fix and the report lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 8 8 8 9 8 11 18
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - S1
+     - d090e7a
+     - synthesis
+     - +0.005
+     - 0
+     -
+     -
+     -
+     -
+     - synth_size.rst
+   * - P5
+     - 325fa32
+     - placement
+     - +0.152
+     - 0
+     -
+     - 27
+     -
+     - 7.085
+     - doc/floorplan.rst
+   * - P6
+     - 325fa32
+     - placement
+     - +0.018
+     - 0
+     -
+     - 33
+     -
+     - 7.085
+     - route_overflow.rst
+   * - P9
+     - 9631660
+     - placement
+     - +0.661
+     - 0
+     -
+     - 5
+     -
+     - 7.085
+     - route_overflow.rst
+   * - R1
+     - 88b7194
+     - detailed route
+     - +1.219
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 7.085
+     - signoff_first.rst
+   * - SO1
+     - 88b7194
+     - full sign-off
+     - +1.286
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 7.085
+     - signoff_first.rst
+   * - SO2
+     - 92ee19e
+     - full sign-off
+     - SO2_SETUP
+     - 0
+     - SO2_HOLD
+     - 0
+     - 0
+     - 7.085
+     - signoff_second.rst
+
+S1 times with synthesis's own estimate. P5 used a stand-in netlist of the
+same RTL, P6 onwards the synthesis netlist. R1 is the first route, with the
+router's layer adjustments at 0.20, 0.10 and 0.05 in the global-route stage,
+which left no overflow where the placement trial's 0.45, 0.35 and 0.1 left
+five tracks.
