@@ -22,8 +22,9 @@ P6 to P9 used the synthesis netlist ``build/xcor/synth/xcor.v`` (sha256
 ``5f12ec814cd1``, 35,998 cells) and the SDC ``87ed0fe0066c``, and
 ``runs/route_overflow.rst`` records them. Figures not marked P6 to P9 are
 from P5.
-``runs/place.png`` is the placed design of P5 with its cell density, drawn
-by ``flow/picture.tcl`` (``make picture``).
+``make picture`` draws the placed design with its cell density
+(``flow/picture.tcl``). The routed layout is ``runs/xcor_layout.png`` and the
+wire-demand map of the routed design ``runs/route_congestion.png``.
 
 .. list-table::
    :header-rows: 1

@@ -72,7 +72,9 @@ Time
 ----
 
 The time counter ``now`` is 48 bits wide, counts core cycles, and reads 0 in
-the first core cycle after the core's synchronized reset is released. Each
+the first core cycle after the core's synchronized reset is released. Records
+carry 32 bits of time, so bits 47:32 are read by no unit and synthesis
+removes them. Each
 lane has its own Gray-coded copy of ``now[15:0]``, a separate register placed
 beside that lane's synchronizer. Every word kept by a lane gets a 16-bit
 timestamp ``ts``, taken from that copy through a two-flop synchronizer in

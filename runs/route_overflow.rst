@@ -134,5 +134,9 @@ Open points
   not cells.
 - The slack on global routes in the trial is +0.602 ns. No clock tree,
   hold repair or detailed route was run.
-- ``scripts/check_floorplan.tcl`` passes on P9. The picture
-  ``runs/place.png`` was not redrawn.
+- ``scripts/check_floorplan.tcl`` passes on P9. No placement picture of P9
+  was kept.
+- The detailed route that followed (run R1 in runs/README.rst) set the
+  global router's adjustments to 0.20, 0.10 and 0.05 and had no overflow.
+  The five tracks of this trial were an artefact of its stricter
+  adjustments, and the router left no violation there.
