@@ -22,7 +22,7 @@ step() {
 }
 
 CONFIG=signoff/xcor.toml
-FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 
 # FUNCTION
 step function signoff run "$CONFIG" --only "$FUNCTION_CHECKS" -j 8 --out build/ci/signoff-function
