@@ -10,8 +10,8 @@ EQ_LIBS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_
 # eqcheck refuses paths through the build link and inputs in its own folder,
 # so it runs in the resolved folder with its inputs in in/. The scan outputs
 # come off both sides, since the layout flow stitches chains onto them.
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	run=$$(realpath $(EQ_DIR)) \
@@ -25,6 +25,6 @@ eqcheck: $(EQ_NETLIST)
 
 # The placed netlist carries the stitched scan chains and the repair
 # buffers; it is compared with scan_en held at 0.
-.PHONY: eqcheck-place
-eqcheck-place: $(FLOW_BUILD)/place.v
-	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_BUILD)/place.v EQ_DIR=$(FLOW_BUILD)/eqcheck-place
+.PHONY: equivalence-place
+equivalence-place: $(FLOW_BUILD)/place.v
+	$(MAKE) equivalence EQ_NETLIST=$(FLOW_BUILD)/place.v EQ_DIR=$(FLOW_BUILD)/eqcheck-place
