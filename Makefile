@@ -11,7 +11,7 @@ include tools/pnr.mk
 include flow/flow.mk
 include flow/backend.mk
 include tools/synth.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include model/model.mk
 include scripts/checks.mk
 

@@ -33,7 +33,7 @@ step floorplan make floorplan
 step placement make place
 
 # EQUIVALENCE OF THE PLACED NETLIST
-step equivalence make eqcheck-place
+step equivalence make equivalence-place
 
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
 step early signoff run "$CONFIG" --early build/xcor/place.def -j 8 --out build/ci/signoff-early
