@@ -88,8 +88,10 @@ yet is marked open in the last column.
      - medium
      - Clock budget of 1.5 ns trunk, 1.7 ns gates and leaves, 0.3 ns margin.
        Clock pin over the sinks' centroid, gated sinks within about 2.6 mm.
-     - Clock check on the routed layout: core insertion 2.46 to 2.98 ns
-       and skew 0.51 ns at ss (run R1, scripts/check_clocks.tcl)
+     - Clock check on the routed layout with sign-off's parasitics: core
+       insertion 4.92 to 5.52 ns and skew 0.60 ns at ss (run SO3,
+       scripts/check_clocks.tcl). The budget fails, and the item is open
+       in signoff/pending
    * - S1
      - Two identical commands from one side in flight share a signature and
        index, so the second store overwrites the first and the first copy

@@ -38,6 +38,7 @@ export SRAM_GDS = $(foreach sram,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(sram).gds)
 # PARASITICS AND CHECKS
 export SIGNOFF_PARASITICS ?= build/signoff/xcor/parasitics
 export SIGNOFF_ANTENNA ?= build/signoff/xcor/antenna/antenna.rpt
+export ECO_NPC_MARKERS = flow/eco_npc.txt
 export GRAY_DELAY_LIMIT ?= 8.0
 export GRAY_SPREAD_LIMIT ?= 1.5
 
@@ -46,13 +47,14 @@ cts_INPUTS = $(BACKEND_SCRIPTS) flow/cts.tcl $(FLOW_BUILD)/place.odb $(SDC_FILE)
 route_INPUTS = $(BACKEND_SCRIPTS) flow/route.tcl $(FLOW_BUILD)/cts.odb $(SDC_FILE)
 finish_INPUTS = $(BACKEND_SCRIPTS) flow/finish.tcl $(FLOW_BUILD)/route.odb
 eco_INPUTS = $(BACKEND_SCRIPTS) flow/eco.tcl $(FLOW_BUILD)/final.odb $(SDC_FILE) \
-  $(wildcard $(SIGNOFF_PARASITICS)/*.spef $(SIGNOFF_ANTENNA))
-views_INPUTS = $(BACKEND_SCRIPTS) flow/views.tcl $(FLOW_BUILD)/final.odb $(SDC_FILE) $(SHIFT_SDC)
+  $(ECO_NPC_MARKERS) $(wildcard $(SIGNOFF_PARASITICS)/*.spef $(SIGNOFF_ANTENNA))
+views_INPUTS = $(BACKEND_SCRIPTS) flow/views.tcl $(FLOW_BUILD)/eco.odb $(SDC_FILE) $(SHIFT_SDC)
 
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/route.odb
-$(FLOW_BUILD)/eco.inputs $(FLOW_BUILD)/views.inputs: $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/views.inputs: $(FLOW_BUILD)/eco.odb
 
 # STAGES
 # A failed stage leaves no database behind, so make starts it again.
@@ -104,7 +106,7 @@ layout-picture: runs/xcor_layout.png
 # CHECKS
 # Each runs one openroad session a corner on CHECK_DEF, with sign-off's SPEF
 # files when SLOW_SPEF and FAST_SPEF name them.
-CHECK_DEF ?= $(FLOW_BUILD)/final.def
+CHECK_DEF ?= $(FLOW_BUILD)/eco.def
 export CHECK_DEF
 
 check-clocks:

@@ -59,7 +59,25 @@ if {[file exists $::env(SIGNOFF_ANTENNA)]} {
 set antenna_pins [lsort -unique $antenna_pins]
 puts "antenna pins flagged by sign-off: [llength $antenna_pins]"
 
-if {$setup_before >= 0 && $hold_before >= $::env(ECO_HOLD_TARGET) && [llength $antenna_pins] == 0} {
+# NPC MARKERS FROM SIGN-OFF
+# Some cell pairs break the nitride poly-cut spacing rule (npc.2) where they
+# abut, which the router's checker does not see. Each marker of sign-off's
+# DRC report, kept in ECO_NPC_MARKERS, names the abutment, and the cell on
+# its right moves one site to the right, into the fill that follows it.
+set npc_markers {}
+set in [open $::env(ECO_NPC_MARKERS)]
+while {[gets $in line] >= 0} {
+  if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s*$} $line -> x y]} {
+    lappend npc_markers [list $x $y]
+  } elseif {![regexp {^\s*(#.*)?$} $line]} {
+    error "eco: unread line in $::env(ECO_NPC_MARKERS): $line"
+  }
+}
+close $in
+puts "npc.2 markers from sign-off: [llength $npc_markers]"
+
+if {$setup_before >= 0 && $hold_before >= $::env(ECO_HOLD_TARGET) && [llength $antenna_pins] == 0 &&
+    [llength $npc_markers] == 0} {
   puts "eco: nothing to repair, the database is passed on"
   write_db $build/eco.odb
   write_def $build/eco.def
@@ -99,6 +117,45 @@ foreach entry $antenna_pins {
   [$diode findITerm DIODE] connect $net
 }
 puts "diodes added at flagged pins: $diodes"
+
+set dbu [$block getDefUnits]
+set site [expr {round(0.46 * $dbu)}]
+set moved 0
+foreach marker $npc_markers {
+  lassign $marker marker_x marker_y
+  set x [expr {round($marker_x * $dbu)}]
+  set y [expr {round($marker_y * $dbu)}]
+  set right ""
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] <= $y && [$box yMax] >= $y && abs([$box xMin] - $x) <= $site / 2 &&
+        ![[$inst getMaster] isFiller] && [[$inst getMaster] getType] eq "CORE"} {
+      set right $inst
+    }
+  }
+  if {$right eq ""} {
+    puts "npc.2 marker at $marker_x $marker_y: no cell starts there"
+    continue
+  }
+  set box [$right getBBox]
+  set free 1
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {$inst ne $right && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin] &&
+        [$other xMin] < [$box xMax] + $site && [$other xMax] > [$box xMax]} {
+      set free 0
+    }
+  }
+  if {!$free} {
+    puts "npc.2 marker at $marker_x $marker_y: no free site right of [$right getName]"
+    continue
+  }
+  lassign [$right getLocation] cell_x cell_y
+  $right setLocation [expr {$cell_x + $site}] $cell_y
+  incr moved
+  puts "npc.2 marker at $marker_x $marker_y: [$right getName] moved one site right"
+}
+puts "cells moved for npc.2: $moved"
 
 if {$setup_before < 0} {
   repair_timing -setup -setup_margin 0 -skip_cell_moves

@@ -13,7 +13,7 @@ proc read_views {libraries} {
   foreach sram $::env(SRAM_MASTERS) {
     read_liberty $build/kit/${sram}_TT_1p8V_25C.lib
   }
-  read_db $build/final.odb
+  read_db $build/eco.odb
 }
 
 # SESSIONS

@@ -85,16 +85,37 @@ column give the cause, the fix and the report lines.
    * - SO2
      - 92ee19e
      - full sign-off
-     - SO2_SETUP
+     - +0.993
      - 0
-     - SO2_HOLD
+     - +0.109
      - 0
-     - 0
+     - 1
      - 7.085
      - signoff_second.rst
+   * - SO3
+     - a57cfdb
+     - full sign-off
+     - +1.760
+     - 0
+     - +0.089
+     - 0
+     - 1
+     - 7.085
+     - signoff_third.rst
+   * - SO4
+     - SO4_COMMIT
+     - full sign-off
+     - SO4_SETUP
+     - 0
+     - SO4_HOLD
+     - 0
+     - SO4_DRC
+     - 7.085
+     - signoff_third.rst
 
 S1 times with synthesis's own estimate. P5 used a stand-in netlist of the
 same RTL, P6 onwards the synthesis netlist. R1 is the first route, with the
 router's layer adjustments at 0.20, 0.10 and 0.05 in the global-route stage,
 which left no overflow where the placement trial's 0.45, 0.35 and 0.1 left
-five tracks.
+five tracks. SO1 to SO3 judged the finished database, SO4 the ECO stage's.
+runs/signoff.csv holds the figures of the last run made with ``--record``.

@@ -1,10 +1,16 @@
 include = "signoff/xcor.limits.toml"
 design = "design.json"
 
+# The layout judged is the ECO stage's, which takes the finished database
+# and mends what the last sign-off run reported; -D layout=final judges the
+# finished one.
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/xcor/synth/xcor.v"
-def = "build/xcor/final.def"
-gds = "build/xcor/final/xcor.gds"
+def = "build/xcor/$layout.def"
+gds = "build/xcor/$layout/xcor.gds"
 
 # The layout is made with run-time copies of the SRAM LEFs that give each
 # input pin a gate area, so antenna rules are checked on the nets into them.
