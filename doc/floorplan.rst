@@ -241,7 +241,9 @@ read channels keep their logic. Three more soft blockages were added in P7:
   each side of the engines' west edge, because the centre band's logic and
   the read stages crowded the wires entering there,
 - a band 24 um wide along the east edge of the upper correlator bank and
-  the east 96 um of its top edge, where the compare results turn north. A trial global route of each placed run
+  the east 96 um of its top edge, where the compare results turn north.
+
+A trial global route of each placed run
 (met1 to met4 with capacity cut by 0.45 on met1, 0.35 on met2 and 0.1 on
 met3 and met4) judged the channels:
 
