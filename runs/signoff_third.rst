@@ -49,7 +49,9 @@ each marker one site to the right, into the fill beside it, with every other
 cell locked. On this layout it moved ``_36664_``, rerouted its three nets
 with no router violation and no antenna violation, and left setup at
 +1.905 ns and hold at +0.097 ns by the flow's own extraction. Run SO4 judges
-the ECO's layout.
+the ECO's layout. The committed scripts, run again from the floorplan in a
+separate build folder with the same thread counts, gave an ECO DEF equal to
+the judged one byte for byte.
 
 Clock insertion
 ---------------
