@@ -103,13 +103,13 @@ column give the cause, the fix and the report lines.
      - 7.085
      - signoff_third.rst
    * - SO4
-     - SO4_COMMIT
+     - e3b5819
      - full sign-off
-     - SO4_SETUP
+     - +1.760
      - 0
-     - SO4_HOLD
+     - +0.089
      - 0
-     - SO4_DRC
+     - 0
      - 7.085
      - signoff_third.rst
 

@@ -93,3 +93,26 @@ Before and after
    * - npc.2 markers
      - 1
      - 1 (moved by the ECO for SO4)
+
+Run SO4
+-------
+
+SO4 judged the ECO's layout (commit ``e3b5819`` builds it) in 59 minutes
+and wrote runs/signoff.csv with ``--record``. All 29 checks passed, DRC
+among them, so the command's verdict was SIGNOFF PASS. The project's own
+checks on the same layout and parasitics (``make -k check-clocks check-gray
+check-floorplan scan-shift reset-xcheck`` and scripts/figures.sh):
+
+.. code-block:: text
+
+   SIGNOFF PASS xcor: 29 passed; not applicable: frozen, rebuilt, levels,
+   faults, record
+   core_clk slow 11179 sinks (40 SRAM)  insertion 4.924..5.523 ns
+            skew 0.599 ns  limits 3.50 / 0.60 ns  FAIL
+   check_gray: PASS
+   18 passed, 0 failed          (floorplan targets)
+   scan-shift: 13 passed, 0 failed
+   reset-xcheck: 2 passed, 0 failed
+   figures: 3 passed, 0 failed
+
+The design is therefore not signed off: the core clock insertion stays open.
