@@ -71,3 +71,9 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 100
+
+# Outline fixed at RTL freeze: 48% starting utilization at 3:2 gives a die of
+# 3260.02 x 2173.28 um.
+[[goal]]
+figure = "die_area_um2"
+max = 7085000
