@@ -258,7 +258,7 @@ lane's offset is added (specification, section Lane front end).
      - A command copy (lanes 1 and 3) that paired with its stored command
    * - 2
      - ``ambiguous``
-     - The pair used an entry that had overwritten a live one
+     - The pair used an entry that replaced a live one in a full bucket
    * - 1
      - ``peer_valid``
      - After this frame, its context holds a link to a live peer exchange
@@ -364,7 +364,8 @@ read 0 and ignore writes. An address not listed completes with
      - ``OVERWRITES``
      - RO
      - core
-     - Bits 15:0 stored commands that overwrote a live pending entry
+     - Bits 15:0 stored commands that found every entry of their bucket
+       live and replaced the oldest
    * - 0x088
      - ``RECORD_DROPS``
      - RO
@@ -446,10 +447,10 @@ Contention
        the odd lane, the peer write and unlink port). Each sees every earlier
        update to that index, so the outcome is that of the same accesses in
        grant order. Which one goes first is free.
-   * - Correlator store against lookup on one index
-     - Served in grant order, one a cycle, each seeing every earlier one. A
-       lookup granted after the store can pair with it. Order between lanes
-       is free.
+   * - Correlator commits (stores, lookups, scrub frees) on one bucket
+     - Served in grant order, one a cycle, each seeing every earlier one,
+       also when their bucket reads overlapped. A lookup granted after the
+       store can pair with it. Order between lanes is free.
    * - Two records with equal ``eof_time``
      - The lower lane leaves first.
    * - Record queue full
@@ -457,7 +458,11 @@ Contention
        ``loss`` set.
    * - APB access during or just after a core reset
      - See Resets.
-   * - Two stored commands with the same pending index
-     - The later one overwrites the earlier. When the earlier one was still
-       live (inside the window), ``OVERWRITES`` counts it and the new entry
-       is marked ambiguous.
+   * - Stored commands with the same bucket
+     - Each takes an entry of its own while the bucket has one that is free
+       or expired. A store into a bucket of four live entries replaces the
+       oldest (lower slot on equal age), ``OVERWRITES`` counts it and the new
+       entry is marked ambiguous (specification, section Correlator).
+   * - Two live commands that match one copy
+     - The copy pairs with the older one, so identical commands from one
+       side pair with their copies in EOF order.

@@ -50,7 +50,8 @@ Units
    * - ``u_corr``
      - ``correlator``
      - core_clk
-     - Pending-command table in two 256x32 banks, window, scrub, sweep
+     - Pending-command table of 64 buckets in two 256x32 banks, probes,
+       window, scrub, sweep
    * - ``u_merge``
      - ``merger``
      - core_clk
@@ -350,9 +351,11 @@ The CRC word of a frame equals that 32-bit result as a number (zlib's
 ``crc32`` of the same bytes).
 
 At the EOF the parser hands a descriptor to the merger and, for a clean
-frame, requests a context lookup. For a clean FCP_CMND it also requests a
-correlator access, issued once the context result is known. A damaged frame
-makes no request and gets a record with its error bits.
+frame, requests a context lookup. A frame with the R_CTL and TYPE of an
+FCP_CMND requests a correlator probe as soon as FCP_DL is in. At the EOF a
+clean FCP_CMND keeps its probe and requests a commit, issued once the context
+result is known, and any other frame releases its probe. A damaged frame
+makes no other request and gets a record with its error bits.
 
 Keys and hashes
 ---------------
@@ -373,6 +376,8 @@ Correlator signature, 32 bits:
   {origin, 31'b0}``, with origin 0 for A and 1 for B. The CDB hash enters
   once, so that its bytes do not cancel in the pending index.
 - ``pending_index`` (8 bits) is the XOR of the four bytes of the signature.
+- ``bucket`` (6 bits) is ``pending_index[5:0] ^ {4'b0000,
+  pending_index[7:6]}``.
 
 Context engine
 --------------
@@ -458,8 +463,8 @@ The Murphi models (model/README.rst) settled these points:
 - An unlink whose generation matches but whose peer fields differ changes
   nothing.
 - A copy is looked up after its command is stored. The switch delays a copy by
-  microseconds, far longer than the 7 cycles from a command's EOF to its
-  store.
+  microseconds, far longer than the 8 cycles from a command's EOF to the
+  write of its entry.
 - Forwarding needs the E3 register at two points (into E2 for the access that
   was in E2 at the read edge, and at the end of E1 for the access that was in
   E3) and one commit register for the word written at the read edge. The E3
@@ -481,13 +486,13 @@ in its holding register, one cycle for each access granted ahead of it.
    * - Request to result, granted at once
      - 3 (the registered result is valid in the fourth cycle)
    * - Wait for a grant in the rotation
-     - at most 2 in an engine, at most 3 in the correlator
+     - at most 2
    * - Read to write-back, E0 to E3
      - 4 (limit 5)
 
 The read address is taken at the end of E0 and the write at the end of E3,
 three edges later. The banks take one read and one write in every cycle, so
-up to four accesses are in flight. The correlator has the same counts.
+up to four accesses are in flight.
 
 E2 must see every write that was still outside the array at its read edge.
 These are the writes of the three accesses granted in the three cycles before
@@ -521,42 +526,147 @@ matching word with a one-hot select and no compare.
 
 Every access writes back its whole context, changed or not, and the sweep
 after reset uses the E3 registers, so its writes are forwarded as well. The
-correlator carries every access through E3 for forwarding but writes only
-the entries that changed.
+correlator has a pipeline of its own (section Correlator).
 
 Correlator
 ----------
 
-One pending entry is 64 bits, 32 in each of two banks at
-``pending_index``: valid, origin, ambiguous, time (16 bits of the corrected
-EOF time), context index (9), generation (4), and the signature (32).
+The pending-command table has 64 buckets of four entries, 256 entries in
+all. An entry is 64 bits. Bank 0 holds its high word and bank 1 its
+signature, both at address ``{bucket, slot}`` (bucket in bits 7:2, slot 0 to
+3 in bits 1:0).
 
-- *Store* (clean FCP_CMND on lane 0 or 2): the entry is written with the
-  command's signature, time, context index and generation. If the old entry
-  was valid and its age ``(now[15:0] - time) mod 2**16`` is at most the
-  window, ``OVERWRITES`` counts it and the new entry is marked ambiguous.
-- *Lookup* (clean FCP_CMND on lane 3 or 1): the copy pairs when the entry is
-  valid, its signature equals the copy's, and the copy's EOF time less the
-  stored time, mod 2**16, is at most the window. On a pair the entry is
-  freed, ``PAIRS`` counts it, the merger gets ``paired`` and ``ambiguous``,
-  and peer writes go to both engines: the command's engine gets the copy's
-  context as peer, the copy's engine the command's.
-- *Scrub*: in every cycle with no request, the correlator reads the next
-  entry in turn and frees it if its age exceeds the window by more than 32
-  cycles. The scrub measures age from ``now``, and a lookup from the copy's
-  EOF time, which trails ``now`` by the release latency and the pipeline
-  (under 32 cycles), so an entry that a copy can still pair with is never
-  scrubbed. Every entry is visited at least once in 256 free cycles.
-- The window is at most ``15'h7FFF`` (411 us), so an expired entry is
-  scrubbed long before its 16-bit age wraps at 822 us, provided that one
-  cycle in 1,600 is free (a lookup rate far above the lanes' maximum of four
-  frames in 9 cycles).
-- After a core reset the correlator writes all 256 entries invalid before it
-  accepts requests.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
 
-The correlator uses the same E0 to E3 pipeline and forwarding as the
-engines. Its four requesters are the four parsers. A command and its copy are
-paired on an 8-bit index and a 32-bit signature, not on the full fields.
+   * - High word bits
+     - Field
+   * - 31
+     - valid
+   * - 30
+     - origin (0 for A, 1 for B)
+   * - 29
+     - ambiguous
+   * - 28:13
+     - time, bits 15:0 of the command's corrected EOF time
+   * - 12:4
+     - context index of the command
+   * - 3:0
+     - context generation of the command
+
+Every clean FCP_CMND makes a probe and a commit. The probe reads the bucket
+while the frame is still arriving. The commit decides and writes once the
+frame is known to be clean and its context result is in. Only commits
+(including the scrub's) and the sweep change the table.
+
+In the rules below, ``T`` is bits 15:0 of the frame's corrected EOF time and
+the age of an entry is ``d = (T - time) mod 2**16``. An entry is older than
+another when its ``d``, read as a signed 16-bit number, is greater.
+
+- *Probe*: the parser requests it in the cycle after it takes payload word 7
+  (FCP_DL) of a frame with R_CTL ``8'h06`` and TYPE ``8'h08``, when the
+  signature is complete. The correlator reads the four entries of the
+  bucket on port 1 of both banks, one a cycle in slot order, and keeps for
+  the lane a copy of each entry: valid, ambiguous, time, context index,
+  generation, and whether the stored signature equals the frame's. A frame
+  that ends damaged, or that is no FCP_CMND after all (fewer than eight
+  payload words), releases its probe at the EOF.
+- *Store* (commit of a clean FCP_CMND on lane 0 or 2): an entry is live when
+  it is valid and ``d`` is at most the window or is ``2**15`` or more (an
+  entry stored from a later EOF). The command takes the entry with the lowest
+  slot number that is not live, and the new entry is not ambiguous. When all
+  four entries are live, the command replaces the oldest one, the lower slot
+  on equal ``d``. ``OVERWRITES`` counts it and the new entry is marked
+  ambiguous. The entry is written with valid, the origin, the ambiguous flag,
+  ``T``, the command's context index and generation, and its signature.
+- *Lookup* (commit of a clean FCP_CMND on lane 3 or 1): the candidates are
+  the entries that are valid, whose signature equals the copy's, and whose
+  ``d``, taken from the copy's ``T``, is below ``2**15`` and at most the
+  window. The copy pairs with the oldest candidate, the lower slot on equal
+  ``d``. On a pair that entry is freed, ``PAIRS`` counts it, the merger gets
+  ``paired`` and the entry's ambiguous flag, and peer writes go to both
+  engines: the command's engine gets the copy's context as peer, the copy's
+  engine the command's. A copy with no candidate changes nothing.
+- *Scrub*: in a cycle in which no probe uses the read ports, the scrub reads
+  the next entry in address order, one entry at a time and at most one every
+  two cycles. If the entry is valid and its age ``(now[15:0] - time) mod
+  2**16`` exceeds the window by more than 32 cycles, the scrub makes a commit
+  that frees it. The test is made again at that commit's decision, on the
+  entry as it then stands and with ``now`` of that cycle.
+- *Sweep*: after a core reset the correlator writes all 256 entries invalid,
+  one a cycle, before it accepts probes and commits.
+
+A command and its copy are therefore paired on the 32-bit signature (the
+bucket is a function of it), not on the full fields. Identical commands from
+one side take separate entries of one bucket and pair with their copies in
+EOF order.
+
+Correlator pipeline
+~~~~~~~~~~~~~~~~~~~
+
+The parser's probe request is registered in the correlator. One probe at a
+time holds port 1 of both banks for four consecutive cycles, and waiting
+probes are served in a rotation over the lanes. The read address is taken at
+the edge after each of the four cycles and the data, valid after the falling
+edge, is registered at the end of the next cycle. The lane's copy is complete
+in the cycle after its last entry is registered.
+
+A commit request waits in its lane's holding register until the lane's copy
+is complete. Commits then pass three stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Stage
+     - Work
+   * - C0
+     - Grant, one commit a cycle, in a rotation over the lanes. The scrub is
+       granted only in a cycle with no lane commit ready
+   * - C1
+     - Decision on the lane's copy, store or lookup result, counters. The
+       result to the merger and the peer writes are registered at the end of
+       C1
+   * - C2
+     - Write register on port 0 of both banks (bank 1 only for a store), and
+       the write at the end of C2
+
+Each commit updates the copies of every lane that holds a probe of its
+bucket, and the scrub's entry, at the end of C2, the edge at which it is
+written. The decision in C1 also sees the commit that is in C2, so every
+commit sees every commit granted before it, and the outcome is that of the
+commits in grant order. A probe read taken at the edge at which its entry is
+written returns undefined data, and one taken earlier misses a commit written
+later, so an entry that a commit updated at or after its read edge keeps the
+update and drops the read.
+
+A lane holds one probe at a time. Its next FCP_DL comes at least 15 words,
+or about 22 cycles, after the EOF, and by then the commit of the frame before
+is done.
+
+Throughput and scrub rate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane ends an FCP_CMND at most once in 17 words, about 25 cycles. Four lanes
+then make at most four probes of four read cycles in every 25 cycles, and at
+most four commits, one a cycle, for the four frame ends in 9 cycles that the
+lanes can give. When every lane's probe waits at once, the last one is
+complete 20 cycles after its FCP_DL at the latest, against 7 when nothing
+competes.
+
+The scrub measures age from ``now``, and a lookup from the copy's EOF time.
+At the copy's decision that time trails ``now`` by the release latency and
+the pipeline, 16 cycles when nothing competes and under 32 cycles when every
+lane's probe waits for the read ports, so an entry that a copy can still pair
+with is never scrubbed.
+
+The window is at most ``15'h7FFF`` (411 us). An entry expires at an age of at
+most 32,800 cycles and must be freed before its 16-bit age wraps at 65,536
+cycles (822 us), which leaves 127 cycles for each of the 256 entries. Probes
+take at most 16 of every 25 read cycles, so the scrub reads at least four
+entries in every 25 cycles and a pass over the table takes at most 1,600
+cycles.
 
 Merger and trace port
 ---------------------
@@ -576,7 +686,9 @@ Record latency
 We count in core cycles from the cycle in which the EOF word is on the
 parser's input, which is the cycle in which the lane's release stage puts it
 out (``now = eof_time + RELEASE_LATENCY``). No other record or request
-competes and ``trace_tready`` is high.
+competes and ``trace_tready`` is high. Words are released at most one a
+cycle, so FCP_DL reaches the parser in cycle -2 at the latest, with the CRC
+word between it and the EOF.
 
 .. list-table::
    :header-rows: 1
@@ -585,6 +697,18 @@ competes and ``trace_tready`` is high.
      - Plain frame
      - Command store (lane 0 or 2)
      - Command copy (lane 1 or 3)
+   * - FCP_DL word at the parser
+     - none
+     - -2
+     - -2
+   * - Probe request registered in the correlator
+     - none
+     - -1
+     - -1
+   * - Bucket read, slots 0 to 3 (read address cycles)
+     - none
+     - 0 to 3
+     - 0 to 3
    * - EOF word at the parser, decision registered
      - 0
      - 0
@@ -593,17 +717,25 @@ competes and ``trace_tready`` is high.
      - 1
      - 1
      - 1
-   * - Context result on the bus (E3)
-     - 4
-     - 4
-     - 4
-   * - Correlator request in E0
+   * - Data of slot 3 registered at the end of the cycle
      - none
      - 4
      - 4
-   * - Correlator result on the bus
+   * - Context result on the bus (E3), commit request
+     - 4
+     - 4
+     - 4
+   * - Commit granted (C0)
      - none
+     - 5
+     - 5
+   * - Decision (C1)
      - none
+     - 6
+     - 6
+   * - Correlator result on the bus, entry written at the end of C2
+     - none
+     - 7 (no result)
      - 7
    * - Record written into the record queue
      - 4
@@ -616,14 +748,18 @@ competes and ``trace_tready`` is high.
 
 A plain frame and a stored command therefore reach the port after 6 cycles
 and a command copy after 9, against the limit of 10. A store has no result
-from the correlator, so its record does not wait for one.
+from the correlator, so its record does not wait for one. When FCP_DL reaches
+the parser three or more cycles before the EOF, the copy of the bucket is
+complete by cycle 4, the commit is granted at once, and the copy's record
+reaches the port after 8 cycles.
 
-Two choices keep the copy inside the limit. The parser issues the correlator
-request in the cycle in which the context result arrives, and the merger uses
-a result in the cycle in which it arrives, so a record that it completes is
-written into the record queue at the end of that cycle. The release rule is
-not on the critical path: it holds from cycle 3, before any clean frame is
-complete. A damaged frame needs no result and reaches the port at cycle 5.
+Three choices keep the copy inside the limit. The bucket is read while the
+CRC and EOF words arrive. The parser issues the commit request in the cycle in
+which the context result arrives. The merger uses a result in the cycle in
+which it arrives, so a record that it completes is written into the record
+queue at the end of that cycle. The release rule is not on the critical path:
+it holds from cycle 3, before any clean frame is complete. A damaged frame
+needs no result and reaches the port at cycle 5.
 
 Registers and handshake
 -----------------------
