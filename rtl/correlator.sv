@@ -1,9 +1,12 @@
-// Pending-command table that pairs each stored FCP_CMND with its copy from across the switch.
+// Pending-command table of four-entry buckets that pairs each stored FCP_CMND with its copy from across the switch.
 module correlator
   import xcor_pkg::*;
 (
   input  logic         clk,
+  // The checks below also use the reset as a condition.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic         scan_en,
   input  logic [47:0]  now,
   input  logic [14:0]  window,
@@ -19,27 +22,10 @@ module correlator
   output logic         overwrite_count
 );
 
+  localparam int SLOTS = 1 << SLOT_BITS;
+
   // TYPES
-  typedef enum logic [1:0] {
-    ACCESS_STORE  = 2'd0,
-    ACCESS_LOOKUP = 2'd1,
-    ACCESS_SCRUB  = 2'd2
-  } access_kind_t;
-
-  typedef struct packed {
-    logic [31:0]               signature;
-    logic [15:0]               time_low;
-    logic [CTX_INDEX_BITS-1:0] ctx_index;
-    logic [CTX_GEN_BITS-1:0]   ctx_generation;
-  } command_t;
-
-  typedef struct packed {
-    access_kind_t              kind;
-    logic [1:0]                lane;
-    command_t                  command;
-  } access_t;
-
-  // Bank 0 holds bits 63:32, bank 1 the signature.
+  // Bank 0 holds the high word of an entry, bank 1 its signature.
   typedef struct packed {
     logic                      valid;
     logic                      origin;
@@ -47,251 +33,513 @@ module correlator
     logic [15:0]               stamp;
     logic [CTX_INDEX_BITS-1:0] ctx_index;
     logic [CTX_GEN_BITS-1:0]   ctx_generation;
-    logic [31:0]               signature;
-  } entry_t;
+  } high_t;
 
-  localparam int ENTRY_BITS = $bits(entry_t);
+  // One entry as a lane's probe keeps it.
+  typedef struct packed {
+    logic                      valid;
+    logic                      ambiguous;
+    logic [15:0]               stamp;
+    logic [CTX_INDEX_BITS-1:0] ctx_index;
+    logic [CTX_GEN_BITS-1:0]   ctx_generation;
+    logic                      match;      // stored signature equals the lane's
+  } copy_t;
 
-  // REQUESTERS
-  corr_req_t                       request [4];
-  logic [3:0]                      waiting;
-  command_t                        offered [4];
-  logic [3:0][PENDING_INDEX_BITS-1:0] offered_index;
-  logic [3:0]                      grant;
+  typedef struct packed {
+    logic [15:0]               time_low;
+    logic [CTX_INDEX_BITS-1:0] ctx_index;
+    logic [CTX_GEN_BITS-1:0]   ctx_generation;
+  } command_t;
+
+  typedef struct packed {
+    logic                          with_signature;  // bank 1 written too
+    logic [PENDING_INDEX_BITS-1:0] address;
+    high_t                         high;
+    logic [31:0]                   signature;
+  } write_t;
+
+  typedef enum logic [1:0] {
+    COMMIT_STORE  = 2'd0,
+    COMMIT_LOOKUP = 2'd1,
+    COMMIT_SCRUB  = 2'd2
+  } commit_kind_t;
+
+  // REQUESTS
+  corr_req_t request [4];
 
   assign request[0] = req0;
   assign request[1] = req1;
   assign request[2] = req2;
   assign request[3] = req3;
 
+  // Rotating priority: the first wanted lane at or after turn.
+  function automatic logic [1:0] rotate_pick(input logic [3:0] want, input logic [1:0] turn);
+    logic [1:0] pick;
+    pick = turn;
+    for (int step = 3; step >= 0; step--) begin
+      if (want[2'(turn + 2'(step))]) begin
+        pick = 2'(turn + 2'(step));
+      end
+    end
+    return pick;
+  endfunction
+
+  // PROBE STATE OF EACH LANE
+  // A lane holds one probe from its request to its commit grant, or to the
+  // end of its reads after a drop.
+  logic [3:0]                    held;
+  logic [3:0]                    queued;
+  logic [3:0]                    dropped;
+  logic [3:0][SLOTS-1:0]         loaded;
+  logic [3:0][BUCKET_BITS-1:0]   bucket;
+  logic [3:0][31:0]              signature;
+  copy_t [3:0][SLOTS-1:0]        copy;
+  logic [3:0]                    ready;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_ready
+    assign ready[lane] = held[lane] && (&loaded[lane]) && !dropped[lane];
+  end
+
+  // COMMIT HOLDING REGISTERS
+  logic [3:0] waiting;
+  command_t   offered [4];
+  logic [3:0] commit_grant;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_hold
     command_t in_command;
 
-    assign in_command = '{signature: request[lane].signature, time_low: request[lane].time_low, ctx_index: request[lane].ctx_index, ctx_generation: request[lane].ctx_generation};
+    assign in_command = '{time_low: request[lane].time_low, ctx_index: request[lane].ctx_index, ctx_generation: request[lane].ctx_generation};
 
-    ctx_hold #(.WIDTH(PENDING_INDEX_BITS + $bits(command_t))) u_hold (
+    ctx_hold #(.WIDTH($bits(command_t))) u_hold (
       .clk       (clk),
       .rst_n     (rst_n),
       .in_valid  (request[lane].valid),
-      .in_data   ({request[lane].index, in_command}),
-      .take      (grant[lane]),
+      .in_data   (in_command),
+      .take      (commit_grant[lane]),
       .out_valid (waiting[lane]),
-      .out_data  ({offered_index[lane], offered[lane]})
+      .out_data  (offered[lane])
     );
   end
 
-  // E0 ARBITRATION
-  // Rotating priority over lanes 0 to 3. A cycle with no request scrubs.
-  logic [3:0] want;
-  logic [1:0] turn;
-  logic [1:0] chosen;
+  // READ PORT
+  // A probe holds port 1 of both banks for four cycles, one slot a cycle.
+  // The scrub reads when no probe waits.
+  logic [3:0]                    probe_want;
+  logic [1:0]                    probe_turn;
+  logic [1:0]                    probe_pick;
+  logic [3:0]                    probe_grant;
+  logic                          burst;
+  logic [1:0]                    burst_lane;
+  logic [SLOT_BITS-1:0]          burst_slot;
+  logic                          scrub_read;
+  logic [PENDING_INDEX_BITS-1:0] scrub_index;
+  logic                          read_enable;
+  logic                          read_probe;
+  logic [1:0]                    read_lane;
+  logic [SLOT_BITS-1:0]          read_slot;
+  logic [PENDING_INDEX_BITS-1:0] read_index;
+  logic [1:0][31:0]              read_word;
 
-  assign want = waiting & {4{sweep_done}};
+  assign probe_want = queued & {4{sweep_done}};
+  assign probe_pick = rotate_pick(probe_want, probe_turn);
 
   always_comb begin
-    grant = 4'b0000;
-    chosen = turn;
-    for (int step = 3; step >= 0; step--) begin
-      if (want[2'(turn + 2'(step))]) begin
-        grant = 4'b0001 << (turn + 2'(step));
-        chosen = 2'(turn + 2'(step));
+    probe_grant = '0;
+    read_probe = 1'b0;
+    read_lane = burst_lane;
+    read_slot = burst_slot;
+    if (burst) begin
+      read_probe = 1'b1;
+    end else if (|probe_want) begin
+      probe_grant[probe_pick] = 1'b1;
+      read_probe = 1'b1;
+      read_lane = probe_pick;
+      read_slot = '0;
+    end
+  end
+
+  assign read_enable = read_probe || scrub_read;
+  assign read_index = read_probe ? {bucket[read_lane], read_slot} : scrub_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_turn <= 2'd0;
+      burst <= 1'b0;
+      burst_lane <= 2'd0;
+      burst_slot <= '0;
+    end else begin
+      if (read_probe) begin
+        burst <= (read_slot != SLOT_BITS'(SLOTS - 1));
+        burst_lane <= read_lane;
+        burst_slot <= read_slot + 1'b1;
+      end
+      if (|probe_grant) begin
+        probe_turn <= probe_pick + 2'd1;
       end
     end
   end
 
+  // READ LANDING
+  // Data is valid after the falling edge and is registered at the end of
+  // the cycle after the address. write_history is the write made at the
+  // read edge, which leaves that read undefined.
+  logic                          land_valid;
+  logic                          land_probe;
+  logic [1:0]                    land_lane;
+  logic [SLOT_BITS-1:0]          land_slot;
+  logic [PENDING_INDEX_BITS-1:0] land_index;
+  logic                          history_valid;
+  logic [PENDING_INDEX_BITS-1:0] history_index;
+  logic                          land_stale;
+  high_t                         land_high;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn <= 2'd0;
-    end else if (|want) begin
-      turn <= chosen + 2'd1;
+      land_valid <= 1'b0;
+      land_probe <= 1'b0;
+    end else begin
+      land_valid <= read_enable;
+      land_probe <= read_probe;
     end
   end
 
-  // E0 REQUEST SELECT
-  logic                          scrub;
-  logic [PENDING_INDEX_BITS-1:0] scrub_index;
-  logic                          e0_valid;
-  logic [PENDING_INDEX_BITS-1:0] e0_index;
-  access_t                       e0_access;
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      land_lane <= read_lane;
+      land_slot <= read_slot;
+      land_index <= read_index;
+    end
+  end
 
-  assign scrub = sweep_done && !(|want);
-  assign e0_valid = sweep_done;
+  assign land_stale = history_valid && (history_index == land_index);
+  assign land_high = read_word[0];
+
+  // WRITE STAGE (C2)
+  logic   write_valid;
+  write_t write;
+
+  // COPY UPDATE
+  // Each copy takes the landing read, then the write in C2 on top of it.
+  // The decision in C1 takes the copy with the same write on top, so it sees
+  // every commit granted before it. A complete copy has no read landing, so
+  // the decision leaves the read data out.
+  copy_t [3:0][SLOTS-1:0] view;
+  copy_t [3:0]            written;
+  copy_t [3:0]            landed;
 
   always_comb begin
-    e0_access.kind = chosen[0] ? ACCESS_LOOKUP : ACCESS_STORE;
-    e0_access.lane = chosen;
-    e0_access.command = offered[chosen];
-    e0_index = offered_index[chosen];
-    if (scrub) begin
-      e0_access.kind = ACCESS_SCRUB;
-      e0_index = scrub_index;
+    for (int lane = 0; lane < 4; lane++) begin
+      written[lane] = '{valid: write.high.valid, ambiguous: write.high.ambiguous, stamp: write.high.stamp,
+                        ctx_index: write.high.ctx_index, ctx_generation: write.high.ctx_generation,
+                        match: (write.signature == signature[lane])};
+      landed[lane] = '{valid: land_high.valid, ambiguous: land_high.ambiguous, stamp: land_high.stamp,
+                       ctx_index: land_high.ctx_index, ctx_generation: land_high.ctx_generation,
+                       match: (read_word[1] == signature[lane])};
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        view[lane][slot] = copy[lane][slot];
+        if (land_valid && land_probe && !land_stale && (land_lane == 2'(lane)) && (land_slot == SLOT_BITS'(slot))) begin
+          view[lane][slot] = landed[lane];
+        end
+        if (write_valid && (write.address == {bucket[lane], SLOT_BITS'(slot)})) begin
+          view[lane][slot] = written[lane];
+        end
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    copy <= view;
+  end
+
+  // PROBE BOOKKEEPING
+  logic [3:0] commit_release;
+  logic [3:0] drop_cancel;
+  logic [3:0] drop_release;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_probe
+    assign drop_cancel[lane] = request[lane].drop && queued[lane] && !probe_grant[lane];
+    assign drop_release[lane] = dropped[lane] && (&loaded[lane]);
+    assign commit_release[lane] = commit_grant[lane];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held[lane] <= 1'b0;
+        queued[lane] <= 1'b0;
+        dropped[lane] <= 1'b0;
+        loaded[lane] <= '0;
+      end else begin
+        if (request[lane].probe) begin
+          held[lane] <= 1'b1;
+          queued[lane] <= 1'b1;
+        end else if (commit_release[lane] || drop_release[lane] || drop_cancel[lane]) begin
+          held[lane] <= 1'b0;
+        end
+
+        if (probe_grant[lane] || drop_cancel[lane]) begin
+          queued[lane] <= 1'b0;
+        end
+
+        if (request[lane].drop && !drop_cancel[lane]) begin
+          dropped[lane] <= 1'b1;
+        end else if (drop_release[lane]) begin
+          dropped[lane] <= 1'b0;
+        end
+
+        if (request[lane].probe || probe_grant[lane]) begin
+          loaded[lane] <= '0;
+        end else if (land_valid && land_probe && (land_lane == 2'(lane))) begin
+          loaded[lane][land_slot] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (request[lane].probe) begin
+        bucket[lane] <= request[lane].bucket;
+        signature[lane] <= request[lane].signature;
+      end
+    end
+  end
+
+  // SCRUB
+  // One entry at a time: read, land, then a commit if it has expired. The
+  // scrub measures age from now, and a copy from its own EOF time, which
+  // trails now by under 32 cycles at its decision. SCRUB_SLACK keeps an
+  // entry that a copy can still pair with from being freed.
+  localparam logic [15:0] SCRUB_SLACK = 16'd32;
+
+  logic                          scrub_landing;
+  logic                          scrub_held;
+  logic [PENDING_INDEX_BITS-1:0] scrub_address;
+  high_t                         scrub_entry;
+  high_t                         scrub_settled;
+  high_t                         scrub_view;
+  logic [15:0]                   scrub_age;
+  logic                          scrub_expired;
+  logic                          scrub_want;
+  logic                          scrub_grant;
+
+  // As for the lanes, the test leaves the read data out, since the entry is
+  // only tested once it has landed.
+  always_comb begin
+    scrub_settled = scrub_entry;
+    scrub_view = scrub_entry;
+    if (land_valid && !land_probe && !land_stale) begin
+      scrub_view = land_high;
+    end
+    if (write_valid && (write.address == scrub_address)) begin
+      scrub_settled = write.high;
+      scrub_view = write.high;
+    end
+  end
+
+  logic unused_scrub;
+
+  assign unused_scrub = ^{scrub_settled.origin, scrub_settled.ambiguous, scrub_settled.ctx_index, scrub_settled.ctx_generation};
+  assign scrub_age = now[15:0] - scrub_settled.stamp;
+  assign scrub_expired = scrub_settled.valid && (scrub_age > {1'b0, window} + SCRUB_SLACK);
+  assign scrub_want = scrub_held && scrub_expired;
+  assign scrub_read = sweep_done && !read_probe && !scrub_landing && !scrub_want;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scrub_index <= '0;
-    end else if (scrub) begin
-      scrub_index <= scrub_index + 1'b1;
+      scrub_landing <= 1'b0;
+      scrub_held <= 1'b0;
+    end else begin
+      scrub_landing <= scrub_read;
+      if (scrub_read) begin
+        scrub_index <= scrub_index + 1'b1;
+      end
+      if (scrub_landing) begin
+        scrub_held <= 1'b1;
+      end else if (scrub_grant || !scrub_expired) begin
+        scrub_held <= 1'b0;
+      end
     end
   end
 
-  // E1 READ
-  logic                          clk_e1;
-  logic                          e1_valid;
-  logic [PENDING_INDEX_BITS-1:0] e1_index;
-  access_t                       e1_access;
-  logic [1:0][31:0]              read_word;
-
-  clock_gate u_gate_e1 (
-    .clk         (clk),
-    .enable      (e0_valid),
-    .test_enable (scan_en),
-    .gated_clk   (clk_e1)
-  );
-
-  always_ff @(posedge clk_e1) begin
-    e1_index <= e0_index;
-    e1_access <= e0_access;
+  always_ff @(posedge clk) begin
+    if (scrub_read) begin
+      scrub_address <= scrub_index;
+    end
+    scrub_entry <= scrub_view;
   end
 
-  // FORWARDING SELECT
-  // As in the context engines, the three accesses ahead are matched here and
-  // E2 takes a registered one-hot select. The oldest of them committed at
-  // the read edge, which leaves the read data undefined.
-  logic                          e2_valid;
-  logic [PENDING_INDEX_BITS-1:0] e2_index;
-  logic                          e3_valid;
-  logic [PENDING_INDEX_BITS-1:0] e3_index;
-  logic                          h1_valid;
-  logic [PENDING_INDEX_BITS-1:0] h1_index;
-  logic                          match_e2;
-  logic                          match_e3;
-  logic                          match_h1;
+  // C0 COMMIT GRANT
+  // Lanes whose probe is complete take turns. The scrub goes when no lane
+  // commit is ready.
+  logic [3:0]   commit_want;
+  logic [1:0]   commit_turn;
+  logic [1:0]   commit_pick;
+  logic         c0_valid;
+  commit_kind_t c0_kind;
 
-  assign match_e2 = e2_valid && (e2_index == e1_index);
-  assign match_e3 = e3_valid && (e3_index == e1_index);
-  assign match_h1 = h1_valid && (h1_index == e1_index);
+  assign commit_want = waiting & ready & {4{sweep_done}};
+  assign commit_pick = rotate_pick(commit_want, commit_turn);
+  assign commit_grant = (|commit_want) ? (4'b0001 << commit_pick) : 4'b0000;
+  assign scrub_grant = scrub_want && !(|commit_want) && sweep_done;
+  assign c0_valid = (|commit_want) || scrub_grant;
 
-  // E2 REGISTERS
-  logic    clk_e2;
-  access_t e2_access;
-  entry_t  e2_read;
-  logic    from_e3;
-  logic    from_h1;
-  logic    from_h2;
-  logic    from_array;
-
-  clock_gate u_gate_e2 (
-    .clk         (clk),
-    .enable      (e1_valid),
-    .test_enable (scan_en),
-    .gated_clk   (clk_e2)
-  );
-
-  always_ff @(posedge clk_e2) begin
-    e2_index <= e1_index;
-    e2_access <= e1_access;
-    e2_read <= {read_word[0], read_word[1]};
-    from_e3 <= match_e2;
-    from_h1 <= !match_e2 && match_e3;
-    from_h2 <= !match_e2 && !match_e3 && match_h1;
-    from_array <= !match_e2 && !match_e3 && !match_h1;
+  always_comb begin
+    c0_kind = commit_pick[0] ? COMMIT_LOOKUP : COMMIT_STORE;
+    if (!(|commit_want)) begin
+      c0_kind = COMMIT_SCRUB;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      e1_valid <= 1'b0;
-      e2_valid <= 1'b0;
-    end else begin
-      e1_valid <= e0_valid;
-      e2_valid <= e1_valid;
+      commit_turn <= 2'd0;
+    end else if (|commit_want) begin
+      commit_turn <= commit_pick + 2'd1;
     end
   end
 
-  // E2 FORWARD
-  entry_t e3_entry;
-  entry_t h1_entry;
-  entry_t h2_entry;
-  entry_t stored;
+  // C1 REGISTERS
+  logic         clk_c1;
+  logic         c1_valid;
+  commit_kind_t c1_kind;
+  logic [1:0]   c1_lane;
+  command_t     c1_command;
 
-  assign stored = ({ENTRY_BITS{from_e3}} & e3_entry)
-                | ({ENTRY_BITS{from_h1}} & h1_entry)
-                | ({ENTRY_BITS{from_h2}} & h2_entry)
-                | ({ENTRY_BITS{from_array}} & e2_read);
+  clock_gate u_gate_c1 (
+    .clk         (clk),
+    .enable      (c0_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_c1)
+  );
 
-  // E2 COMPARE
-  // Stores and scrubs age the entry against now, a lookup against the
-  // copy's own EOF time. That time trails now by up to 31 cycles, so the
-  // scrub waits SCRUB_SLACK past the window to avoid freeing an entry that
-  // a copy can still pair with.
-  localparam logic [15:0] SCRUB_SLACK = 16'd32;
+  always_ff @(posedge clk_c1) begin
+    c1_kind <= c0_kind;
+    c1_lane <= commit_pick;
+    c1_command <= offered[commit_pick];
+  end
 
-  logic        store;
-  logic        lookup;
-  logic        scrubbing;
-  logic [15:0] age;
-  logic [15:0] copy_age;
-  logic        live;
-  logic        in_window;
-  logic        paired;
-  logic        overwrote;
-  logic        expired;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c1_valid <= 1'b0;
+    end else begin
+      c1_valid <= c0_valid;
+    end
+  end
 
-  assign store = e2_valid && (e2_access.kind == ACCESS_STORE);
-  assign lookup = e2_valid && (e2_access.kind == ACCESS_LOOKUP);
-  assign scrubbing = e2_valid && (e2_access.kind == ACCESS_SCRUB);
+  // C1 DECISION
+  // Ages are taken from the command's own EOF time, so that they do not
+  // depend on how long the commit waited. An age with bit 15 set belongs to
+  // an entry stored from a later EOF.
+  copy_t [SLOTS-1:0]       entry;
+  logic  [SLOTS-1:0][15:0] age;
+  logic  [SLOTS-1:0]       live;
+  logic  [SLOTS-1:0]       candidate;
+  logic  [SLOTS-1:0]       oldest_live;
+  logic  [SLOTS-1:0]       oldest_candidate;
+  logic  [SLOTS-1:0]       first_free;
+  logic  [SLOTS-1:0]       store_slot;
+  logic  [SLOTS-1:0]       pair_slot;
+  logic                    store;
+  logic                    lookup;
+  logic                    scrubbing;
+  logic                    full;
+  logic                    paired;
+  copy_t                   partner;
+  logic  [SLOT_BITS-1:0]   store_index;
+  logic  [SLOT_BITS-1:0]   pair_index;
 
-  assign age = now[15:0] - stored.stamp;
-  assign copy_age = e2_access.command.time_low - stored.stamp;
-  assign live = stored.valid && !age[15] && (age[14:0] <= window);
-  assign in_window = !copy_age[15] && (copy_age[14:0] <= window);
+  // One-hot oldest of mask: the greatest age as a signed number, the lower
+  // slot on equal age.
+  function automatic logic [SLOTS-1:0] oldest(input logic [SLOTS-1:0] mask, input logic [SLOTS-1:0][15:0] ages);
+    logic [SLOTS-1:0] pick;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      pick[slot] = mask[slot];
+      for (int other = 0; other < SLOTS; other++) begin
+        if (other < slot) begin
+          pick[slot] = pick[slot] && (!mask[other] || ($signed(ages[slot]) > $signed(ages[other])));
+        end else if (other > slot) begin
+          pick[slot] = pick[slot] && (!mask[other] || ($signed(ages[slot]) >= $signed(ages[other])));
+        end
+      end
+    end
+    return pick;
+  endfunction
 
-  assign paired = lookup && stored.valid && (stored.signature == e2_access.command.signature) && in_window;
-  assign overwrote = store && live;
-  assign expired = scrubbing && stored.valid && (age > {1'b0, window} + SCRUB_SLACK);
-
-  // E2 UPDATE
-  entry_t updated;
-  logic   changed;
+  function automatic logic [SLOT_BITS-1:0] encode(input logic [SLOTS-1:0] one_hot);
+    logic [SLOT_BITS-1:0] index;
+    index = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (one_hot[slot]) begin
+        index = index | SLOT_BITS'(slot);
+      end
+    end
+    return index;
+  endfunction
 
   always_comb begin
-    updated = stored;
-    if (store) begin
-      updated.valid = 1'b1;
-      updated.origin = e2_access.lane[1];
-      updated.ambiguous = live;
-      updated.stamp = e2_access.command.time_low;
-      updated.ctx_index = e2_access.command.ctx_index;
-      updated.ctx_generation = e2_access.command.ctx_generation;
-      updated.signature = e2_access.command.signature;
-    end
-    if (paired || expired) begin
-      updated.valid = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      entry[slot] = copy[c1_lane][slot];
+      if (write_valid && (write.address == {bucket[c1_lane], SLOT_BITS'(slot)})) begin
+        entry[slot] = written[c1_lane];
+      end
     end
   end
 
-  assign changed = store || paired || expired;
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      age[slot] = c1_command.time_low - entry[slot].stamp;
+      live[slot] = entry[slot].valid && (age[slot][15] || (age[slot][14:0] <= window));
+      candidate[slot] = entry[slot].valid && entry[slot].match && !age[slot][15] && (age[slot][14:0] <= window);
+    end
+    first_free = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (!live[slot]) begin
+        first_free = '0;
+        first_free[slot] = 1'b1;
+      end
+    end
+  end
 
-  // E2 RESULTS
+  assign oldest_live = oldest(live, age);
+  assign oldest_candidate = oldest(candidate, age);
+
+  assign store = c1_valid && (c1_kind == COMMIT_STORE);
+  assign lookup = c1_valid && (c1_kind == COMMIT_LOOKUP);
+  assign scrubbing = c1_valid && (c1_kind == COMMIT_SCRUB) && scrub_expired;
+  assign full = &live;
+  assign store_slot = full ? oldest_live : first_free;
+  assign pair_slot = oldest_candidate;
+  assign paired = lookup && (|candidate);
+  assign store_index = encode(store_slot);
+  assign pair_index = encode(pair_slot);
+  assign partner = entry[pair_index];
+
+  logic unused_partner;
+
+  assign unused_partner = ^{partner.valid, partner.stamp, partner.match};
+
+  // C1 RESULTS
   // The copy's context lives in the engine of its own side (B for lane 3,
   // A for lane 1) and the command's in the other one.
   peer_req_t to_command;
   peer_req_t to_copy;
 
+  // Fields stay zero without a pair, since a copy that never loaded is unknown.
   always_comb begin
-    to_command.valid = paired;
-    to_command.unlink = 1'b0;
-    to_command.index = stored.ctx_index;
-    to_command.generation = stored.ctx_generation;
-    to_command.peer_index = e2_access.command.ctx_index;
-    to_command.peer_generation = e2_access.command.ctx_generation;
-    to_copy.valid = paired;
-    to_copy.unlink = 1'b0;
-    to_copy.index = e2_access.command.ctx_index;
-    to_copy.generation = e2_access.command.ctx_generation;
-    to_copy.peer_index = stored.ctx_index;
-    to_copy.peer_generation = stored.ctx_generation;
+    to_command = '0;
+    to_copy = '0;
+    if (paired) begin
+      to_command.valid = paired;
+      to_command.unlink = 1'b0;
+      to_command.index = partner.ctx_index;
+      to_command.generation = partner.ctx_generation;
+      to_command.peer_index = c1_command.ctx_index;
+      to_command.peer_generation = c1_command.ctx_generation;
+      to_copy.valid = paired;
+      to_copy.unlink = 1'b0;
+      to_copy.index = c1_command.ctx_index;
+      to_copy.generation = c1_command.ctx_generation;
+      to_copy.peer_index = partner.ctx_index;
+      to_copy.peer_generation = partner.ctx_generation;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -303,13 +551,13 @@ module correlator
       overwrite_count <= 1'b0;
     end else begin
       result.valid <= lookup;
-      result.lane <= e2_access.lane;
+      result.lane <= c1_lane;
       result.paired <= paired;
-      result.ambiguous <= paired && stored.ambiguous;
-      peer_a <= e2_access.lane[1] ? to_command : to_copy;
-      peer_b <= e2_access.lane[1] ? to_copy : to_command;
+      result.ambiguous <= paired && partner.ambiguous;
+      peer_a <= c1_lane[1] ? to_command : to_copy;
+      peer_b <= c1_lane[1] ? to_copy : to_command;
       pair_count <= paired;
-      overwrite_count <= overwrote;
+      overwrite_count <= store && full;
     end
   end
 
@@ -326,82 +574,89 @@ module correlator
     end
   end
 
-  // E3 WRITE-BACK
-  // E3 carries every access so that forwarding sees the entry as it now
-  // stands, but only a changed entry is written.
-  logic clk_e3;
-  logic e3_write;
+  // C2 WRITE
+  // A store writes the whole entry, a pair or scrub only clears the high
+  // word. The sweep uses the same register.
+  logic   clk_c2;
+  logic   next_valid;
+  write_t next_write;
 
-  clock_gate u_gate_e3 (
-    .clk         (clk),
-    .enable      (e2_valid || !sweep_done),
-    .test_enable (scan_en),
-    .gated_clk   (clk_e3)
-  );
+  assign next_valid = !sweep_done || store || paired || scrubbing;
 
-  always_ff @(posedge clk_e3) begin
-    e3_index <= sweep_done ? e2_index : sweep_index;
-    e3_entry <= sweep_done ? updated : '0;
+  always_comb begin
+    next_write = '0;
+    if (!sweep_done) begin
+      next_write.with_signature = 1'b1;
+      next_write.address = sweep_index;
+    end else if (store) begin
+      next_write.with_signature = 1'b1;
+      next_write.address = {bucket[c1_lane], store_index};
+      next_write.high = '{valid: 1'b1, origin: c1_lane[1], ambiguous: full, stamp: c1_command.time_low,
+                          ctx_index: c1_command.ctx_index, ctx_generation: c1_command.ctx_generation};
+      next_write.signature = signature[c1_lane];
+    end else if (paired) begin
+      next_write.address = {bucket[c1_lane], pair_index};
+    end else if (scrubbing) begin
+      next_write.address = scrub_address;
+    end
   end
 
-  // WRITE HISTORY
-  logic clk_h1;
-  logic clk_h2;
-
-  clock_gate u_gate_h1 (
+  clock_gate u_gate_c2 (
     .clk         (clk),
-    .enable      (e3_valid),
+    .enable      (next_valid),
     .test_enable (scan_en),
-    .gated_clk   (clk_h1)
+    .gated_clk   (clk_c2)
   );
 
-  clock_gate u_gate_h2 (
-    .clk         (clk),
-    .enable      (h1_valid),
-    .test_enable (scan_en),
-    .gated_clk   (clk_h2)
-  );
-
-  always_ff @(posedge clk_h1) begin
-    h1_index <= e3_index;
-    h1_entry <= e3_entry;
-  end
-
-  always_ff @(posedge clk_h2) begin
-    h2_entry <= h1_entry;
+  always_ff @(posedge clk_c2) begin
+    write <= next_write;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      e3_valid <= 1'b0;
-      e3_write <= 1'b0;
-      h1_valid <= 1'b0;
+      write_valid <= 1'b0;
+      history_valid <= 1'b0;
     end else begin
-      e3_valid <= e2_valid || !sweep_done;
-      e3_write <= (e2_valid && changed) || !sweep_done;
-      h1_valid <= e3_valid;
+      write_valid <= next_valid;
+      history_valid <= write_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    history_index <= write.address;
   end
 
   // BANKS
   sram_256x32 u_bank0 (
     .clk          (clk),
-    .write_enable (e3_write),
-    .write_index  (e3_index),
-    .write_data   (e3_entry[63:32]),
-    .read_enable  (e0_valid),
-    .read_index   (e0_index),
+    .write_enable (write_valid),
+    .write_index  (write.address),
+    .write_data   (write.high),
+    .read_enable  (read_enable),
+    .read_index   (read_index),
     .read_data    (read_word[0])
   );
 
   sram_256x32 u_bank1 (
     .clk          (clk),
-    .write_enable (e3_write),
-    .write_index  (e3_index),
-    .write_data   (e3_entry[31:0]),
-    .read_enable  (e0_valid),
-    .read_index   (e0_index),
+    .write_enable (write_valid && write.with_signature),
+    .write_index  (write.address),
+    .write_data   (write.signature),
+    .read_enable  (read_enable),
+    .read_index   (read_index),
     .read_data    (read_word[1])
   );
+
+  // CHECKS
+`ifndef SYNTHESIS
+  for (genvar lane = 0; lane < 4; lane++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(request[lane].probe && held[lane]))
+      else $error("%m: probe on lane %0d while its previous probe is still held", lane);
+    assert property (@(posedge clk) disable iff (!rst_n) !(request[lane].valid && !held[lane]))
+      else $error("%m: commit on lane %0d with no probe held", lane);
+    assert property (@(posedge clk) disable iff (!rst_n) !(request[lane].drop && !held[lane]))
+      else $error("%m: drop on lane %0d with no probe held", lane);
+  end
+`endif
 
 endmodule

@@ -234,6 +234,30 @@ module frame_parser
   assign elapsed = end_time - sof_time;
   assign sof_delta = (elapsed[31:10] != '0) ? 10'h3FF : elapsed[9:0];
 
+  // BUCKET PROBE
+  // FCP_DL is payload word 7. The probe leaves one cycle later, when the
+  // signature register holds the final value, and the drop at the frame end
+  // releases it for anything but a clean FCP_CMND.
+  logic probe;
+  logic probed;
+  logic drop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe <= 1'b0;
+      probed <= 1'b0;
+      drop <= 1'b0;
+    end else begin
+      probe <= data_word && (count == 10'd13) && (r_ctl == 8'h06) && (frame_type == 8'h08);
+      drop <= frame_end && probed && !(clean && command);
+      if (data_word && (count == 10'd13) && (r_ctl == 8'h06) && (frame_type == 8'h08)) begin
+        probed <= 1'b1;
+      end else if (frame_end || is_sof) begin
+        probed <= 1'b0;
+      end
+    end
+  end
+
   // DESCRIPTOR AND COUNTERS
   logic        request;
   logic        desc_valid;
@@ -294,7 +318,6 @@ module frame_parser
   logic [1:0]  pending;
   logic [1:0]  pending_command;
   logic        push_request;
-  logic [31:0] command_signature;
   logic [15:0] command_time;
 
   logic unused_result;
@@ -335,18 +358,23 @@ module frame_parser
 
   always_ff @(posedge clk) begin
     if (push_request && command) begin
-      command_signature <= signature;
       command_time <= end_time[15:0];
     end
   end
 
-  // CORRELATOR REQUEST
-  // Issued in the cycle that the context result arrives, to keep the command
-  // copy inside the record latency budget.
+  // CORRELATOR REQUESTS
+  // The commit is issued in the cycle that the context result arrives, to
+  // keep the command copy inside the record latency budget.
+  logic [7:0] pending_index;
+
+  assign pending_index = signature[31:24] ^ signature[23:16] ^ signature[15:8] ^ signature[7:0];
+
   assign corr_req.valid = result_here && pending_command[0];
+  assign corr_req.probe = probe;
+  assign corr_req.drop = drop;
   assign corr_req.lane = LANE_ID;
-  assign corr_req.signature = command_signature;
-  assign corr_req.index = command_signature[31:24] ^ command_signature[23:16] ^ command_signature[15:8] ^ command_signature[7:0];
+  assign corr_req.signature = signature;
+  assign corr_req.bucket = pending_index[5:0] ^ {4'b0000, pending_index[7:6]};
   assign corr_req.time_low = command_time;
   assign corr_req.ctx_index = ctx_result.index;
   assign corr_req.ctx_generation = ctx_result.generation;
@@ -357,6 +385,8 @@ module frame_parser
     else $error("%m: more than two context results outstanding");
   assert property (@(posedge clk) disable iff (!rst_n) !(ctx_result.valid && (ctx_result.lane == LANE_ID) && (pending == 2'd0)))
     else $error("%m: context result with no request outstanding");
+  assert property (@(posedge clk) disable iff (!rst_n) !(push_request && command && !probed))
+    else $error("%m: clean FCP_CMND ended without a bucket probe");
 `endif
 
 endmodule

@@ -8,7 +8,9 @@ package xcor_pkg;
   localparam int RELEASE_LATENCY = 10;
   localparam int CTX_INDEX_BITS = 9;
   localparam int CTX_GEN_BITS = 4;
-  localparam int PENDING_INDEX_BITS = 8;
+  localparam int PENDING_INDEX_BITS = 8;   // entry address, bucket and slot
+  localparam int BUCKET_BITS = 6;
+  localparam int SLOT_BITS = 2;
   localparam int WINDOW_BITS = 15;
   localparam int OFFSET_BITS = 8;
 
@@ -57,13 +59,15 @@ package xcor_pkg;
 
   // PARSER TO CORRELATOR
   typedef struct packed {
-    logic                          valid;
-    logic [1:0]                    lane;
-    logic [31:0]                   signature;
-    logic [PENDING_INDEX_BITS-1:0] index;
-    logic [15:0]                   time_low;   // corrected EOF time, bits 15:0
-    logic [CTX_INDEX_BITS-1:0]     ctx_index;
-    logic [CTX_GEN_BITS-1:0]       ctx_generation;
+    logic                      valid;      // commit, with the context result
+    logic                      probe;      // FCP_DL taken, read the bucket
+    logic                      drop;       // the probed frame ends without a commit
+    logic [1:0]                lane;
+    logic [31:0]               signature;  // with probe
+    logic [BUCKET_BITS-1:0]    bucket;     // with probe
+    logic [15:0]               time_low;   // corrected EOF time, bits 15:0
+    logic [CTX_INDEX_BITS-1:0] ctx_index;
+    logic [CTX_GEN_BITS-1:0]   ctx_generation;
   } corr_req_t;
 
   // CORRELATOR RESULT, TO MERGER
