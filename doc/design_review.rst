@@ -145,3 +145,225 @@ yet is marked open in the last column.
        the other engine on every eviction of a linked context.
      - Bench run ``test=correlation``, cases "eviction after pairing" and
        "half link" (the second from the exchange model's counterexample)
+
+Bucketed pending-command table
+------------------------------
+
+The change to a pending-command table of 64 buckets of four entries, read by
+a probe at FCP_DL and written by a commit after the context result, was
+reviewed in the same way. This round read the requirements, the
+specification's sections Keys and hashes, Correlator and Record latency, and
+the interface note's register and contention tables. Each case was worked
+cycle by cycle, counting from the cycle in which the EOF word is at the
+parser as the specification does, and each row says whether the
+specification gives one exact outcome and whether it is the one a SAN
+analyzer user expects. The bucketed table settles S1 for copies that arrive
+in order, and T1 and T2 give what remains of it. Rows that show no fault have
+the severity none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Two INQUIRY commands on lane 0 to LUN 0 of two targets, 40 cycles
+       apart, share signature and bucket. The first is written at the end of
+       cycle 7, the second one's probe sees it live and the second takes
+       slot 1. Copies on lane 3 about 160 cycles later pair with the oldest
+       candidate, so in order each pairs with its own command, and three
+       commands behave alike. The outcome is exact. When the second copy
+       arrives first it pairs with the first command and the other copy with
+       the second, both without ``ambiguous``, and a lost or damaged copy
+       shifts every later identical pair in the same way. A user gets wrong
+       links with no mark on them.
+     - medium
+     - Open. Proposed rule: a store marks its entry ambiguous when the bucket,
+       as the store sees it, holds another live entry with an equal
+       signature (the one it replaces included), and a lookup reports
+       ``ambiguous`` when its entry is marked or when it had more than one
+       candidate. Pairs in order are then flagged as well, because the
+       correlator cannot tell them apart. Needs a specification, interface
+       and RTL change.
+     - Open. New cases in bench run ``test=correlation``: identical commands
+       with copies in order, reversed, and with the first copy damaged
+   * - T2
+     - Five live commands K1 to K5 in one bucket. K5 finds four live entries,
+       replaces K1 (the greatest age, slot 0), ``OVERWRITES`` counts one and
+       K5's entry is marked ambiguous. This is exact. With distinct
+       signatures the copy of K1 finds no candidate and its record shows
+       nothing, while the certain pair of K5 is flagged. With equal
+       signatures the copies of K1 to K3 pair with K2 to K4 unflagged, the
+       copy of K4 pairs with K5 flagged and the copy of K5 is unpaired. When
+       a store and a lookup on this bucket are ready in one cycle the order
+       between lanes is free, so two outcomes are allowed.
+     - medium
+     - Open. The rule of T1 flags every pair that can be wrong (K2 to K5 were
+       stored beside a live equal signature) and leaves K5's certain pair
+       unflagged when signatures differ. The specification should also say
+       that the copy of a replaced command with a unique signature is
+       unpaired without a flag, so ``OVERWRITES`` is its only trace.
+     - Open. New cases in ``test=correlation``: five commands in one bucket
+       with distinct and with equal signatures
+   * - T3
+     - With ``WINDOW`` at its reset value ``15'h7FFF``, the store rule (d at
+       most the window or ``2**15`` or more) makes every valid entry live.
+       An unpaired entry with a d of 32,770 need not be freed yet, because the
+       scrub frees from an age of 32,800 and may reach it up to 1,600 cycles
+       later. Its signed d is negative, so it counts as the youngest. In a bucket whose other three entries are aged
+       100 to 300, a new store replaces the one aged 300, counts an overwrite
+       and marks itself ambiguous, while the dead entry, which no lookup can
+       pair with, stays. Every window above about 31,100 cycles shows this.
+     - medium
+     - Open. Proposed rule: an entry is live when it is valid and its d, read
+       as a signed 16-bit number, lies between -32 and the window. A commit
+       decides 15 to 31 cycles after its EOF, so a stored entry is at most 16
+       cycles newer than a later store's EOF, and an expired entry is freed
+       long before its d could reach -32 again. Specification and RTL change.
+     - Open. New case in ``test=correlation``: window ``15'h7FFF`` and a full
+       bucket holding an entry aged between 32,768 and 32,800
+   * - T4
+     - Scrub and lookup of one entry in consecutive grants. The scrub frees
+       at an age from ``now`` of at least the window plus 33, and a lookup
+       pairs at a d of at most the window from its own EOF time. A lookup
+       decides at most 31 cycles after its EOF (last of four waiting probes,
+       behind one scrub read, copy complete in cycle 18, two commits granted
+       ahead of it, C1 in cycle 21), and a conflict needs 34. The C1 re-test
+       and the C2 forwarding give the grant-order outcome when a store writes
+       the entry that the scrub holds. Exact and as expected.
+     - none
+     - No change. The bound of under 32 cycles holds only because each
+       engine returns one result a cycle, which leaves at most two commits
+       ready beside the last probe's. The specification should say so.
+     - Bench run ``test=correlation``
+   * - T5
+     - Core reset while a probe reads its bucket, or between the copy and the
+       C2 write. Every probe, copy, holding register and commit stage clears,
+       and a write cut by the asynchronous assertion can leave one entry
+       undefined. The sweep rewrites all 256 entries, ``core_ready`` follows
+       the 512-cycle context sweeps and the reload, and no word reaches a
+       parser before it, so the first commands see an empty table and copies
+       of earlier commands do not pair. The specification does not say
+       whether the scrub runs during the sweep, nor whether a frame whose SOF
+       was discarded before ``core_ready`` (or before its lane was enabled)
+       gives a record.
+     - low
+     - Open. Proposed rules: the scrub starts at entry 0 in the cycle after
+       the sweep ends. A parser leaves reset, and a lane is enabled, outside a
+       frame and ignores every word up to the next SOF, so such a tail gives
+       no record and is counted nowhere. A frame cut by a core reset gives no
+       record. Specification and interface wording.
+     - Open. New case in ``test=reset_core``: a core reset between probe and
+       commit, then a copy as the first frame after ``core_ready``
+   * - T6
+     - Two probes of one lane. The next FCP_DL comes at least 15 words after
+       the EOF, so with timestamp sampling it reaches the parser in cycle 21
+       at the earliest, is registered in 22 and reads from 23. The lane's
+       previous commit, in the worst case of T4, writes at the end of cycle
+       22. A lane never holds two probes, with one edge to spare. Exact.
+     - none
+     - No change. The specification should give this count in place of about
+       22 cycles, and note that it assumes frames with no fill words between
+       them.
+     - Bench run ``test=correlation``
+   * - T7
+     - A frame with R_CTL ``8'h06`` and TYPE ``8'h08`` that ends with a CRC
+       error, or is cut by an SOF one word after payload word 7, releases its
+       probe at the EOF. Table, contexts and record are exact (no commit,
+       error bits only). The specification does not say what the release does
+       to a probe still waiting in the rotation or holding the read ports,
+       which decides when other lanes' probes complete.
+     - low
+     - Open. Proposed rule: a released probe that has not been granted the
+       read ports is withdrawn, and one that holds them completes its four
+       reads and its copy is discarded. Specification wording, and the RTL
+       checked against it.
+     - Open. New case in ``test=errors``: a damaged FCP_CMND on each lane
+       while other probes wait
+   * - T8
+     - Store granted in cycle n and a lookup of the same bucket in n + 1: the
+       lookup sees the store through the C2 forwarding and can pair with it,
+       as the contention table says. A copy granted before the store of its
+       own command finds no candidate, and the entry then waits for a later
+       identical copy or for the scrub. A store decides at most 31 cycles
+       after its EOF and a lookup at least 15 after its own, so this needs a
+       copy EOF less than 17 cycles (213 ns) after its command's. The
+       specification only says that the switch delays a copy by
+       microseconds.
+     - low
+     - Open. The specification should state that a pair is guaranteed only
+       when the copy's corrected EOF is at least 17 cycles after its
+       command's.
+     - Open. New case in ``test=correlation``: a copy 17 cycles after its
+       command
+   * - T9
+     - The origin enters the signature only at bit 31, where it cancels
+       against bit 63 of FCP_LUN. A lane 2 command to LUN ``64'h0`` and a
+       lane 0 command to LUN ``64'h8000000000000000`` (LUN 0 in logical unit
+       addressing) with equal CDB and FCP_DL have equal signatures, and the
+       lane 0 command's copy on lane 3 pairs with the lane 2 entry when that
+       one is older. The entry stores the origin, but no rule reads it.
+     - low
+     - Open. Proposed rule: a slot matches only when its signature and its
+       origin both equal the frame's, with the origin kept in the lane's
+       copy. Specification and RTL change.
+     - Open. New case in ``test=correlation``: the two commands above
+   * - T10
+     - Window edges and 16-bit time. A copy at d equal to the window pairs
+       and one at the window plus 1 does not. An entry is due for the scrub
+       at the window plus 33 from ``now`` and is freed within a pass of at
+       most 1,600 cycles, so at the largest window it is gone by an age of
+       about 34,400, far below the 65,536 at which its time would alias.
+       Exact and as expected, apart from the store rule of T3.
+     - none
+     - No change.
+     - Bench run ``test=correlation`` (a copy 830 us after its command).
+       Open: a copy at exactly the window and one cycle beyond
+   * - T11
+     - Record latency of a copy, FCP_DL two cycles before the EOF: bucket
+       reads in cycles 0 to 3, slot 3 registered at the end of 4, grant in
+       5, decision in 6, result in 7 and written into the record queue at its
+       end, skid output register in 9. A store or a plain frame reaches the
+       port in 6. The copy meets the limit of 10 with one cycle to spare. The
+       interface counts from the release of the EOF by the release stage,
+       which is part of the deskew buffer, and we accept that reading.
+     - none
+     - No change.
+     - Open: a lone copy whose FCP_DL is the last payload word, held to 9
+       cycles
+   * - T12
+     - Four lanes end clean FCP_CMNDs in one cycle. Commits, one a cycle,
+       never limit. The probes hold the read ports for 16 cycles (17 behind a
+       scrub read), so the last copy decides in cycle 19 and its record
+       reaches the port in 22, with later records of equal ``eof_time``
+       behind it one a cycle. This is contention and outside the limit of
+       10. The scrub rate assumes that only FCP_CMNDs probe, but any frame
+       with the FCP_CMND R_CTL and TYPE probes at its eighth payload word,
+       and frames cut by an SOF after 15 words probe every 22.5 cycles on
+       every lane. The scrub then reads at least three entries in 22.5
+       cycles and a pass takes at most 1,920 cycles, well inside the 32,736
+       available. The figure of four frame ends in 9 cycles is derived
+       nowhere.
+     - low
+     - No design change. The specification should base the probe load and
+       the scrub pass on every frame that probes, derive or drop the 9-cycle
+       figure, and say that a waiting probe takes the read ports before the
+       scrub, which its 20-cycle bound assumes.
+     - Open: the sustained workload run with SOF-cut frames on all lanes
+   * - T13
+     - A copy that pairs gets a record with ``paired`` set and ``peer_valid``
+       clear. The context result carries ``peer_valid`` as written in E3
+       (cycle 4), and the peer write that links the context leaves the
+       correlator after C1 (cycle 6) and lands later. The interface defines
+       ``peer_valid`` as the link after this frame, which a user reads as set
+       on a paired copy.
+     - low
+     - Open. Proposed interface wording: ``peer_valid`` shows the link as this
+       frame's own lookup left it, before any peer write that its pairing
+       causes, so the next frame of the exchange is the first to show a new
+       link. Interface change only.
+     - Open. New check in ``test=correlation`` on the frame after a pair
