@@ -98,12 +98,15 @@ yet is marked open in the last column.
        pairs with the second command. Different commands sharing an index
        also overwrite each other.
      - medium
-     - Overwrites of a live entry are counted (``OVERWRITES``) and the new
-       entry is marked, so the pair it gives is flagged ambiguous. A bucket
-       of several slots that pairs each copy with its own command is not
-       built.
-     - Bench run ``test=correlation`` (flags); correct pairing is open and
-       listed in signoff/pending
+     - Buckets of four entries keep identical commands apart, and each copy
+       pairs with the oldest live match, so copies that arrive in order pair
+       with their own commands. Every pair that can still be wrong is
+       flagged ambiguous (cases T1 and T2), and an overwrite of a live entry
+       is counted in ``OVERWRITES`` (specification, section Correlator).
+     - Open. Bench run ``test=correlation``, cases "identical commands with
+       copies in order", "identical commands with copies reversed",
+       "identical commands, first copy damaged", and "five commands in one
+       bucket" with distinct and with equal signatures
    * - S2
      - With real Gray delays (1 ns timebase path, 8 ns read-pointer path) at
        offset 18 and depth 16, a two-entry release stage drops word n+16.
@@ -182,13 +185,12 @@ the severity none.
        shifts every later identical pair in the same way. A user gets wrong
        links with no mark on them.
      - medium
-     - Open. Proposed rule: a store marks its entry ambiguous when the bucket,
-       as the store sees it, holds another live entry with an equal
-       signature (the one it replaces included), and a lookup reports
-       ``ambiguous`` when its entry is marked or when it had more than one
-       candidate. Pairs in order are then flagged as well, because the
-       correlator cannot tell them apart. Needs a specification, interface
-       and RTL change.
+     - Resolved. A store marks its entry ambiguous when it replaced a live
+       entry or when the bucket held a live matching entry, and a pair is
+       ambiguous when its entry is marked or when the lookup had more than
+       one candidate. Pairs in order are flagged as well (specification,
+       section Correlator, and the record bit ``ambiguous`` in the
+       interface note).
      - Open. New cases in bench run ``test=correlation``: identical commands
        with copies in order, reversed, and with the first copy damaged
    * - T2
@@ -202,11 +204,11 @@ the severity none.
        a store and a lookup on this bucket are ready in one cycle the order
        between lanes is free, so two outcomes are allowed.
      - medium
-     - Open. The rule of T1 flags every pair that can be wrong (K2 to K5 were
-       stored beside a live equal signature) and leaves K5's certain pair
-       unflagged when signatures differ. The specification should also say
-       that the copy of a replaced command with a unique signature is
-       unpaired without a flag, so ``OVERWRITES`` is its only trace.
+     - Resolved by the rule of T1, which also keeps the mark of a store
+       that replaced a live entry, so K5's pair is flagged with distinct
+       signatures too. The specification says that the copy of a replaced
+       command with a unique signature is unpaired without a flag, and that
+       ``OVERWRITES`` is its only trace (section Correlator).
      - Open. New cases in ``test=correlation``: five commands in one bucket
        with distinct and with equal signatures
    * - T3
@@ -219,11 +221,10 @@ the severity none.
        and marks itself ambiguous, while the dead entry, which no lookup can
        pair with, stays. Every window above about 31,100 cycles shows this.
      - medium
-     - Open. Proposed rule: an entry is live when it is valid and its d, read
-       as a signed 16-bit number, lies between -32 and the window. A commit
-       decides 15 to 31 cycles after its EOF, so a stored entry is at most 16
-       cycles newer than a later store's EOF, and an expired entry is freed
-       long before its d could reach -32 again. Specification and RTL change.
+     - Resolved. An entry is live when it is valid and ``-32 <= d <=
+       window``, with d read as a signed 16-bit number, for stores and
+       lookups alike (specification, section Correlator, with the bound
+       derived in section Commit timing).
      - Open. New case in ``test=correlation``: window ``15'h7FFF`` and a full
        bucket holding an entry aged between 32,768 and 32,800
    * - T4
@@ -236,9 +237,11 @@ the severity none.
        and the C2 forwarding give the grant-order outcome when a store writes
        the entry that the scrub holds. Exact and as expected.
      - none
-     - No change. The bound of under 32 cycles holds only because each
-       engine returns one result a cycle, which leaves at most two commits
-       ready beside the last probe's. The specification should say so.
+     - No change. The specification derives the bound of 31 cycles (section
+       Commit timing). A waiting probe never waits for a scrub read, so the
+       last copy is complete in cycle 17, and the rotation grants at most
+       one commit of each other lane ahead of it, which gives C1 in cycle
+       21.
      - Bench run ``test=correlation``
    * - T5
      - Core reset while a probe reads its bucket, or between the copy and the
@@ -252,11 +255,11 @@ the severity none.
        was discarded before ``core_ready`` (or before its lane was enabled)
        gives a record.
      - low
-     - Open. Proposed rules: the scrub starts at entry 0 in the cycle after
-       the sweep ends. A parser leaves reset, and a lane is enabled, outside a
-       frame and ignores every word up to the next SOF, so such a tail gives
-       no record and is counted nowhere. A frame cut by a core reset gives no
-       record. Specification and interface wording.
+     - Resolved. The scrub does not run during the sweep and reads entry 0
+       first, in the cycle after the sweep's last write (specification,
+       section Correlator). A frame tail after a parser reset or a lane
+       enable is ignored up to the next SOF, and a frame cut by a core reset
+       gives no record (section Frame parser).
      - Open. New case in ``test=reset_core``: a core reset between probe and
        commit, then a copy as the first frame after ``core_ready``
    * - T6
@@ -266,9 +269,8 @@ the severity none.
        previous commit, in the worst case of T4, writes at the end of cycle
        22. A lane never holds two probes, with one edge to spare. Exact.
      - none
-     - No change. The specification should give this count in place of about
-       22 cycles, and note that it assumes frames with no fill words between
-       them.
+     - No change. The specification gives this count and its assumption of
+       no words between the frames (section Commit timing).
      - Bench run ``test=correlation``
    * - T7
      - A frame with R_CTL ``8'h06`` and TYPE ``8'h08`` that ends with a CRC
@@ -278,10 +280,11 @@ the severity none.
        to a probe still waiting in the rotation or holding the read ports,
        which decides when other lanes' probes complete.
      - low
-     - Open. Proposed rule: a released probe that has not been granted the
-       read ports is withdrawn, and one that holds them completes its four
-       reads and its copy is discarded. Specification wording, and the RTL
-       checked against it.
+     - Resolved. A released probe that is still waiting is withdrawn in the
+       cycle of its release, and one that holds the read ports, or is
+       granted them in that cycle, completes its four reads and its copy is
+       discarded (specification, section Correlator). The RTL already did
+       this.
      - Open. New case in ``test=errors``: a damaged FCP_CMND on each lane
        while other probes wait
    * - T8
@@ -295,9 +298,9 @@ the severity none.
        specification only says that the switch delays a copy by
        microseconds.
      - low
-     - Open. The specification should state that a pair is guaranteed only
-       when the copy's corrected EOF is at least 17 cycles after its
-       command's.
+     - Resolved. A pair is guaranteed only when the copy's corrected EOF is
+       at least 17 cycles after its command's (specification, section
+       Commit timing).
      - Open. New case in ``test=correlation``: a copy 17 cycles after its
        command
    * - T9
@@ -308,9 +311,10 @@ the severity none.
        lane 0 command's copy on lane 3 pairs with the lane 2 entry when that
        one is older. The entry stores the origin, but no rule reads it.
      - low
-     - Open. Proposed rule: a slot matches only when its signature and its
-       origin both equal the frame's, with the origin kept in the lane's
-       copy. Specification and RTL change.
+     - Resolved. An entry matches a frame only when its signature and its
+       origin both equal the frame's, for lookups and for the store's
+       ambiguous mark, and the lane's copy keeps the result of both
+       compares (specification, section Correlator).
      - Open. New case in ``test=correlation``: the two commands above
    * - T10
      - Window edges and 16-bit time. A copy at d equal to the window pairs
@@ -349,10 +353,11 @@ the severity none.
        available. The figure of four frame ends in 9 cycles is derived
        nowhere.
      - low
-     - No design change. The specification should base the probe load and
-       the scrub pass on every frame that probes, derive or drop the 9-cycle
-       figure, and say that a waiting probe takes the read ports before the
-       scrub, which its 20-cycle bound assumes.
+     - Resolved, no design change. The probe load and the scrub pass count
+       every frame that probes, the 9-cycle figure is dropped, and a waiting
+       probe takes the read ports before the scrub (specification, section
+       Throughput and scrub rate). A pass takes at most 1,920 cycles, or
+       5,760 when every entry has expired.
      - Open: the sustained workload run with SOF-cut frames on all lanes
    * - T13
      - A copy that pairs gets a record with ``paired`` set and ``peer_valid``
@@ -362,8 +367,9 @@ the severity none.
        ``peer_valid`` as the link after this frame, which a user reads as set
        on a paired copy.
      - low
-     - Open. Proposed interface wording: ``peer_valid`` shows the link as this
-       frame's own lookup left it, before any peer write that its pairing
-       causes, so the next frame of the exchange is the first to show a new
-       link. Interface change only.
+     - Resolved in the interface note (record bit ``peer_valid``): the bit
+       shows the link as the frame's own context lookup left it. The RTL is
+       kept, because the peer write lands in the engine after the context
+       result and can be dropped on a generation mismatch, and a record that
+       waited for it would miss the latency limit of 10 cycles.
      - Open. New check in ``test=correlation`` on the frame after a pair

@@ -258,10 +258,14 @@ lane's offset is added (specification, section Lane front end).
      - A command copy (lanes 1 and 3) that paired with its stored command
    * - 2
      - ``ambiguous``
-     - The pair used an entry that replaced a live one in a full bucket
+     - The pair may be wrong: its entry was stored over a live entry or
+       beside a live matching one, or more than one live entry matched the
+       copy (specification, section Correlator)
    * - 1
      - ``peer_valid``
-     - After this frame, its context holds a link to a live peer exchange
+     - The context holds a link to a peer exchange, as this frame's own
+       lookup left it. The link that a pair sets is written after the
+       copy's lookup, so it shows from a later frame on
    * - 0
      - ``loss``
      - One or more records before this one were dropped
@@ -459,10 +463,12 @@ Contention
    * - APB access during or just after a core reset
      - See Resets.
    * - Stored commands with the same bucket
-     - Each takes an entry of its own while the bucket has one that is free
-       or expired. A store into a bucket of four live entries replaces the
-       oldest (lower slot on equal age), ``OVERWRITES`` counts it and the new
-       entry is marked ambiguous (specification, section Correlator).
+     - Each takes an entry of its own while the bucket has one that is not
+       live. A store into a bucket of four live entries replaces the oldest
+       (lower slot on equal age), ``OVERWRITES`` counts it and the new entry
+       is marked ambiguous (specification, section Correlator).
    * - Two live commands that match one copy
-     - The copy pairs with the older one, so identical commands from one
-       side pair with their copies in EOF order.
+     - The copy pairs with the older one and its record has ``ambiguous``
+       set, so identical commands from one side pair with their copies in
+       EOF order when the copies arrive in that order, and every such pair
+       is flagged.

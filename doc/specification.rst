@@ -357,6 +357,12 @@ clean FCP_CMND keeps its probe and requests a commit, issued once the context
 result is known, and any other frame releases its probe. A damaged frame
 makes no other request and gets a record with its error bits.
 
+A parser leaves reset outside a frame, and a lane that is enabled inside a
+frame passes the rest of it to a parser that is outside one. The parser
+ignores every word up to the next SOF, so such a tail gives no record and is
+counted in neither ``FRAMESn`` nor ``ERRORSn``. A frame cut by a core reset
+gives no record.
+
 Keys and hashes
 ---------------
 
@@ -462,9 +468,9 @@ The Murphi models (model/README.rst) settled these points:
   so an unlink never overtakes the peer write that it cancels.
 - An unlink whose generation matches but whose peer fields differ changes
   nothing.
-- A copy is looked up after its command is stored. The switch delays a copy by
-  microseconds, far longer than the 8 cycles from a command's EOF to the
-  write of its entry.
+- A copy is looked up after its command is stored. This holds when the
+  copy's corrected EOF is at least 17 cycles after its command's (section
+  Commit timing), and the switch delays a copy by far more.
 - Forwarding needs the E3 register at two points (into E2 for the access that
   was in E2 at the read edge, and at the end of E1 for the access that was in
   E3) and one commit register for the word written at the read edge. The E3
@@ -561,33 +567,45 @@ frame is known to be clean and its context result is in. Only commits
 (including the scrub's) and the sweep change the table.
 
 In the rules below, ``T`` is bits 15:0 of the frame's corrected EOF time and
-the age of an entry is ``d = (T - time) mod 2**16``. An entry is older than
-another when its ``d``, read as a signed 16-bit number, is greater.
+the age of an entry is ``d = (T - time) mod 2**16``, read as a signed 16-bit
+number. An entry is older than another when its ``d`` is greater. Two terms
+are used for stores and lookups alike:
+
+- An entry is *live* when it is valid and ``-32 <= d <= window``.
+- An entry *matches* a frame when its signature and its origin both equal
+  the frame's.
+
+The rules are then:
 
 - *Probe*: the parser requests it in the cycle after it takes payload word 7
   (FCP_DL) of a frame with R_CTL ``8'h06`` and TYPE ``8'h08``, when the
   signature is complete. The correlator reads the four entries of the
   bucket on port 1 of both banks, one a cycle in slot order, and keeps for
   the lane a copy of each entry: valid, ambiguous, time, context index,
-  generation, and whether the stored signature equals the frame's. A frame
-  that ends damaged, or that is no FCP_CMND after all (fewer than eight
-  payload words), releases its probe at the EOF.
-- *Store* (commit of a clean FCP_CMND on lane 0 or 2): an entry is live when
-  it is valid and ``d`` is at most the window or is ``2**15`` or more (an
-  entry stored from a later EOF). The command takes the entry with the lowest
-  slot number that is not live, and the new entry is not ambiguous. When all
-  four entries are live, the command replaces the oldest one, the lower slot
-  on equal ``d``. ``OVERWRITES`` counts it and the new entry is marked
-  ambiguous. The entry is written with valid, the origin, the ambiguous flag,
-  ``T``, the command's context index and generation, and its signature.
+  generation, and whether the entry matches the frame. A frame that ends
+  damaged, or that is no FCP_CMND after all (fewer than eight payload
+  words), releases its probe at the EOF. A released probe that is still
+  waiting for the read ports is withdrawn in the cycle in which the release
+  arrives, and the rotation passes it by. One that holds the read ports, or
+  is granted them in that cycle, completes its four reads, and its copy is
+  then discarded.
+- *Store* (commit of a clean FCP_CMND on lane 0 or 2): the command takes the
+  entry with the lowest slot number that is not live. When all four entries
+  are live, it replaces the oldest one, the lower slot on equal ``d``, and
+  ``OVERWRITES`` counts it. The entry is written with valid, the origin, the
+  ambiguous flag, ``T``, the command's context index and generation, and its
+  signature.
 - *Lookup* (commit of a clean FCP_CMND on lane 3 or 1): the candidates are
-  the entries that are valid, whose signature equals the copy's, and whose
-  ``d``, taken from the copy's ``T``, is below ``2**15`` and at most the
-  window. The copy pairs with the oldest candidate, the lower slot on equal
-  ``d``. On a pair that entry is freed, ``PAIRS`` counts it, the merger gets
-  ``paired`` and the entry's ambiguous flag, and peer writes go to both
-  engines: the command's engine gets the copy's context as peer, the copy's
-  engine the command's. A copy with no candidate changes nothing.
+  the live entries that match the copy. The copy pairs with the oldest
+  candidate, the lower slot on equal ``d``. On a pair that entry is freed,
+  ``PAIRS`` counts it, the merger gets ``paired`` and ``ambiguous``, and peer
+  writes go to both engines: the command's engine gets the copy's context as
+  peer, the copy's engine the command's. A copy with no candidate changes
+  nothing.
+- *Ambiguous*: a store marks its new entry ambiguous when it replaced a live
+  entry, or when the bucket held a live entry that matches the command. A
+  pair is ambiguous when its entry is marked or when the bucket held more
+  than one candidate at the lookup.
 - *Scrub*: in a cycle in which no probe uses the read ports, the scrub reads
   the next entry in address order, one entry at a time and at most one every
   two cycles. If the entry is valid and its age ``(now[15:0] - time) mod
@@ -595,12 +613,31 @@ another when its ``d``, read as a signed 16-bit number, is greater.
   that frees it. The test is made again at that commit's decision, on the
   entry as it then stands and with ``now`` of that cycle.
 - *Sweep*: after a core reset the correlator writes all 256 entries invalid,
-  one a cycle, before it accepts probes and commits.
+  one a cycle, before it accepts probes and commits. The scrub does not run
+  during the sweep. Its first read is entry 0, in the cycle after the sweep
+  has issued its last write.
 
-A command and its copy are therefore paired on the 32-bit signature (the
-bucket is a function of it), not on the full fields. Identical commands from
-one side take separate entries of one bucket and pair with their copies in
-EOF order.
+A command and its copy are therefore paired on the 32-bit signature and the
+origin (the bucket is a function of the signature), not on the full fields.
+Identical commands from one side take separate entries of one bucket and
+pair with their copies in EOF order when the copies arrive in that order.
+The correlator cannot tell such commands apart, so every one stored beside a
+live twin is marked, and each of their pairs is flagged ambiguous whatever
+the order of the copies. A copy that arrives early, or the loss of one copy,
+then moves later pairs to the wrong command, but never without the flag.
+A command replaced in a full bucket leaves its copy with no candidate. When
+its signature was unique that copy is unpaired and unflagged, and
+``OVERWRITES`` is the only trace of it. The pair of the replacing command is
+flagged, although it is correct, because the table cannot know whether the
+replaced command had a twin.
+
+The live rule bounds ``d`` from below because a commit decides 15 to 31
+cycles after its EOF (section Commit timing). An entry stored by an
+earlier commit is therefore at most 16 cycles newer than the EOF of a later
+one, and -32 leaves room for that. An expired entry is freed long before its
+age could come round to -32 (section Throughput and scrub rate), and an
+entry with a ``d`` just above the window is never taken as the youngest in
+the bucket.
 
 Correlator pipeline
 ~~~~~~~~~~~~~~~~~~~
@@ -641,32 +678,67 @@ written returns undefined data, and one taken earlier misses a commit written
 later, so an entry that a commit updated at or after its read edge keeps the
 update and drops the read.
 
-A lane holds one probe at a time. Its next FCP_DL comes at least 15 words,
-or about 22 cycles, after the EOF, and by then the commit of the frame before
-is done.
+Commit timing
+~~~~~~~~~~~~~
+
+We count cycles as in section Record latency, from the cycle in which the EOF
+word is at the parser, so cycle 0 has ``now = T + RELEASE_LATENCY``. A
+commit decides 15 to 31 cycles after its ``T``:
+
+- At the earliest, FCP_DL is at the parser three or more cycles before the
+  EOF, the copy is complete by cycle 4, and the commit is granted in cycle 4
+  with the context result. It decides in cycle 5.
+- At the latest, FCP_DL is at the parser in cycle -2 and the probe is
+  queued in cycle 0 behind three others. A waiting probe always takes the
+  read ports before the scrub, so the three others read in cycles 0 to 11 at
+  most, this one in 12 to 15, and its copy is complete in cycle 17. The
+  rotation grants at most one commit of each other lane ahead of it, so it
+  is granted in cycle 20 and decides in cycle 21.
+
+The scrub measures age from ``now`` and frees an entry at an age of the
+window plus 33 or more at its own decision. A lookup pairs with it only at a
+``d`` of at most the window, so a scrub decided before the lookup can take
+its entry only when the lookup decides 34 or more cycles after its ``T``.
+The bound of 31 cycles keeps every entry that a copy can still pair with.
+
+A pair is guaranteed only when the copy's corrected EOF is at least 17
+cycles after its command's. The store then decides at most 31 cycles after
+the command's ``T`` and the lookup at least 15 cycles after the copy's, so
+the lookup is in C1 while the store is in C2 at the earliest and sees it. A
+copy granted before the store of its own command finds no candidate, and the
+command's entry then waits for a later identical copy or for the scrub. The
+switch delays a copy by far more than 17 cycles.
+
+A lane holds one probe at a time. The next FCP_DL of a lane is at least 15
+words after its EOF (SOF, six header words and eight payload words, with no
+word between the frames). At 1.5 cycles a word, less the spread of the
+timestamp lag (1.64 cycles, section Timestamp lag), it reaches the parser in
+cycle 21 at the earliest, its probe request is registered in cycle 22, and
+its reads start in cycle 23. The lane's previous commit is granted in cycle
+20 at the latest and writes at the end of cycle 22, so the probe is never
+issued while the previous one is held, and its reads see that write.
 
 Throughput and scrub rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A lane ends an FCP_CMND at most once in 17 words, about 25 cycles. Four lanes
-then make at most four probes of four read cycles in every 25 cycles, and at
-most four commits, one a cycle, for the four frame ends in 9 cycles that the
-lanes can give. When every lane's probe waits at once, the last one is
-complete 20 cycles after its FCP_DL at the latest, against 7 when nothing
-competes.
+Every frame with the R_CTL and TYPE of an FCP_CMND probes at its eighth
+payload word, clean or not. The shortest such frame on a lane is one cut by
+the next SOF after 15 words, so each lane makes at most one probe in 22.5
+cycles, and four lanes hold the read ports for at most 16 of every 22.5
+cycles. Only clean FCP_CMNDs commit, at most once in 17 words (25.5 cycles)
+on a lane. Commits are granted one a cycle and never limit.
 
-The scrub measures age from ``now``, and a lookup from the copy's EOF time.
-At the copy's decision that time trails ``now`` by the release latency and
-the pipeline, 16 cycles when nothing competes and under 32 cycles when every
-lane's probe waits for the read ports, so an entry that a copy can still pair
-with is never scrubbed.
+The scrub needs a read cycle that no probe wants, then the landing cycle, and
+for an expired entry the grant of its commit, which waits while lane commits
+are ready. It therefore handles at least three entries in every 22.5 cycles
+while none has expired, and at least one when every entry has. A pass over
+the table takes at most 1,920 cycles in the first case and 5,760 in the
+second.
 
 The window is at most ``15'h7FFF`` (411 us). An entry expires at an age of at
-most 32,800 cycles and must be freed before its 16-bit age wraps at 65,536
-cycles (822 us), which leaves 127 cycles for each of the 256 entries. Probes
-take at most 16 of every 25 read cycles, so the scrub reads at least four
-entries in every 25 cycles and a pass over the table takes at most 1,600
-cycles.
+most 32,800 cycles. It must be freed before its age comes round to
+``d = -32`` at 65,504 cycles (822 us), since it would then be live again.
+This leaves 32,704 cycles, more than five passes at the slowest rate.
 
 Merger and trace port
 ---------------------
