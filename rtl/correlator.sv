@@ -42,7 +42,7 @@ module correlator
     logic [15:0]               stamp;
     logic [CTX_INDEX_BITS-1:0] ctx_index;
     logic [CTX_GEN_BITS-1:0]   ctx_generation;
-    logic                      match;      // stored signature equals the lane's
+    logic                      match;      // stored signature and origin equal the lane's
   } copy_t;
 
   typedef struct packed {
@@ -83,6 +83,9 @@ module correlator
     end
     return pick;
   endfunction
+
+  // Origin of a frame on each lane: A for lanes 0 and 3, B for 1 and 2.
+  localparam logic [3:0] LANE_ORIGIN = 4'b0110;
 
   // PROBE STATE OF EACH LANE
   // A lane holds one probe from its request to its commit grant, or to the
@@ -231,10 +234,10 @@ module correlator
     for (int lane = 0; lane < 4; lane++) begin
       written[lane] = '{valid: write.high.valid, ambiguous: write.high.ambiguous, stamp: write.high.stamp,
                         ctx_index: write.high.ctx_index, ctx_generation: write.high.ctx_generation,
-                        match: (write.signature == signature[lane])};
+                        match: (write.signature == signature[lane]) && (write.high.origin == LANE_ORIGIN[lane])};
       landed[lane] = '{valid: land_high.valid, ambiguous: land_high.ambiguous, stamp: land_high.stamp,
                        ctx_index: land_high.ctx_index, ctx_generation: land_high.ctx_generation,
-                       match: (read_word[1] == signature[lane])};
+                       match: (read_word[1] == signature[lane]) && (land_high.origin == LANE_ORIGIN[lane])};
       for (int slot = 0; slot < SLOTS; slot++) begin
         view[lane][slot] = copy[lane][slot];
         if (land_valid && land_probe && !land_stale && (land_lane == 2'(lane)) && (land_slot == SLOT_BITS'(slot))) begin
@@ -426,12 +429,15 @@ module correlator
 
   // C1 DECISION
   // Ages are taken from the command's own EOF time, so that they do not
-  // depend on how long the commit waited. An age with bit 15 set belongs to
-  // an entry stored from a later EOF.
+  // depend on how long the commit waited. An entry stored by an earlier
+  // commit can be up to 16 cycles newer than this EOF, so ages down to -32
+  // count as live. Anything further below is an expired entry whose age
+  // has wrapped.
   copy_t [SLOTS-1:0]       entry;
   logic  [SLOTS-1:0][15:0] age;
   logic  [SLOTS-1:0]       live;
   logic  [SLOTS-1:0]       candidate;
+  logic                    several;
   logic  [SLOTS-1:0]       oldest_live;
   logic  [SLOTS-1:0]       oldest_candidate;
   logic  [SLOTS-1:0]       first_free;
@@ -486,8 +492,8 @@ module correlator
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       age[slot] = c1_command.time_low - entry[slot].stamp;
-      live[slot] = entry[slot].valid && (age[slot][15] || (age[slot][14:0] <= window));
-      candidate[slot] = entry[slot].valid && entry[slot].match && !age[slot][15] && (age[slot][14:0] <= window);
+      live[slot] = entry[slot].valid && (age[slot][15] ? (&age[slot][15:5]) : (age[slot][14:0] <= window));
+      candidate[slot] = live[slot] && entry[slot].match;
     end
     first_free = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
@@ -508,6 +514,7 @@ module correlator
   assign store_slot = full ? oldest_live : first_free;
   assign pair_slot = oldest_candidate;
   assign paired = lookup && (|candidate);
+  assign several = |(candidate & (candidate - SLOTS'(1)));
   assign store_index = encode(store_slot);
   assign pair_index = encode(pair_slot);
   assign partner = entry[pair_index];
@@ -553,7 +560,7 @@ module correlator
       result.valid <= lookup;
       result.lane <= c1_lane;
       result.paired <= paired;
-      result.ambiguous <= paired && partner.ambiguous;
+      result.ambiguous <= paired && (partner.ambiguous || several);
       peer_a <= c1_lane[1] ? to_command : to_copy;
       peer_b <= c1_lane[1] ? to_copy : to_command;
       pair_count <= paired;
@@ -589,9 +596,10 @@ module correlator
       next_write.with_signature = 1'b1;
       next_write.address = sweep_index;
     end else if (store) begin
+      // For a store the candidates are its live twins.
       next_write.with_signature = 1'b1;
       next_write.address = {bucket[c1_lane], store_index};
-      next_write.high = '{valid: 1'b1, origin: c1_lane[1], ambiguous: full, stamp: c1_command.time_low,
+      next_write.high = '{valid: 1'b1, origin: c1_lane[1], ambiguous: full || (|candidate), stamp: c1_command.time_low,
                           ctx_index: c1_command.ctx_index, ctx_generation: c1_command.ctx_generation};
       next_write.signature = signature[c1_lane];
     end else if (paired) begin
