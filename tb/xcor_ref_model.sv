@@ -5,6 +5,10 @@ package xcor_ref_pkg;
   localparam int RELEASE_LATENCY = xcor_pkg::RELEASE_LATENCY;
   localparam int CTX_ENTRIES = 1 << xcor_pkg::CTX_INDEX_BITS;
   localparam int PENDING_ENTRIES = 1 << xcor_pkg::PENDING_INDEX_BITS;
+  localparam int BUCKET_SLOTS = 4;
+  localparam int SCRUB_SLACK = 32;
+  localparam int SCRUB_PASS = 5760;  // cycles for a scrub pass when every entry has expired
+  localparam int LIVE_AHEAD = 32;  // a live entry may be stored from an EOF this much later
   localparam int MAX_FRAME_WORDS = 535;  // header, payload and CRC
   localparam int MIN_FRAME_WORDS = 7;
 
@@ -82,6 +86,12 @@ package xcor_ref_pkg;
 
   function automatic logic [7:0] pending_index(logic [31:0] sig);
     return sig[31:24] ^ sig[23:16] ^ sig[15:8] ^ sig[7:0];
+  endfunction
+
+  function automatic logic [5:0] bucket_of(logic [31:0] sig);
+    logic [7:0] index;
+    index = pending_index(sig);
+    return index[5:0] ^ {4'b0000, index[7:6]};
   endfunction
 
   // Origin A is lanes 0 and 3, origin B lanes 1 and 2.
@@ -247,7 +257,8 @@ package xcor_ref_pkg;
     bit crc_free = 0;  // cut at a point the bench does not know
     logic [8:0] ctx_index = 0;
     logic [3:0] ctx_generation = 0;
-    logic [7:0] pending = 0;
+    logic [5:0] bucket = 0;
+    int slot = -1;  // entry stored or paired, -1 for none
 
     function logic [10:0] flags();
       return {fcp_cmnd, crc_error, code_error, truncated, out_of_order, lost, new_exchange,
@@ -269,6 +280,7 @@ package xcor_ref_pkg;
     logic [8:0] ctx_peer_index[2][CTX_ENTRIES];
     logic [3:0] ctx_peer_generation[2][CTX_ENTRIES];
 
+    // Entry {bucket, slot}. Times are whole corrected EOF times.
     bit pend_valid[PENDING_ENTRIES];
     bit pend_origin[PENDING_ENTRIES];
     bit pend_ambiguous[PENDING_ENTRIES];
@@ -412,57 +424,119 @@ package xcor_ref_pkg;
       r.ctx_generation = ctx_generation[engine][index];
     endfunction
 
-    // CORRELATOR ACCESS OF A CLEAN FCP_CMND
-    // Store ages use an estimate of the core time at the store, so tests keep them away from the
-    // window edge. Lookup ages use the two EOF times, which are exact.
+    // CORRELATOR
+    // Ages run from the frame's EOF time, as in the correlator. The model has no
+    // scrub: an entry past the window is neither live nor a candidate, which is
+    // what a scrubbed entry is too, and scrub() frees the entries that the scrub
+    // has freed for certain before the window changes.
+    function longint entry_age(int entry, longint eof_time);
+      return eof_time - pend_time[entry];
+    endfunction
+
+    function bit entry_live(int entry, longint eof_time);
+      longint age;
+      age = entry_age(entry, eof_time);
+      return pend_valid[entry] && age >= -LIVE_AHEAD && age <= longint'(window);
+    endfunction
+
+    function bit entry_matches(int entry, logic [31:0] sig, bit origin);
+      return pend_signature[entry] == sig && pend_origin[entry] == origin;
+    endfunction
+
+    function void scrub(longint now_time);
+      for (int entry = 0; entry < PENDING_ENTRIES; entry++)
+        if (pend_valid[entry] && now_time - pend_time[entry] > longint'(window) + SCRUB_SLACK + SCRUB_PASS)
+          pend_valid[entry] = 0;
+    endfunction
+
+    function int live_entries(logic [31:0] sig, longint eof_time);
+      int count;
+      count = 0;
+      for (int slot = 0; slot < BUCKET_SLOTS; slot++)
+        count += entry_live(BUCKET_SLOTS * bucket_of(sig) + slot, eof_time);
+      return count;
+    endfunction
+
+    // COMMIT OF A CLEAN FCP_CMND
     function void correlate(ref_frame f, longint eof_time, ref_result r);
       bit origin;
+      bit twin;
       bit command_linked;
       bit copy_linked;
       logic [31:0] sig;
-      logic [7:0] index;
-      longint now_estimate;
+      int base;
+      int entry;
+      int candidates;
       longint age;
+      longint oldest_age;
       int command_engine;
       int copy_engine;
       origin = lane_origin(f.lane);
       sig = signature(f.lun, f.cdb, f.fcp_dl, origin);
-      index = pending_index(sig);
-      r.pending = index;
+      r.bucket = bucket_of(sig);
+      base = BUCKET_SLOTS * r.bucket;
+      entry = -1;
+      oldest_age = 0;
       if (f.lane == 0 || f.lane == 2) begin
-        now_estimate = eof_time + RELEASE_LATENCY + 3;
-        age = now_estimate - pend_time[index];
-        pend_ambiguous[index] = 0;
-        if (pend_valid[index] && age >= 0 && age <= window) begin
+        // store: the lowest entry that is not live, else the oldest one
+        twin = 0;
+        for (int slot = 0; slot < BUCKET_SLOTS; slot++)
+          twin |= entry_live(base + slot, eof_time) && entry_matches(base + slot, sig, origin);
+        for (int slot = 0; slot < BUCKET_SLOTS && entry < 0; slot++)
+          if (!entry_live(base + slot, eof_time))
+            entry = base + slot;
+        if (entry < 0) begin
+          for (int slot = 0; slot < BUCKET_SLOTS; slot++) begin
+            age = entry_age(base + slot, eof_time);
+            if (entry < 0 || age > oldest_age) begin
+              entry = base + slot;
+              oldest_age = age;
+            end
+          end
           overwrites++;
-          pend_ambiguous[index] = 1;
+          pend_ambiguous[entry] = 1;
+        end else begin
+          pend_ambiguous[entry] = twin;
         end
-        pend_valid[index] = 1;
-        pend_origin[index] = origin;
-        pend_time[index] = eof_time;
-        pend_ctx_index[index] = r.ctx_index;
-        pend_ctx_generation[index] = r.ctx_generation;
-        pend_signature[index] = sig;
+        r.slot = entry - base;
+        pend_valid[entry] = 1;
+        pend_origin[entry] = origin;
+        pend_time[entry] = eof_time;
+        pend_ctx_index[entry] = r.ctx_index;
+        pend_ctx_generation[entry] = r.ctx_generation;
+        pend_signature[entry] = sig;
       end else begin
-        age = eof_time - pend_time[index];
-        if (pend_valid[index] && pend_signature[index] == sig && age >= 0 && age <= window) begin
-          pend_valid[index] = 0;
+        // lookup: the oldest live entry that matches, the lower slot on equal age
+        candidates = 0;
+        for (int slot = 0; slot < BUCKET_SLOTS; slot++) begin
+          age = entry_age(base + slot, eof_time);
+          if (entry_live(base + slot, eof_time) && entry_matches(base + slot, sig, origin)) begin
+            candidates++;
+            if (entry < 0 || age > oldest_age) begin
+              entry = base + slot;
+              oldest_age = age;
+            end
+          end
+        end
+        if (entry >= 0) begin
+          r.slot = entry - base;
+          pend_valid[entry] = 0;
           pairs++;
           r.paired = 1;
-          r.ambiguous = pend_ambiguous[index];
-          command_engine = pend_origin[index];
+          r.ambiguous = pend_ambiguous[entry] || candidates > 1;
+          command_engine = pend_origin[entry];
           copy_engine = f.lane / 2;
-          command_linked = peer_write(command_engine, pend_ctx_index[index], pend_ctx_generation[index],
+          command_linked = peer_write(command_engine, pend_ctx_index[entry], pend_ctx_generation[entry],
                                       r.ctx_index, r.ctx_generation);
           copy_linked = peer_write(copy_engine, r.ctx_index, r.ctx_generation,
-                                   pend_ctx_index[index], pend_ctx_generation[index]);
+                                   pend_ctx_index[entry], pend_ctx_generation[entry]);
           // Both writes enter the peer ports in one cycle, so an unlink from a dropped write
           // always comes after the other engine's write.
           if (!command_linked)
-            unlink(copy_engine, r.ctx_index, r.ctx_generation, pend_ctx_index[index],
-                   pend_ctx_generation[index]);
+            unlink(copy_engine, r.ctx_index, r.ctx_generation, pend_ctx_index[entry],
+                   pend_ctx_generation[entry]);
           if (!copy_linked)
-            unlink(command_engine, pend_ctx_index[index], pend_ctx_generation[index], r.ctx_index,
+            unlink(command_engine, pend_ctx_index[entry], pend_ctx_generation[entry], r.ctx_index,
                    r.ctx_generation);
         end
       end

@@ -7,6 +7,7 @@ module xcor_tb;
   localparam int OFFSET_MAX = (xcor_pkg::LANE_BUFFER_DEPTH - 4) * 3 / 2;
   localparam int LATENCY_LIMIT = 10;
   localparam int DESKEW_LIMIT = 1;
+  localparam int CONTEXT_LOOP_LIMIT = 5;
   localparam int FIRST_ACCESS_WAITS = 4;  // pclk cycles, the release synchronizer and margin
   localparam real RCLK_PERIOD_NS = 18.821;
   localparam real PCLK_PERIOD_NS = 20.0;
@@ -647,9 +648,10 @@ module xcor_tb;
       payload.push_back(random32());
   endfunction
 
+  // Extra words after FCP_DL (additional CDB or a read length) leave the bucket probe more time.
   function automatic tb_frame make_command(logic [23:0] s_id, logic [23:0] d_id, logic [15:0] ox_id,
                                            logic [7:0] seq_id, logic [63:0] lun, logic [127:0] cdb,
-                                           logic [31:0] fcp_dl);
+                                           logic [31:0] fcp_dl, int extra_words = 0);
     logic [31:0] payload[$];
     payload.push_back(lun[63:32]);
     payload.push_back(lun[31:0]);
@@ -659,6 +661,8 @@ module xcor_tb;
     payload.push_back(cdb[63:32]);
     payload.push_back(cdb[31:0]);
     payload.push_back(fcp_dl);
+    for (int i = 0; i < extra_words; i++)
+      payload.push_back(32'h00000000);
     return make_frame(8'h06, d_id, s_id, 8'h08, 24'h290000, seq_id, 16'd0, ox_id, 16'hFFFF, payload);
   endfunction
 
@@ -854,7 +858,9 @@ module xcor_tb;
     offset_high[n] = value;
   endtask
 
+  // The scrub has freed, under the old window, every entry that expired a pass or more ago.
   task automatic set_window(int value);
+    model.scrub(bench_now);
     write_ok(ADDR_WINDOW, value, "WINDOW");
     window_written = value;
     model.window = value;
@@ -943,9 +949,9 @@ module xcor_tb;
     result = model.process(f, eof_time);
     received++;
     if (debug)
-      $display("%0.3f ns record %s eof_time %0d flags %03h model %03h ctx %0d/%0d pending %02h", $realtime,
+      $display("%0.3f ns record %s eof_time %0d flags %03h model %03h ctx %0d/%0d bucket %02h slot %0d", $realtime,
                f.describe(), eof_time, record[11:0], {result.flags(), 1'b0}, result.ctx_index,
-               result.ctx_generation, result.pending);
+               result.ctx_generation, result.bucket, result.slot);
     mask = 11'h7FF;
     if (f.tag >= 0 && f.tag < frames_by_tag.size())
       mask = mask & ~frames_by_tag[f.tag].model_free[11:1];
@@ -2186,6 +2192,7 @@ module xcor_tb;
       sequence_frame(n, 8'h04, 16'h0002, 0, 1, 0);
     end
     pipeline_cases();
+    same_index_back_to_back();
   endtask
 
   // CONTEXT PIPELINE CASES
@@ -2437,6 +2444,125 @@ module xcor_tb;
     set_offset(3, 0);
   endtask
 
+  // SAME INDEX IN CONSECUTIVE CYCLES
+  // Both lanes of engine A end frames on one context index one cycle apart, in
+  // both orders. The second lane runs 2 ns behind the first and has an offset
+  // of 1, which gives EOF times 1 or 2 cycles apart, and the pairs repeat until
+  // each case has been 1 apart. The second lookup must see the update of the
+  // first, which is still in the pipeline: the same exchange must hit and take
+  // the SEQ_CNT just set, and another exchange on that index must evict the
+  // context just opened. The bank models confirm that one word was read at two
+  // consecutive edges.
+  task automatic same_index_back_to_back();
+    real periods[4];
+    real shifts[4];
+    tb_frame f;
+    tb_frame g;
+    logic [23:0] host;
+    logic [23:0] other_host;
+    logic [15:0] ox;
+    logic [15:0] other_ox;
+    int first_lane;
+    int second_lane;
+    int distance;
+    int attempts;
+    longint adjacent_before;
+    int adjacent_pairs[2];
+    bit reached[2][2];
+    $display("sequence: lookups on one index in consecutive cycles");
+    for (int order = 0; order < 2; order++) begin
+      adjacent_pairs[order] = 0;
+      reached[order][0] = 0;
+      reached[order][1] = 0;
+    end
+    for (int order = 0; order < 2; order++) begin
+      first_lane = order;
+      second_lane = 1 - order;
+      for (int n = 0; n < LANES; n++) begin
+        periods[n] = RCLK_PERIOD_NS;
+        shifts[n] = n == second_lane ? 2.0 : (n == first_lane ? 0.0 : 3.3 * n);
+      end
+      restart_rclks(periods, shifts);
+      set_offset(first_lane, 0);
+      set_offset(second_lane, 1);
+      for (int kind = 0; kind < 2; kind++) begin
+        attempts = 0;
+        while (!reached[order][kind] && attempts < 12) begin
+          host = 24'h3A0000 + 24'(64 * order + 16 * kind + attempts);
+          ox = 16'h5A00 + 16'(64 * order + 16 * kind + attempts);
+          adjacent_before = sram_probe_pkg::adjacent_reads;
+          if (kind == 0) begin
+            // one exchange from both directions, then a SEQ_CNT jump and its successor,
+            // the pair whose distance counts
+            f = make_data(host, 24'h3B0000, 0, ox, 16'hFFFF, 8'h01, 0, 8);
+            f.expect_flag(FLAG_NEW_EXCHANGE, 1);
+            g = make_data(24'h3B0000, host, 1, ox, 16'h0055, 8'h02, 0, 8);
+            g.expect_mask = 12'h0F0;
+            g.expect_value = 12'h000;
+            send_pair(f, g, attempts % 3, first_lane, second_lane);
+            f = make_data(host, 24'h3B0000, 0, ox, 16'hFFFF, 8'h02, 3, 8);
+            f.expect_flag(FLAG_LOST, 1);
+            f.expect_flag(FLAG_NEW_EXCHANGE, 0);
+            g = make_data(24'h3B0000, host, 1, ox, 16'h0055, 8'h02, 4, 8);
+            g.expect_mask = 12'h0F0;
+            g.expect_value = 12'h000;
+            adjacent_before = sram_probe_pkg::adjacent_reads;
+            send_pair(f, g, (attempts + 1) % 3, first_lane, second_lane);
+            distance = eof_distance(f, g);
+          end else begin
+            // two exchanges on one index: the second evicts the first, then the first returns
+            other_host = host + 24'h000100;
+            other_ox = ox_for_index(other_host, 24'h3C0000, ctx_index({host, 24'h3C0000, ox}));
+            f = make_data(host, 24'h3C0000, 0, ox, 16'hFFFF, 8'h01, 0, 8);
+            f.expect_flag(FLAG_NEW_EXCHANGE, 1);
+            g = make_data(other_host, 24'h3C0000, 0, other_ox, 16'hFFFF, 8'h01, 0, 8);
+            g.expect_flag(FLAG_NEW_EXCHANGE, 1);
+            g.expect_flag(FLAG_EVICTED, 1);
+            send_pair(f, g, attempts % 3, first_lane, second_lane);
+            distance = eof_distance(f, g);
+            #(20 * core_period_ns);
+            f = make_data(host, 24'h3C0000, 0, ox, 16'hFFFF, 8'h01, 1, 8);
+            f.expect_flag(FLAG_NEW_EXCHANGE, 1);
+            f.expect_flag(FLAG_EVICTED, 1);
+            send_and_wait(first_lane, f);
+          end
+          $display("sequence: lane %0d first, %s, lookups %0d cycles apart", first_lane,
+                   kind == 0 ? "one exchange" : "two exchanges", distance);
+          if (distance == 1) begin
+            reached[order][kind] = 1;
+            if (sram_probe_pkg::adjacent_reads > adjacent_before)
+              adjacent_pairs[order]++;
+          end
+          attempts++;
+        end
+        if (!reached[order][kind])
+          fail($sformatf("no lookups on one index with lane %0d first were 1 cycle apart (%s)", first_lane,
+                         kind == 0 ? "one exchange" : "two exchanges"));
+      end
+      if (adjacent_pairs[order] == 0)
+        fail($sformatf("with lane %0d first, the context banks never read one word at two consecutive edges",
+                       first_lane));
+    end
+    set_offset(0, 0);
+    set_offset(1, 0);
+  endtask
+
+  // CONTEXT LOOP
+  // The bank models pair every read with the write-back of the same word.
+  function automatic void conclude_context_loop();
+    $display("context loop: %0d accesses, %0d to %0d cycles from read to write-back, %0d reads never written back",
+             sram_probe_pkg::loops, sram_probe_pkg::loop_min, sram_probe_pkg::loop_max, sram_probe_pkg::stale_reads);
+    $display("FIGURE context_loop_cycles %0d", sram_probe_pkg::loop_max);
+    if (sram_probe_pkg::loops == 0)
+      fail("the context banks' probe saw no access");
+    if (sram_probe_pkg::loop_max > CONTEXT_LOOP_LIMIT) begin
+      fail("context loop over its limit");
+      $error("context loop of %0d cycles, limit %0d", sram_probe_pkg::loop_max, CONTEXT_LOOP_LIMIT);
+    end
+    if (sram_probe_pkg::stale_reads != 0)
+      fail($sformatf("%0d context reads were never written back", sram_probe_pkg::stale_reads));
+  endfunction
+
   // CORRELATION
   int unique_cdb = 0;
 
@@ -2555,26 +2681,20 @@ module xcor_tb;
     response(0, 24'h4B0001, 24'h4A0001, 16'h0304, 8'h09, 1);
     response(3, 24'h470001, 24'h460001, 16'h0302, 8'h09, 1);
 
-    // two identical commands from one side in flight
-    cdb = next_cdb();
-    f = make_command(24'h4C0001, 24'h4D0001, 16'h0401, 8'h01, 64'h0007000000000000, cdb, 32'h800);
-    send_and_wait(0, f);
-    #(100 * core_period_ns);
-    f = make_command(24'h4C0001, 24'h4D0001, 16'h0402, 8'h01, 64'h0007000000000000, cdb, 32'h800);
-    send_and_wait(0, f);
-    #(40 * core_period_ns);
-    f = make_command(24'h4E0001, 24'h4F0001, 16'h0403, 8'h01, 64'h0007000000000000, cdb, 32'h800);
-    f.expect_flag(FLAG_PAIRED, 1);
-    f.expect_flag(FLAG_AMBIGUOUS, 1);
-    send_and_wait(3, f);
-    f = make_command(24'h4E0001, 24'h4F0001, 16'h0404, 8'h01, 64'h0007000000000000, cdb, 32'h800);
-    f.expect_flag(FLAG_PAIRED, 0);
-    send_and_wait(3, f);
-    #(40 * core_period_ns);
-    response(1, 24'h4D0001, 24'h4C0001, 16'h0402, 8'h09, 1);
-    response(1, 24'h4D0001, 24'h4C0001, 16'h0401, 8'h09, 0);
-    if (model.overwrites != 1)
-      fail($sformatf("model counts %0d overwrites, the test made 1", model.overwrites));
+    // the INQUIRY case: LUN 0 of two targets, one signature, one bucket
+    $display("correlation: identical commands to two targets");
+    identical_commands();
+
+    // one more live command than the bucket holds
+    $display("correlation: bucket overflow");
+    bucket_overflow();
+
+    // two different commands in one bucket, copies in the other order
+    $display("correlation: two commands in one bucket");
+    shared_bucket();
+
+    // a copy's lookup next to a store into another bucket
+    commits_on_two_buckets();
 
     // eviction after pairing clears the other side's link
     cdb = next_cdb();
@@ -2633,6 +2753,222 @@ module xcor_tb;
     time_wrap();
   endtask
 
+  // PAIRS IN ONE BUCKET
+  // A copy's context links to its own command's context. Evicting the first
+  // command's context unlinks whichever copy it paired with, so the next frames
+  // of the copies' exchanges tell the two pairings apart.
+  task automatic check_own_pairs(logic [23:0] host, logic [23:0] target_alias[2], logic [15:0] ox[2],
+                                 logic [23:0] host_alias, logic [23:0] target[2], logic [15:0] copy_ox[2],
+                                 logic [7:0] seq_id);
+    tb_frame f;
+    logic [8:0] index;
+    logic [15:0] evict_ox;
+    for (int i = 0; i < 2; i++)
+      response(2, target[i], host_alias, copy_ox[i], seq_id, 1);
+    index = ctx_index({host, target_alias[0], ox[0]});
+    evict_ox = ox_for_index(host + 24'h000080, target_alias[0], index);
+    f = make_data(host + 24'h000080, target_alias[0], 0, evict_ox, 16'hFFFF, 8'h01, 0, 8);
+    f.expect_flag(FLAG_EVICTED, 1);
+    send_and_wait(0, f);
+    #(40 * core_period_ns);
+    response(2, target[0], host_alias, copy_ox[0], seq_id + 8'h01, 0);
+    response(2, target[1], host_alias, copy_ox[1], seq_id + 8'h01, 1);
+  endtask
+
+  // Two commands from one host on lane 0, 0.5 us apart, that differ only in the
+  // target, and their copies on lane 3 2 us later. The copies pair in EOF
+  // order, each with its own command. The second command is stored beside a
+  // live twin and the first copy finds two candidates, so both pairs are
+  // flagged ambiguous, and nothing is overwritten.
+  task automatic identical_commands();
+    logic [127:0] cdb;
+    logic [23:0] target_alias[2];
+    logic [23:0] target[2];
+    logic [15:0] ox[2];
+    logic [15:0] copy_ox[2];
+    tb_frame commands[2];
+    tb_frame copies[2];
+    real start;
+    int overwrites;
+    // INQUIRY with an allocation length whose bucket holds no live entry
+    cdb = {8'h12, 8'h00, 8'h00, 8'h00, 8'h60, 8'h00, 80'h0};
+    while (model.live_entries(signature(64'h0, cdb, 32'(cdb[95:88]), 0), bench_now) != 0)
+      cdb[95:88] = cdb[95:88] + 8'h01;
+    overwrites = model.overwrites;
+    start = $realtime + 200.0;
+    for (int i = 0; i < 2; i++) begin
+      target_alias[i] = 24'h4D0001 + 24'(i);
+      target[i] = 24'h4F0001 + 24'(i);
+      ox[i] = 16'h0401 + 16'(i);
+      copy_ox[i] = 16'h0411 + 16'(i);
+      commands[i] = make_command(24'h4C0001, target_alias[i], ox[i], 8'h01, 64'h0, cdb, 32'(cdb[95:88]));
+      commands[i].not_before_ns = start + 500.0 * i;
+      commands[i].expect_flag(FLAG_FCP_CMND, 1);
+      copies[i] = make_command(24'h4E0001, target[i], copy_ox[i], 8'h01, 64'h0, cdb, 32'(cdb[95:88]));
+      copies[i].not_before_ns = start + 2000.0 + 500.0 * i;
+      copies[i].expect_flag(FLAG_PAIRED, 1);
+      copies[i].expect_flag(FLAG_AMBIGUOUS, 1);
+      send(0, commands[i]);
+      send(3, copies[i]);
+    end
+    wait_lanes_idle();
+    wait_records();
+    if (model.overwrites != overwrites)
+      fail("identical commands to two targets: the model counts an overwrite");
+    check_read(ADDR_OVERWRITES, model.overwrites, 0, "identical commands OVERWRITES");
+    #(40 * core_period_ns);
+    check_own_pairs(24'h4C0001, target_alias, ox, 24'h4E0001, target, copy_ox, 8'h21);
+  endtask
+
+  // Five commands with different signatures in one bucket. The first four take
+  // its four pending indexes, and the fifth shares the third one's. The fifth
+  // finds four live entries and replaces the oldest, the first command, whose
+  // copy then finds nothing. The fifth pairs as ambiguous, the others plainly.
+  task automatic bucket_overflow();
+    logic [127:0] cdb;
+    logic [63:0] lun[5];
+    logic [5:0] bucket;
+    tb_frame f;
+    int found;
+    int overwrites;
+    lun[0] = 64'h0009000000000000;
+    cdb = next_cdb();
+    while (model.live_entries(signature(lun[0], cdb, 32'h800, 0), bench_now) != 0)
+      cdb = next_cdb();
+    bucket = bucket_of(signature(lun[0], cdb, 32'h800, 0));
+    found = 1;
+    for (int value = 1; found < 5 && value < 65536; value++) begin
+      logic [63:0] candidate;
+      logic [7:0] index;
+      bit fresh;
+      candidate = {16'h0009, 16'(value), 32'h0};
+      index = pending_index(signature(candidate, cdb, 32'h800, 0));
+      fresh = 1;
+      for (int i = 0; i < found; i++)
+        if (pending_index(signature(lun[i], cdb, 32'h800, 0)) == index)
+          fresh = 0;
+      if (bucket_of(signature(candidate, cdb, 32'h800, 0)) == bucket &&
+          (found < 4 ? fresh : index == pending_index(signature(lun[2], cdb, 32'h800, 0)))) begin
+        lun[found] = candidate;
+        found++;
+      end
+    end
+    if (found < 5)
+      fail("bucket overflow: no five LUNs fit the bucket");
+    $display("correlation: bucket overflow on bucket %02h", bucket);
+    overwrites = model.overwrites;
+    for (int i = 0; i < 5; i++) begin
+      f = make_command(24'h520001, 24'h530001 + 24'(i), 16'h0601 + 16'(i), 8'h01, lun[i], cdb, 32'h800);
+      send_and_wait(0, f);
+      #(20 * core_period_ns);
+    end
+    if (model.overwrites != overwrites + 1)
+      fail($sformatf("bucket overflow: the model counts %0d overwrites, the test made 1", model.overwrites - overwrites));
+    check_read(ADDR_OVERWRITES, overwrites + 1, 0, "bucket overflow OVERWRITES");
+    #(40 * core_period_ns);
+    for (int i = 0; i < 5; i++) begin
+      f = make_command(24'h540001, 24'h550001 + 24'(i), 16'h0611 + 16'(i), 8'h01, lun[i], cdb, 32'h800);
+      f.expect_flag(FLAG_PAIRED, i != 0);
+      f.expect_flag(FLAG_AMBIGUOUS, i == 4);
+      send_and_wait(3, f);
+    end
+    #(40 * core_period_ns);
+    response(2, 24'h550001, 24'h540001, 16'h0611, 8'h09, 0);
+    response(2, 24'h550005, 24'h540001, 16'h0615, 8'h09, 1);
+  endtask
+
+  // Two commands from one host whose signatures differ but share a pending
+  // index, and so a bucket, and their copies in the other order. Each copy
+  // pairs with its own command.
+  task automatic shared_bucket();
+    logic [127:0] cdb;
+    logic [63:0] lun[2];
+    logic [23:0] target_alias[2];
+    logic [23:0] target[2];
+    logic [15:0] ox[2];
+    logic [15:0] copy_ox[2];
+    tb_frame f;
+    lun[0] = 64'h000A000000000000;
+    cdb = next_cdb();
+    while (model.live_entries(signature(lun[0], cdb, 32'h200, 0), bench_now) != 0)
+      cdb = next_cdb();
+    lun[1] = lun[0];
+    for (int value = 1; value < 65536; value++) begin
+      lun[1] = {16'h000A, 16'(value), 32'h0};
+      if (pending_index(signature(lun[1], cdb, 32'h200, 0)) == pending_index(signature(lun[0], cdb, 32'h200, 0)))
+        break;
+    end
+    for (int i = 0; i < 2; i++) begin
+      target_alias[i] = 24'h570001 + 24'(i);
+      target[i] = 24'h590001 + 24'(i);
+      ox[i] = 16'h0701 + 16'(i);
+      copy_ox[i] = 16'h0711 + 16'(i);
+      f = make_command(24'h560001, target_alias[i], ox[i], 8'h01, lun[i], cdb, 32'h200);
+      send_and_wait(0, f);
+      #(20 * core_period_ns);
+    end
+    #(40 * core_period_ns);
+    for (int i = 1; i >= 0; i--) begin
+      f = make_command(24'h580001, target[i], copy_ox[i], 8'h01, lun[i], cdb, 32'h200);
+      f.expect_flag(FLAG_PAIRED, 1);
+      f.expect_flag(FLAG_AMBIGUOUS, 0);
+      send_and_wait(3, f);
+    end
+    #(40 * core_period_ns);
+    check_own_pairs(24'h560001, target_alias, ox, 24'h580001, target, copy_ox, 8'h31);
+  endtask
+
+  // A copy on lane 3 ends 1 to 9 cycles after a command on lane 2 whose bucket
+  // differs. The store is written while the copy's bucket copy is held, or is
+  // in C2 while the copy decides, and must not change what the copy finds.
+  // Both frames carry eight words after FCP_DL, so that both probes are done
+  // before the EOFs and the commits can be granted in consecutive cycles.
+  // Lane 3 runs 4.7 ns behind lane 2, so an offset of d gives d or d + 1.
+  task automatic commits_on_two_buckets();
+    logic [127:0] cdb;
+    logic [127:0] other_cdb;
+    tb_frame f;
+    tb_frame g;
+    bit reached[10];
+    int distance;
+    $display("correlation: a lookup next to a store into another bucket");
+    for (int d = 0; d < 10; d++)
+      reached[d] = 0;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      int d;
+      d = 1 + attempt % 8;
+      cdb = next_cdb();
+      other_cdb = next_cdb();
+      while (bucket_of(signature(64'h000F000000000000, other_cdb, 32'h400, 1)) ==
+             bucket_of(signature(64'h000F000000000000, cdb, 32'h400, 0)))
+        other_cdb = next_cdb();
+      f = make_command(24'h5A0001, 24'h5B0001, 16'h0801 + 16'(attempt), 8'h01, 64'h000F000000000000, cdb, 32'h400);
+      send_and_wait(0, f);
+      #(40 * core_period_ns);
+      set_offset(3, d);
+      f = make_command(24'h5C0001, 24'h5D0001, 16'h0821 + 16'(attempt), 8'h01, 64'h000F000000000000, other_cdb,
+                       32'h400, 8);
+      g = make_command(24'h5E0001, 24'h5F0001, 16'h0841 + 16'(attempt), 8'h01, 64'h000F000000000000, cdb, 32'h400,
+                       8);
+      g.expect_flag(FLAG_PAIRED, 1);
+      g.expect_flag(FLAG_AMBIGUOUS, 0);
+      send_pair(f, g, attempt % 3, 2, 3);
+      distance = eof_distance(f, g);
+      if (distance >= 1 && distance <= 9)
+        reached[distance] = 1;
+      set_offset(3, 0);
+      #(40 * core_period_ns);
+      // the store's own copy, so that no command is left behind
+      f = make_command(24'h600001, 24'h610001, 16'h0861 + 16'(attempt), 8'h01, 64'h000F000000000000, other_cdb,
+                       32'h400);
+      f.expect_flag(FLAG_PAIRED, 1);
+      send_and_wait(1, f);
+    end
+    for (int d = 1; d <= 8; d++)
+      if (!reached[d])
+        fail($sformatf("no lookup ended %0d cycles after a store into another bucket", d));
+  endtask
+
   // PAST THE 16-BIT TIME WRAP
   // A copy 66,176 cycles after its command has a 16-bit age of 640, inside the full window.
   // Only the scrub, which must free the entry long before its age wraps, keeps it from
@@ -2646,10 +2982,9 @@ module xcor_tb;
     real delay;
     $display("correlation: copy past the 16-bit time wrap");
     set_window(15'h7FFF);
-    // Commands of the window tests that never paired are still valid in the model, which has
-    // no scrub, so the command takes an entry that none of them holds.
+    // The command must find a free entry in its bucket, so that no overwrite is involved.
     cdb = next_cdb();
-    while (model.pend_valid[pending_index(signature(64'h000E000000000000, cdb, 32'h400, 0))])
+    while (model.live_entries(signature(64'h000E000000000000, cdb, 32'h400, 0), bench_now) == BUCKET_SLOTS)
       cdb = next_cdb();
     f = make_command(24'h680001, 24'h690001, 16'h0901, 8'h01, 64'h000E000000000000, cdb, 32'h400);
     send_and_wait(0, f);
@@ -2937,6 +3272,7 @@ module xcor_tb;
       default: ;
     endcase
     bring_up();
+    sram_probe_pkg::armed = 1;
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
@@ -2954,9 +3290,13 @@ module xcor_tb;
     endcase
     final_checks();
     case (test_name)
-      "workload": conclude_workload();
+      "workload": begin
+        conclude_workload();
+        conclude_context_loop();
+      end
       "latency": $display("FIGURE eof_to_record_cycles %0d", latency_max);
       "deskew": conclude_deskew();
+      "sequence": conclude_context_loop();
       default: ;
     endcase
     finish_run();

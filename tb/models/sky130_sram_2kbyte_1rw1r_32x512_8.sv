@@ -1,4 +1,21 @@
 // Simulation model of the 512x32 dual-port SRAM macro, one write-or-read port and one read port.
+
+// Read to write-back loop of the context banks, gathered over every instance.
+package sram_probe_pkg;
+  bit     armed = 0;           // set by a bench once the sweeps are done
+  int     loop_max = 0;
+  int     loop_min = 0;
+  longint loops = 0;
+  longint stale_reads = 0;     // reads never written back, as after a core reset
+  longint adjacent_reads = 0;  // reads of one word at consecutive edges
+
+  function automatic void record_loop(int cycles);
+    loop_max = (loops == 0 || cycles > loop_max) ? cycles : loop_max;
+    loop_min = (loops == 0 || cycles < loop_min) ? cycles : loop_min;
+    loops++;
+  endfunction
+endpackage
+
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input  logic        clk0,
   input  logic        csb0,
@@ -67,6 +84,39 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   always_ff @(negedge clk1) begin
     if (!csb1_reg) begin
       dout1 <= collision ? ~mem[addr1_reg] : mem[addr1_reg];
+    end
+  end
+
+  // LOOP PROBE
+  // The context engines read a word on port 1 and write it back on port 0,
+  // and both ports share one clock. A write closes the oldest open read of its
+  // word, and the loop runs from the cycle that ends at the read edge to the
+  // cycle that ends at the write edge. Reads open for more than 16 edges are
+  // dropped, since an engine's pipeline is flushed by a core reset.
+  localparam int STALE_EDGES = 16;
+
+  longint edge_count = 0;
+  longint open_reads [int][$];
+  longint last_read [int];
+
+  always @(posedge clk1) begin
+    edge_count++;
+    if (sram_probe_pkg::armed && csb0 === 1'b0 && web0 === 1'b0 && !$isunknown(addr0)) begin
+      while (open_reads.exists(int'(addr0)) && open_reads[int'(addr0)].size() > 0
+             && edge_count - open_reads[int'(addr0)][0] > STALE_EDGES) begin
+        void'(open_reads[int'(addr0)].pop_front());
+        sram_probe_pkg::stale_reads++;
+      end
+      if (open_reads.exists(int'(addr0)) && open_reads[int'(addr0)].size() > 0) begin
+        sram_probe_pkg::record_loop(int'(edge_count - open_reads[int'(addr0)].pop_front()) + 1);
+      end
+    end
+    if (sram_probe_pkg::armed && csb1 === 1'b0 && !$isunknown(addr1)) begin
+      if (last_read.exists(int'(addr1)) && last_read[int'(addr1)] == edge_count - 1) begin
+        sram_probe_pkg::adjacent_reads++;
+      end
+      last_read[int'(addr1)] = edge_count;
+      open_reads[int'(addr1)].push_back(edge_count);
     end
   end
 
