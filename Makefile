@@ -39,7 +39,7 @@ ci:
 # The layout is rebuilt to GDS, the sign-off command judges it, and the
 # project's own checks run on the same database with sign-off's parasitics.
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
-OWN_CHECKS := check-floorplan scan-shift reset-xcheck check-clocks check-gray figures
+OWN_CHECKS := check-floorplan scan-shift reset-xcheck check-clocks check-gray deskew figures
 
 signoff: eco views
 	signoff run $(SIGNOFF_CONFIG) -j 10; echo "sign-off exit $$?" >$(BUILD)/signoff.status

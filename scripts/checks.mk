@@ -22,7 +22,7 @@ $(CHECKS_BUILD)/place.v: $(FLOW_BUILD)/place.odb scripts/checks.mk
 	mv $@.tmp $@
 
 # CHECKS
-.PHONY: scan-shift reset-xcheck
+.PHONY: scan-shift reset-xcheck deskew
 
 scan-shift: $(PLACED_NETLIST)
 	scripts/scan_shift.sh $(PLACED_NETLIST) $(SCAN_REPORT) $(CHECKS_BUILD)/scan_shift
@@ -32,3 +32,7 @@ RESET_XCHECK_NETLISTS = $(SYNTH_DIR)/xcor.v $(if $(wildcard $(FLOW_BUILD)/place.
 
 reset-xcheck: $(RESET_XCHECK_NETLISTS)
 	WORK_DIR=$(CHECKS_BUILD)/reset_xcheck scripts/reset_xcheck.sh $(RESET_XCHECK_NETLISTS)
+
+# Lane deskew with every Gray-bus bit delayed on its own
+deskew:
+	WORK_DIR=$(CHECKS_BUILD)/deskew scripts/deskew.sh

@@ -1,13 +1,4 @@
 // Unit testbench of four lane front ends and the timebase: deskew and buffer budget.
-//
-// Models: rclk phase and frequency (+/-100 ppm) per lane, and a delay of 0 to
-// 8 ns on each lane's Gray copy of the time, applied in this bench. Not
-// modelled: delay on the write and read pointer buses inside the lane (they
-// switch at their clock edge), bit skew within a Gray bus, and metastability.
-// Phase 1 drives one frame per lane per trial, with the lanes' edges placed so
-// that the aligned words share a true arrival time (capture edge plus offset).
-// Phase 2 drives maximum-length frames back to back on every lane at the
-// largest offset of the buffer budget, on fast rclks.
 `timescale 1ns / 1fs
 module lane_deskew_tb;
   import xcor_pkg::*;
@@ -16,26 +7,29 @@ module lane_deskew_tb;
   localparam realtime RCLK_PERIOD = 1000.0 / 53.125;
   localparam int OFFSET_FULL = (3 * (LANE_BUFFER_DEPTH - 4)) / 2;
   localparam int ALIGN_TRIALS = 240;
-  localparam int FULL_TRIALS = 6;
+  localparam int FULL_TRIALS = 4;
+  localparam realtime FULL_PERIOD = 18.821;
+  localparam realtime GRAY_DELAY_MAX = 8.0;
+  localparam realtime GRAY_SKEW_MAX = 1.5;
+  localparam realtime SETTLE_WINDOW = 0.1;  // the model's, inside the 8 ns budget
+  localparam realtime ARRIVAL_MAX = GRAY_DELAY_MAX - SETTLE_WINDOW;
   localparam int FRAME_WORDS = 40;
   localparam int MAX_FRAME_DATA = 535;
 
   // CLOCKS AND DUT
   logic              core_clk = 1'b0;
-  logic              core_rst_n = 1'b0;
+  logic              core_rst_n = 1'b1;  // asserted at 1 ns
   logic [3:0]        rclk = '0;
-  logic [3:0]        rst_rclk_n = '0;
+  logic [3:0]        rst_rclk_n = '1;
   logic [3:0][31:0]  lane_data = '0;
   logic [3:0][3:0]   lane_k = '0;
   logic [3:0]        lane_err = '0;
   logic [3:0][15:0]  time_gray;
-  logic [3:0][15:0]  time_gray_late;
   logic [3:0][7:0]   offset = '0;
   logic [47:0]       now;
   lane_word_t        word [4];
   logic [3:0]        cut;
   logic [3:0]        drop;
-  realtime           gray_delay [4];
 
   always begin
     #(6.274) core_clk = 1'b1;
@@ -49,9 +43,46 @@ module lane_deskew_tb;
     .lane_time_gray (time_gray)
   );
 
+  // GRAY BUS DELAYS
+  // Each lane's time copy, write pointer and read pointer get their own bounds,
+  // and every bit its own delay within them, from the launching flop to the
+  // first synchronizer flop. A new draw starts when delay_draw changes.
+  realtime time_low [4];
+  realtime time_high [4];
+  realtime write_low [4];
+  realtime write_high [4];
+  realtime read_low [4];
+  realtime read_high [4];
+  realtime drawn_min [4][3];
+  realtime drawn_max [4][3];
+  int      delay_draw;
+  int      lost_collect;
+  int      lost_samples [4];
+  realtime gray_delay_max;
+  realtime gray_skew_max;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    always @(time_gray[lane]) begin
-      time_gray_late[lane] <= #(gray_delay[lane]) time_gray[lane];
+    always @(lost_collect) begin
+      lost_samples[lane] = u_lane.u_write.u_time_sync.lost_samples + u_lane.u_read.u_write_sync.lost_samples
+                         + u_lane.u_write.u_read_sync.lost_samples;
+    end
+
+    always @(delay_draw) begin
+      u_lane.u_write.u_time_sync.set_delays(time_low[lane], time_high[lane]);
+      u_lane.u_read.u_write_sync.set_delays(write_low[lane], write_high[lane]);
+      u_lane.u_write.u_read_sync.set_delays(read_low[lane], read_high[lane]);
+      drawn_min[lane][0] = u_lane.u_write.u_time_sync.delay_min();
+      drawn_max[lane][0] = u_lane.u_write.u_time_sync.delay_max();
+      drawn_min[lane][1] = u_lane.u_read.u_write_sync.delay_min();
+      drawn_max[lane][1] = u_lane.u_read.u_write_sync.delay_max();
+      drawn_min[lane][2] = u_lane.u_write.u_read_sync.delay_min();
+      drawn_max[lane][2] = u_lane.u_write.u_read_sync.delay_max();
+      for (int bus = 0; bus < 3; bus++) begin
+        gray_delay_max = (drawn_max[lane][bus] > gray_delay_max) ? drawn_max[lane][bus] : gray_delay_max;
+        if (drawn_max[lane][bus] - SETTLE_WINDOW - drawn_min[lane][bus] > gray_skew_max) begin
+          gray_skew_max = drawn_max[lane][bus] - SETTLE_WINDOW - drawn_min[lane][bus];
+        end
+      end
     end
 
     lane_frontend #(.LANE(lane)) u_lane (
@@ -62,7 +93,7 @@ module lane_deskew_tb;
       .lane_data  (lane_data[lane]),
       .lane_k     (lane_k[lane]),
       .lane_err   (lane_err[lane]),
-      .time_gray  (time_gray_late[lane]),
+      .time_gray  (time_gray[lane]),
       .core_clk   (core_clk),
       .core_rst_n (core_rst_n),
       .now        (now),
@@ -166,26 +197,150 @@ module lane_deskew_tb;
     end
   endtask
 
+  // DELAY BOUNDS
+  // A bus has both bounds at 0 or at the maximum, or a 1.5 ns spread at a
+  // random place below it. The maximum leaves the model's settling window
+  // inside the 8 ns budget. +read_delay_ns=N pins every read pointer bit at N ns.
+  realtime read_override;
+  bit      read_forced;
+
+  function automatic void random_bounds(output realtime low, output realtime high);
+    case ($urandom % 4)
+      0: begin
+        low = 0.0;
+        high = 0.0;
+      end
+      1: begin
+        low = ARRIVAL_MAX;
+        high = ARRIVAL_MAX;
+      end
+      default: begin
+        low = (ARRIVAL_MAX - GRAY_SKEW_MAX) * real'($urandom % 1001) / 1000.0;
+        high = low + GRAY_SKEW_MAX;
+      end
+    endcase
+  endfunction
+
+  task automatic draw_delays();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (read_forced) begin
+        read_low[lane] = read_override;
+        read_high[lane] = read_override;
+      end
+    end
+    delay_draw++;
+    #(1.0);
+  endtask
+
+  // FULL OFFSET CASES
+  // Kind 0 is the slot lifetime's worst case (read pointer late, time early),
+  // kind 1 has every bus at 8 ns, kind 2 every bus spread below 8 ns, and
+  // kind 3 random bounds on every bus of every lane.
+  task automatic full_offset_bounds(input int kind);
+    for (int lane = 0; lane < 4; lane++) begin
+      case (kind)
+        0: begin
+          time_low[lane] = 0.0;
+          time_high[lane] = 0.0;
+          write_low[lane] = 0.0;
+          write_high[lane] = GRAY_SKEW_MAX;
+          read_low[lane] = ARRIVAL_MAX;
+          read_high[lane] = ARRIVAL_MAX;
+        end
+        1: begin
+          time_low[lane] = ARRIVAL_MAX;
+          time_high[lane] = ARRIVAL_MAX;
+          write_low[lane] = ARRIVAL_MAX;
+          write_high[lane] = ARRIVAL_MAX;
+          read_low[lane] = ARRIVAL_MAX;
+          read_high[lane] = ARRIVAL_MAX;
+        end
+        2: begin
+          time_low[lane] = ARRIVAL_MAX - GRAY_SKEW_MAX;
+          time_high[lane] = ARRIVAL_MAX;
+          write_low[lane] = ARRIVAL_MAX - GRAY_SKEW_MAX;
+          write_high[lane] = ARRIVAL_MAX;
+          read_low[lane] = ARRIVAL_MAX - GRAY_SKEW_MAX;
+          read_high[lane] = ARRIVAL_MAX;
+        end
+        default: begin
+          random_bounds(time_low[lane], time_high[lane]);
+          random_bounds(write_low[lane], write_high[lane]);
+          random_bounds(read_low[lane], read_high[lane]);
+        end
+      endcase
+    end
+    draw_delays();
+  endtask
+
+  // Largest release-cycle spread among the four lanes over the words of some trials.
+  function automatic int release_spread(int first_trial, int trials, int words);
+    int spread;
+    spread = 0;
+    for (int trial = first_trial; trial < first_trial + trials; trial++) begin
+      for (int index = 0; index < words; index++) begin
+        longint earliest;
+        longint latest;
+        int     lanes_seen;
+        int     word_key;
+        word_key = trial * 4096 + index;
+        earliest = 64'h7FFFFFFFFFFFFFFF;
+        latest = 0;
+        lanes_seen = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (release_cycle[lane].exists(word_key)) begin
+            lanes_seen++;
+            earliest = (release_cycle[lane][word_key] < earliest) ? release_cycle[lane][word_key] : earliest;
+            latest = (release_cycle[lane][word_key] > latest) ? release_cycle[lane][word_key] : latest;
+          end
+        end
+        if (lanes_seen > 1 && int'(latest - earliest) > spread) begin
+          spread = int'(latest - earliest);
+        end
+      end
+    end
+    return spread;
+  endfunction
+
   // TRIALS
-  real    ppm [4];
-  int     seed;
-  int     deskew_spread;
-  int     arrival_spread;
-  int     full_offset;
-  int     key;
+  real     ppm [4];
+  int      seed;
+  int      deskew_spread;
+  int      arrival_spread;
+  int      full_offset;
+  int      key;
+  realtime full_ppm [3] = '{0.0, 100.0, -100.0};
+  string   full_name [3] = '{"0ppm", "plus100ppm", "minus100ppm"};
+  int      full_spread [3];
+  int      full_drops [3];
 
   initial begin
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     full_offset = OFFSET_FULL;
     void'($value$plusargs("offset=%d", full_offset));
+    read_forced = $value$plusargs("read_delay_ns=%f", read_override);
+    delay_draw = 0;
+    lost_collect = 0;
+    gray_delay_max = 0.0;
+    gray_skew_max = 0.0;
     for (int lane = 0; lane < 4; lane++) begin
-      gray_delay[lane] = 0.0;
       last_key[lane] = -1;
+      time_low[lane] = 0.0;
+      time_high[lane] = 0.0;
+      write_low[lane] = 0.0;
+      write_high[lane] = 0.0;
+      read_low[lane] = 0.0;
+      read_high[lane] = 0.0;
     end
 
-    // Resets: both sides, then lanes running idle until the core is settled.
-    #(100.0);
+    // Resets: every reset starts released and falls at 1 ns, so each
+    // asynchronous reset sees an edge. The lanes then run idle until the core
+    // is settled.
+    #(1.0);
+    core_rst_n = 1'b0;
+    rst_rclk_n = '0;
+    #(99.0);
     rst_rclk_n = '1;
     @(posedge core_clk);
     #(1.0) core_rst_n = 1'b1;
@@ -204,11 +359,14 @@ module lane_deskew_tb;
       align = $realtime + 200.0 + 40.0 * RCLK_PERIOD + CORE_PERIOD * real'(trial) / real'(ALIGN_TRIALS);
       for (int lane = 0; lane < 4; lane++) begin
         offset[lane] = 8'($urandom(seed + trial * 7 + lane) % (OFFSET_FULL + 1));
-        gray_delay[lane] = real'($urandom % 8001) / 1000.0;
+        random_bounds(time_low[lane], time_high[lane]);
+        random_bounds(write_low[lane], write_high[lane]);
+        random_bounds(read_low[lane], read_high[lane]);
         ppm[lane] = real'(int'($urandom % 201) - 100);
         period[lane] = RCLK_PERIOD * (1.0 - ppm[lane] * 1.0e-6);
         first[lane] = align - real'(offset[lane]) * CORE_PERIOD - real'(FRAME_WORDS / 2 + 5) * period[lane];
       end
+      draw_delays();
       fork
         drive_run(0, first[0], period[0], trial, FRAME_WORDS, 1);
         drive_run(1, first[1], period[1], trial, FRAME_WORDS, 1);
@@ -218,24 +376,45 @@ module lane_deskew_tb;
       #(real'(OFFSET_FULL + RELEASE_LATENCY + 20) * CORE_PERIOD);
     end
 
-    // Phase 2: full offset, maximum-length frames back to back, fast rclks.
-    for (int trial = 0; trial < FULL_TRIALS; trial++) begin
-      realtime start;
-      start = $realtime + 100.0;
-      for (int lane = 0; lane < 4; lane++) begin
-        offset[lane] = 8'(full_offset);
-        gray_delay[lane] = (trial % 2 == 0) ? 0.0 : 8.0;
+    // Phase 2: full offset, maximum-length frames back to back on all lanes,
+    // with rclk at 18.821 ns, 100 ppm faster and 100 ppm slower. The lanes
+    // share one period and lie within a nanosecond of each other, so word n
+    // has nearly the same true arrival on every lane.
+    for (int rate = 0; rate < 3; rate++) begin
+      realtime full_period;
+      int      pulses_before;
+      int      missing_before;
+      full_period = FULL_PERIOD / (1.0 + full_ppm[rate] * 1.0e-6);
+      pulses_before = drop_pulses;
+      missing_before = (sent[0] + sent[1] + sent[2] + sent[3]) - (received[0] + received[1] + received[2] + received[3]);
+      for (int trial = 0; trial < FULL_TRIALS; trial++) begin
+        realtime start;
+        int      number;
+        number = ALIGN_TRIALS + rate * FULL_TRIALS + trial;
+        for (int lane = 0; lane < 4; lane++) begin
+          offset[lane] = 8'(full_offset);
+        end
+        full_offset_bounds(trial);
+        start = $realtime + 100.0 + CORE_PERIOD * real'(trial) / real'(FULL_TRIALS);
+        fork
+          drive_run(0, start, full_period, number, MAX_FRAME_DATA, 3);
+          drive_run(1, start + 0.3, full_period, number, MAX_FRAME_DATA, 3);
+          drive_run(2, start + 0.6, full_period, number, MAX_FRAME_DATA, 3);
+          drive_run(3, start + 0.9, full_period, number, MAX_FRAME_DATA, 3);
+        join
+        #(real'(full_offset + RELEASE_LATENCY + 40) * CORE_PERIOD);
       end
-      fork
-        drive_run(0, start + 0.0 * CORE_PERIOD * real'(trial) / 6.0, RCLK_PERIOD * (1.0 - 1.0e-4), ALIGN_TRIALS + trial, MAX_FRAME_DATA, 3);
-        drive_run(1, start + 1.3 + CORE_PERIOD * real'(trial) / 6.0, RCLK_PERIOD * (1.0 - 1.0e-4), ALIGN_TRIALS + trial, MAX_FRAME_DATA, 3);
-        drive_run(2, start + 5.1 + CORE_PERIOD * real'(trial) / 5.0, RCLK_PERIOD * (1.0 - 0.5e-4), ALIGN_TRIALS + trial, MAX_FRAME_DATA, 3);
-        drive_run(3, start + 9.7 + CORE_PERIOD * real'(trial) / 4.0, RCLK_PERIOD * (1.0 - 1.0e-4), ALIGN_TRIALS + trial, MAX_FRAME_DATA, 3);
-      join
-      #(real'(full_offset + RELEASE_LATENCY + 40) * CORE_PERIOD);
+      full_spread[rate] = release_spread(ALIGN_TRIALS + rate * FULL_TRIALS, FULL_TRIALS, 3 * MAX_FRAME_DATA);
+      full_drops[rate] = (drop_pulses - pulses_before)
+                       + (sent[0] + sent[1] + sent[2] + sent[3]) - (received[0] + received[1] + received[2] + received[3])
+                       - missing_before;
+      $display("full offset %0d, rclk %0.4f ns: spread %0d cycles, %0d drop pulses and missing words", full_offset,
+               full_period, full_spread[rate], full_drops[rate]);
     end
 
     // Figures
+    lost_collect++;
+    #(1.0);
     deskew_spread = 0;
     arrival_spread = 0;
     for (int trial = 0; trial < ALIGN_TRIALS; trial++) begin
@@ -284,6 +463,13 @@ module lane_deskew_tb;
     $display("FIGURE timestamp_lag_min_cycles %0.3f", lag_min);
     $display("FIGURE timestamp_lag_max_cycles %0.3f", lag_max);
     $display("FIGURE full_offset_cycles %0d", full_offset);
+    for (int rate = 0; rate < 3; rate++) begin
+      $display("FIGURE full_offset_spread_cycles_%s %0d", full_name[rate], full_spread[rate]);
+      $display("FIGURE full_offset_drops_%s %0d", full_name[rate], full_drops[rate]);
+    end
+    $display("FIGURE gray_delay_max_ns %0.3f", gray_delay_max);
+    $display("FIGURE gray_skew_max_ns %0.3f", gray_skew_max);
+    $display("FIGURE gray_lost_samples %0d", lost_samples[0] + lost_samples[1] + lost_samples[2] + lost_samples[3]);
     $display("order errors %0d", order_errors);
     if (deskew_spread != 0 || arrival_spread > 1 || late_words != 0 || order_errors != 0 || drop_pulses != 0
         || cut != '0 || sent[0] == 0) begin
@@ -294,13 +480,23 @@ module lane_deskew_tb;
         errors++;
       end
     end
+    for (int rate = 0; rate < 3; rate++) begin
+      if (full_spread[rate] > 1 || full_drops[rate] != 0) begin
+        errors++;
+      end
+    end
     if (lag_min < 1.49 || lag_max > 3.14) begin
+      errors++;
+    end
+    if (gray_delay_max > GRAY_DELAY_MAX || gray_skew_max > GRAY_SKEW_MAX
+        || lost_samples[0] + lost_samples[1] + lost_samples[2] + lost_samples[3] == 0) begin
       errors++;
     end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
+      $error("lane deskew bench: %0d check(s) failed", errors);
     end
     $finish;
   end
@@ -308,6 +504,7 @@ module lane_deskew_tb;
   initial begin
     #(2.0e6);
     $display("BENCH FAIL (time-out)");
+    $error("lane deskew bench: time-out");
     $finish;
   end
 
