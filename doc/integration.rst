@@ -1,87 +1,381 @@
 Integration notes
 =================
 
-``xcor`` is handed to top-level integration as one hard block. These notes
-say what the views are, how the block is clocked, powered and reset at the
-top, and what the top must keep to. The ports and registers are in
-doc/interface.rst, and the floorplan in doc/floorplan.rst.
+``xcor`` goes into the chip as one hard block of 3260.02 x 2173.28 um. Its
+signal pins sit on the four edges on met2 and met3, its supply pins are the
+met5 straps that cross it from west to east, and everything from met1 to
+met4 inside the outline is the block's own. These notes are for the engineer
+who places the block. The ports and registers are described in
+doc/interface.rst and the floorplan in doc/floorplan.rst.
 
 Views
 -----
 
-``make views`` writes the views into build/xcor/views/ from the final
-database, and the GDS is build/xcor/final/xcor.gds.
+``make views`` writes every view into build/xcor/views/ from the ECO stage's
+database, and ``make check-views`` and ``make check-model`` check them. The
+views are build products and are not committed.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 42 40
 
    * - View
      - File
      - Notes
    * - Layout
-     - final/xcor.gds
-     - Merged with the kit's cells and SRAMs, pins on datatype 20 as well
+     - xcor.gds
+     - Link to the ECO stage's GDS, merged with the cell and SRAM layouts.
+       Pins on datatype 16 and 20, labels on datatype 5
    * - Abstract
-     - views/xcor.lef
-     - Every layer the block uses is one obstruction over the whole block
+     - xcor.lef
+     - Pins as in the DEF, obstructions as described under Routing
    * - Netlist
-     - views/xcor.v
-     - Flat, scan chains stitched, without supply pins
+     - xcor.v, xcor_power.v
+     - Flat, with the scan chains stitched. The second has supply pins
    * - Timing models
-     - views/xcor_ss_100C_1v60.lib, views/xcor_ff_n40C_1v95.lib
-     - Each written in a session with one corner loaded
+     - xcor_ss_100C_1v60.lib, xcor_ff_n40C_1v95.lib, xcor_tt_025C_1v80.lib
+     - Functional mode, one corner loaded in each session
    * - Parasitics
-     - views/xcor_ss_100C_1v60.spef, views/xcor_ff_n40C_1v95.spef
-     - Maximum and minimum RC rules of sky130A
+     - xcor_ss_100C_1v60.spef, xcor_ff_n40C_1v95.spef, xcor_tt_025C_1v80.spef
+     - Maximum, minimum and nominal RC rules of sky130A, with sign-off's via
+       resistances. They are identical to sign-off's own extraction below
+       the header
    * - Constraints
-     - views/xcor_func.sdc, views/xcor_shift.sdc
-     - Written from constraints/, with the clock tree built
+     - xcor_func_ss_100C_1v60.sdc, xcor_func_ff_n40C_1v95.sdc,
+       xcor_shift_ss_100C_1v60.sdc, xcor_shift_ff_n40C_1v95.sdc
+     - For the netlist and SPEF. Port budgets are plain delays against the
+       clock at its port, so each corner has its own file
+   * - Clock arrivals
+     - xcor_func_latency.txt, xcor_shift_latency.txt
+     - The mean arrivals used in the constraints
 
-The timing models leave out exceptions that name ``-through`` or ``-to``
-points inside the block, so a crossing path can look tighter in the model
-than it is. Paths through the SRAMs rest on their typical-only views with a
-10% derate, and are estimates.
+The constraints read on their own with the netlist, the SPEF and the
+Liberty files of the kit. Timed so in the functional mode, they give a worst
+setup and hold slack of +1.761 and +0.428 ns at ss and +4.934 and +0.089 ns
+at ff, where sign-off found +1.760, +0.428, +4.934 and +0.089 ns on the same
+layout.
 
-Clocks and ports
-----------------
+Pins
+----
 
-- ``core_clk`` enters at the north edge and drives the block's own trunk.
-  The block's core insertion is 2.5 to 3.3 ns at ss, so the top balances its
-  core_clk sinks against that.
-- ``rclk0`` to ``rclk3`` come from the PHY CDRs at the west edge, each beside
-  its lane's data pins. Lane inputs are timed against the lane's own clock
-  at the pin (1.0 ns minimum and 7.5 ns maximum input delay), so the PHY's
-  forwarded clock and data must reach the pins together.
-- ``trace_*`` and ``apb_*`` are timed from the mean clock arrival at their
-  registers (5.6 ns and 10 ns port budgets).
-- Every port is driven by a ``sky130_fd_sc_hd__buf_4`` and loaded with 5 fF in
-  the constraints.
-- ``scan_en`` and ``test_mode`` are 0 in the functional mode. In shift both
-  are 1 and every clock runs at 40 ns.
+Signal pins are 0.14 um wide on met2 and 0.30 um wide on met3, and reach
+0.49 um and 0.80 um into the block. Pins on the north edge stand as close as
+0.92 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 47 35
+
+   * - Edge
+     - Layer
+     - Ports
+     - Place (um from the die origin)
+   * - West
+     - met3
+     - ``laneN_data``, ``laneN_k``, ``laneN_err``, ``rclkN``,
+       ``rst_rclkN_n``
+     - Lane 0 at y = 1650 to 1809, lane 1 at 1224 to 1401, lane 2 at 886
+       to 1049, lane 3 at 387 to 523
+   * - East
+     - met3
+     - ``trace_tdata``, ``trace_tvalid``, ``trace_tready``
+     - y = 1087 to 2146
+   * - North
+     - met2
+     - ``apb_*``, ``pclk``, ``rst_pclk_n``, ``rst_core_n``
+     - x = 661 to 1711
+   * - North
+     - met2
+     - ``core_clk``
+     - x = 1267.1
+   * - South
+     - met2
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - x = 10 to 1844
+
+Every switching port has a buffer of its own behind the pin. The block's
+constraints drive every input with a ``sky130_fd_sc_hd__buf_4`` and load
+every output with 5 fF, and the chip should stay near those figures or time
+the ports again with its own.
+
+Clocks
+------
+
+Six clocks enter the block, each on its own pin, and each drives its own
+tree inside the block. All six are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 22 22 15 15
+
+   * - Clock
+     - Period (ns)
+     - Insertion at ss (ns)
+     - Insertion at ff (ns)
+     - Mean arrival at ss (ns)
+     - Mean arrival at ff (ns)
+   * - ``core_clk``
+     - 12.549
+     - 4.924 to 5.523
+     - 1.805 to 2.034
+     - 4.862
+     - 1.796
+   * - ``rclk0``
+     - 18.821
+     - 2.597 to 2.764
+     - 0.944 to 1.018
+     - 2.535
+     - 0.926
+   * - ``rclk1``
+     - 18.821
+     - 2.427 to 2.561
+     - 0.875 to 0.937
+     - 2.376
+     - 0.861
+   * - ``rclk2``
+     - 18.821
+     - 2.525 to 2.730
+     - 0.899 to 0.980
+     - 2.491
+     - 0.892
+   * - ``rclk3``
+     - 18.821
+     - 2.685 to 2.873
+     - 0.969 to 1.044
+     - 2.662
+     - 0.962
+   * - ``pclk``
+     - 20.0
+     - 0.940 to 0.949
+     - 0.360 to 0.363
+     - 0.900
+     - 0.345
+
+The insertion delays come from sign-off run SO4 on the ECO layout, as the
+late arrival with the 5 % derate from the clock pin to the earliest and
+latest sink, and will be updated by the final run. The mean arrival is
+taken without derate over the registers, as the port budgets use it.
+
+The lane inputs are timed at the pin against their own ``rclkN`` (1.0 ns
+minimum and 7.5 ns maximum input delay), so the PHY's forwarded clock and
+data must reach the pins together. The PHY hand-off gives each lane tree a
+window of 3.0 ns, and the latest lane sink sits at 2.873 ns (``rclk3``, ss).
+
+The trace, APB and scan ports are timed from the mean clock arrival at the
+block's registers. In the view constraints this arrival is written into the
+delays: the late arrival (1.05 times the mean) is added to a maximum input
+delay and taken from a maximum output delay, and the early arrival (0.95
+times the mean) does the same for the minimum delays. The chip must
+therefore assume that the block sees its ``core_clk`` and ``pclk`` edges the
+mean arrival of the table after the edge at the pin. A chip register that
+talks to these ports is best clocked at that time, and its skew from it
+comes out of the port budget.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - Functional (func)
+     - 0
+     - 0
+     - As in the table above
+   * - Scan shift (shift)
+     - 1
+     - 1
+     - Every clock at 40 ns
+
+In shift the scan ports have a budget of 10 ns against their chain's clock,
+and 4 ns in the functional mode. ``test_mode`` holds every synchronized
+reset inactive, so the chip must hold it at 0 outside test.
+
+Scan
+----
+
+Every flop is a mux-D scan flop, and each chain stays in one clock domain,
+so no chain needs a lockup latch. All scan pins are on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+   * - 0 to 7
+     - ``core_clk``
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - 8 to 11
+     - ``rclk0`` to ``rclk3``
+     - ``scan_in[11:8]``, ``scan_out[11:8]``
+   * - 12
+     - ``pclk``
+     - ``scan_in[12]``, ``scan_out[12]``
+
+``scan_en`` drives a buffer tree inside the block and opens every clock
+gate in shift.
 
 Resets
 ------
 
-The six resets (``rst_core_n``, ``rst_pclk_n``, ``rst_rclk0_n`` to
-``rst_rclk3_n``) are asynchronous and active low. Each is released through a
-synchronizer in its own domain, and each may be asserted alone. A reset
-pulse should last at least two periods of the slowest clock that sees it
-(40 ns), so that the other domain of a lane buffer or of the register
-handshake sees it too.
+The six resets are asynchronous and active low. Each asserts at once and is
+released through a two-flop synchronizer in its own domain, and each may be
+asserted alone. A pulse should last at least two periods of the slowest
+clock that sees it (40 ns), so that the other side of a lane buffer or of
+the register handshake sees it too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect of asserting it alone
+   * - ``rst_rclkN_n``
+     - Lane N's input registers and buffer write side clear, and the core
+       side of that buffer clears once it sees the reset. A frame in
+       progress on the lane ends as truncated. The other lanes carry on.
+   * - ``rst_core_n``
+     - Everything in core_clk clears. The engines and the correlator sweep
+       their entries invalid (512 cycles), arriving lane words are discarded
+       and counted until the pclk side has loaded the configuration again,
+       and ``trace_tvalid`` is low.
+   * - ``rst_pclk_n``
+     - The APB registers return to their reset values and are loaded into
+       the core again. Lane enables go to 0, and an access in progress is
+       abandoned.
 
 Power
 -----
 
-The block's supply pins are the met5 straps of VDD and VSS. The top grid
-must join every strap. At the workload of the bench and the SRAM powers of
-the specification (6 mW for each 512x32 and 4 mW for each 256x32), the block
-draws about 153 mW at the typical corner. The 2.5% static drop is the block's
-own, fed at its met5 pins; at the top the drop of the top grid adds to it, so
-the top's share of the chip budget must leave the block's figure in runs/.
+The supply pins are 105 met5 straps, 52 of VDD and 53 of VSS, each 3.2 um
+wide. They run from x = 10.12 to 3249.90 um at a pitch of 40.8 um for a
+pair, from a VSS strap at y = 22.88 um, with each VDD strap 20.4 um above a
+VSS strap and a VSS strap at the top (y = 2144.48 um). met5
+is the top metal, so the chip's met5 straps or ring cannot cross the block.
+They must meet the block's straps at their ends on the west and east edges,
+at the same height and width, and every strap should be fed at both ends.
 
-Routing
--------
+At sign-off's power corner (typical, 1.8 V) the block draws 155.7 mW, of
+which 97.5 mW is in the SRAMs, so each rail carries about 86.5 mA. The
+largest current in any one segment of the grid is 2.23 mA on VDD and
+2.22 mA on VSS.
 
-The block uses met1 to met4 for signals and met4 and met5 for its grid. Its
-abstract blocks every one of those layers over the whole block, so the top
-routes round it and joins the supply on the met5 pins.
+The drop figure of run SO4 (0.06 %) was taken with every strap fed along
+its whole length and says nothing about feeds at the strap ends.
+**Open: the static drop with the straps fed at their ends will be given by
+the final sign-off run, and entered here.** doc/floorplan.rst estimates
+29 mV (1.8 %) along a strap fed at one end alone.
+
+Keep-outs and routing
+---------------------
+
+The abstract obstructs li1 and met1 to met4 over the whole block. On met5
+it obstructs the gaps between the straps and leaves each strap's band open
+from edge to edge, so the chip's straps can run up to the strap ends. No
+layer is left for chip routing over the block, and met5 above it carries
+only the block's own power.
+
+The block's cells keep 10.12 um from the west and east edges and 10.88 um
+from the north and south edges. We ask for a placement halo of 10 um round
+the block, so that every pin can be reached on its own layer without cells
+in the way.
+
+The chip must not:
+
+- route any signal over the block, in particular not on met4 over the
+  SRAMs, whose supply columns and pins are on met4,
+- drop its own met5 straps across the block or join them anywhere but at
+  the strap ends,
+- drive ``scan_en`` or ``test_mode`` high outside test,
+- read a model of one corner with the constraints of another,
+- leave out its design-wide derate on the block's instance. The model's
+  clock-to-output arcs are written without derate, while its setup and hold
+  arcs already carry it (5 % on cells and wires, 10 % on the SRAMs).
+
+Timing model against sign-off
+-----------------------------
+
+Each model was instantiated alone under the port lines of its view
+constraints and the design-wide derates, and its worst port slack compared
+with sign-off's flat timing of run SO4 (``make check-model``, which fails at
+a difference over 0.02 ns). The table gives the sign-off slack and, in
+brackets, the model's difference from it, in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Ports
+     - Setup at ss
+     - Hold at ss
+     - Setup at ff
+     - Hold at ff
+   * - Lane 0 in
+     - 8.904 (+0.000)
+     - 0.613 (-0.002)
+     - 10.223 (-0.000)
+     - 0.732 (+0.000)
+   * - Lane 1 in
+     - 8.906 (+0.003)
+     - 0.662 (-0.000)
+     - 10.288 (+0.001)
+     - 0.735 (+0.001)
+   * - Lane 2 in
+     - 8.873 (+0.004)
+     - 0.656 (-0.004)
+     - 10.265 (+0.001)
+     - 0.750 (-0.001)
+   * - Lane 3 in
+     - 8.649 (-0.000)
+     - 1.531 (+0.001)
+     - 10.166 (-0.001)
+     - 1.028 (-0.000)
+   * - Trace in
+     - 2.586 (+0.001)
+     - 0.696 (-0.001)
+     - 5.204 (+0.000)
+     - 0.207 (-0.000)
+   * - Trace out
+     - 1.760 (-0.008)
+     - 0.975 (-0.001)
+     - 4.951 (-0.002)
+     - 0.288 (+0.000)
+   * - APB in
+     - 4.418 (+0.001)
+     - 0.604 (-0.002)
+     - 7.778 (-0.002)
+     - 0.152 (-0.001)
+   * - APB out
+     - 7.076 (-0.004)
+     - 0.762 (+0.002)
+     - 8.688 (-0.002)
+     - 0.212 (+0.001)
+
+The SRAMs have typical views only, so every arc through them rests on the
+typical tables with a 10 % derate and is an estimate at ss and ff.
+
+Known limits and open items
+---------------------------
+
+- ``core_clk`` insertion is 4.924 to 5.523 ns at ss in SO4, against a limit
+  of 3.5 ns, so the block is not signed off and the core clock figures above
+  will move.
+- The static drop with edge feeds is open until the final run (see Power).
+- The models cover the functional mode only. In shift ``scan_en`` and
+  ``test_mode`` have no arcs, and shift timing needs the netlist with the
+  shift constraints.
+- The models leave out exceptions that name ``-through`` or ``-to`` points
+  inside the block. The reset inputs therefore appear with setup and hold
+  arcs to their own clocks, where the block bounds them by a maximum delay
+  of 8 ns that ignores clock latency. The chip should treat them as
+  asynchronous inputs.
+- Sign-off's sink slew and port-register checks were made with the buf_4
+  drivers and 5 fF loads of the constraints. Stronger loads or weaker
+  drivers at the chip are not covered.
+- The comparison above uses the worst path to each register, as sign-off
+  lists it, so an input port whose paths are never the worst at a register
+  is not in it.

@@ -70,12 +70,40 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/finish.inputs
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 	$(LAYOUT) -log $(FLOW_BUILD)/eco.log flow/eco.tcl >/dev/null || { rm -f $@; exit 1; }
 
-VIEW_SESSIONS = abstract shift slow fast
+# The parasitics are extracted by openroad from the DEF, since the layout
+# tool's own extraction differs from sign-off's. The sessions after it read
+# its SPEF files, and the abstract comes last, so that its LEF stands for the
+# set.
+export TYPICAL_LIB = $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+export RC_RULES_TYPICAL = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+VIEW_SESSIONS = slow fast typical func shift abstract
 $(FLOW_BUILD)/views/xcor.lef: $(FLOW_BUILD)/views.inputs
 	@mkdir -p $(FLOW_BUILD)/views
+	VIEW_SESSION=parasitics openroad -threads $(BACKEND_THREADS) -no_splash -exit \
+	  -log $(FLOW_BUILD)/views_parasitics.log flow/views.tcl >/dev/null || { rm -f $@; exit 1; }
 	for session in $(VIEW_SESSIONS); do \
 	  VIEW_SESSION=$$session $(LAYOUT) -log $(FLOW_BUILD)/views_$$session.log flow/views.tcl >/dev/null \
 	    || { rm -f $@; exit 1; }; \
+	done
+
+# The abstract's die and pins against the DEF and GDS it was written from.
+.PHONY: check-views check-model
+check-views: $(FLOW_BUILD)/views/xcor.lef
+	python3 scripts/check_views.py --lef $(FLOW_BUILD)/views/xcor.lef \
+	  --def $(FLOW_BUILD)/eco.def --gds $(FLOW_BUILD)/views/xcor.gds
+
+# The port slack of each timing model, instantiated alone under the view
+# constraints of its corner, against sign-off's flat timing of the layout.
+SIGNOFF_TIMING ?= build/signoff/xcor/timing/func
+check-model: $(FLOW_BUILD)/views/xcor.lef
+	@mkdir -p $(FLOW_BUILD)/views_compare
+	for pair in ss_100C_1v60:$(SLOW_LIB) ff_n40C_1v95:$(FAST_LIB); do \
+	  corner=$${pair%%:*}; rm -f $(FLOW_BUILD)/views_compare/model_$$corner.tsv; \
+	  VIEWS=$(FLOW_BUILD)/views MODEL_CORNER=$$corner CELL_LIB=$${pair#*:} COMPARE_DIR=$(FLOW_BUILD)/views_compare \
+	    sta -threads $(BACKEND_THREADS) -no_splash -no_init -exit scripts/compare_model.tcl \
+	    >$(FLOW_BUILD)/views_compare/$$corner.log 2>&1 || exit 1; \
+	  python3 scripts/compare_model.py --model $(FLOW_BUILD)/views_compare/model_$$corner.tsv \
+	    --signoff $(SIGNOFF_TIMING)/$$corner/sta.tsv --corner $$corner || exit 1; \
 	done
 
 .PHONY: cts route finish eco views layout-picture check-clocks check-gray
