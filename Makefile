@@ -15,7 +15,7 @@ include tools/equivalence.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: help bench early ci signoff check-floorplan figures eco-markers
+.PHONY: help bench early ci signoff check-floorplan figures
 
 help:
 	@echo "make synth | floorplan | place | bench | early | ci | model | signoff"
@@ -46,12 +46,6 @@ signoff: eco views
 	$(MAKE) -k $(OWN_CHECKS) SLOW_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	  FAST_SPEF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
 	@cat $(BUILD)/signoff.status
-
-# ECO INPUT
-# Keeps the npc.2 markers of the last sign-off run's DRC report for the ECO
-# stage: make eco-markers RUN=SO4
-eco-markers:
-	scripts/eco_markers.sh $(SIGNOFF_OUT)/drc/main.lyrdb $(RUN)
 
 # BENCH FIGURES
 # The deskew spread, EOF-to-record latency and line rate come from the

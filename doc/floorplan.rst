@@ -336,9 +336,8 @@ Power grid
 ----------
 
 The grid has met1 rails along the rows, met4 straps across them and met5
-straps over everything. The met5 straps are the block's supply pins, so
-every strap is fed from above and the drop builds up only along met4 and
-the rails. Signals keep to met1 to met4.
+straps over everything. The met5 straps are the block's supply pins.
+Signals keep to met1 to met4.
 
 .. list-table::
    :header-rows: 1
@@ -370,15 +369,55 @@ own net, so each 512x32 bank is reached by about five straps of each net,
 each at both columns. The check of the power grid finds every shape of VDD
 and VSS connected.
 
-The static drop was taken on the placed design of P5 at ss_100C_1v60, with
-the power of the timer's default activity (168 mW, 42 mW of it in the
-SRAMs): 8.1 mV on VDD (0.51 %) and 7.7 mV on VSS (0.48 %) of 1.6 V. The
-limit is 2.5 % per rail with 6 mW per 512x32 and 4 mW per 256x32 bank
-(56 mW of SRAMs), so the grid has about five times the margin. We keep that
-margin because the SRAM current enters only at the met4 columns at their
-edges, and because a grid fed at a few source points would add the drop
-along met5: at the P5 power a 3.2 um strap fed at one end alone drops about
-29 mV (1.8 %) over the core width.
+met5 is the top metal, so the chip feeds the block only where its own met5
+straps or ring meet the block's straps, and those run east to west over the
+whole core. They can therefore be joined only at their ends, on the west
+and east core edges (x = 10.12 and 3249.90 um). Along the north and south
+edges a chip strap would run beside a single block strap. The sign-off
+configuration feeds every met5 strap at both ends, on a 3.2 um square at
+the end of the strap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - First strap (y, um)
+     - Feed points
+   * - VDD
+     - 52
+     - 44.88
+     - 104
+   * - VSS
+     - 53
+     - 24.48
+     - 106
+
+The static drop is judged by sign-off at the workload's power (155.7 mW
+at tt_025C_1v80, 97.5 mW of it in the SRAMs) against a limit of 2.5 % per
+rail. On the SO4 layout, whose grid the committed flow still builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed
+     - VDD
+     - VSS
+   * - Whole length of every met5 strap
+     - 1.03 mV (0.06 %)
+     - 1.03 mV (0.06 %)
+   * - Both ends of every met5 strap
+     - 6.41 mV (0.36 %)
+     - 6.37 mV (0.35 %)
+
+The worst point is under engine B's bank 2 (2052.75, 827.93 um), near the
+middle of the core width and so farthest along met5 from both feeds. The
+grid keeps about seven times the margin, so the straps are left as they
+are. Current density is not judged by sign-off. From its current files, we
+read at most 3.9 mA in a met5 strap (limit 10.17 mA/um, so 32 mA for
+3.2 um), 4.5 mA in a met4 strap (10.9 mA for 1.6 um) and 3.7 mA through
+the two-cut via4 array on the vccd1 column of engine A's bank 1 at
+(3154.57, 1350.48 um), 1.84 mA a cut against 2.49 mA.
 
 Taps
 ----
@@ -475,4 +514,3 @@ Open points
 - Global routing still overflows by 5 tracks in P9, in engine A's read
   channel and at the correlator's north-east corner. Overflow must be zero
   before the engine groups are accepted.
-- The drop was taken at the default activity, not the workload's.

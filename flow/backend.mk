@@ -29,6 +29,16 @@ export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN = 30
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
 
+# Cell pairs, left then right, whose nitride poly-cut shapes come closer than
+# 0.27 um when they abut (npc.2), found by a spacing check of every pair of
+# the library's GDS. The route and ECO stages stop on any such abutment.
+export NPC_PAIRS = sdfrbp_1:and2_0 o21ai_1:and2_0 o21ai_0:and2_0 conb_1:o21ai_0 \
+  conb_1:a2111oi_0 conb_1:and3_1 conb_1:a21boi_2 \
+  lpflow_clkbufkapwr_1:and2_0 lpflow_decapkapwr_12:and2_0 \
+  buf_1:and2_0 clkbuf_1:and2_0 decap_12:and2_0 a32oi_1:and2_0 \
+  a222oi_1:and2_0 a311oi_1:and2_0 a2111oi_0:and2_0 a21boi_0:conb_1 \
+  a21boi_0:and2_0
+
 # FINISH
 export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 export KLAYOUT_TECH = /opt/orfs/flow/platforms/sky130hd/sky130hd.lyt
@@ -36,9 +46,6 @@ export CELL_GDS = $(KIT_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 export SRAM_GDS = $(foreach sram,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # PARASITICS AND CHECKS
-export SIGNOFF_PARASITICS ?= build/signoff/xcor/parasitics
-export SIGNOFF_ANTENNA ?= build/signoff/xcor/antenna/antenna.rpt
-export ECO_NPC_MARKERS = flow/eco_npc.txt
 export GRAY_DELAY_LIMIT ?= 8.0
 export GRAY_SPREAD_LIMIT ?= 1.5
 
@@ -46,8 +53,7 @@ BACKEND_SCRIPTS = $(FLOW_SCRIPTS) flow/backend.mk
 cts_INPUTS = $(BACKEND_SCRIPTS) flow/cts.tcl $(FLOW_BUILD)/place.odb $(SDC_FILE)
 route_INPUTS = $(BACKEND_SCRIPTS) flow/route.tcl $(FLOW_BUILD)/cts.odb $(SDC_FILE)
 finish_INPUTS = $(BACKEND_SCRIPTS) flow/finish.tcl $(FLOW_BUILD)/route.odb
-eco_INPUTS = $(BACKEND_SCRIPTS) flow/eco.tcl $(FLOW_BUILD)/final.odb $(SDC_FILE) \
-  $(ECO_NPC_MARKERS) $(wildcard $(SIGNOFF_PARASITICS)/*.spef $(SIGNOFF_ANTENNA))
+eco_INPUTS = $(BACKEND_SCRIPTS) flow/eco.tcl $(FLOW_BUILD)/final.odb $(SDC_FILE)
 views_INPUTS = $(BACKEND_SCRIPTS) flow/views.tcl $(FLOW_BUILD)/eco.odb $(SDC_FILE) $(SHIFT_SDC)
 
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb

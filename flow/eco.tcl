@@ -12,26 +12,27 @@ file mkdir $reports
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
   -left $::env(CONB_PADDING) -right $::env(CONB_PADDING)
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
 # PARASITICS
-# Sign-off's own extraction is read where it exists, corner by corner;
-# otherwise the routed wires are extracted here.
-set spef_files [dict create slow $::env(SIGNOFF_PARASITICS)/ss_100C_1v60.spef \
-  fast $::env(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef]
-set from_signoff 1
-dict for {corner file} $spef_files {
-  if {![file exists $file]} {
-    set from_signoff 0
-  }
+# The routed wires are extracted as sign-off extracts them: its via
+# resistances, the kit's max rules for the slow corner and min rules for the
+# fast one, each SPEF read back for its own corner after the constraints.
+set via_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+foreach {layer ohms} $via_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
-if {$from_signoff} {
-  dict for {corner file} $spef_files {
-    read_spef -corner $corner $file
-  }
-} else {
-  extract_parasitics -for_timing
-}
+file mkdir $build/eco
 read_sdc $::env(TIMING_SDC)
+
+proc extract_corners {stem} {
+  foreach {corner rules} [list slow $::env(RC_RULES_SLOW) fast $::env(RC_RULES_FAST)] {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $::build/eco/${stem}_$corner.spef
+    read_spef -corner $corner $::build/eco/${stem}_$corner.spef
+  }
+}
 
 proc worst {side} {
   with_output_to_variable text { report_worst_slack -$side -digits 4 }
@@ -39,49 +40,15 @@ proc worst {side} {
   return $slack
 }
 
+extract_corners before
 set setup_before [worst max]
 set hold_before [worst min]
 puts "before: setup $setup_before ns, hold $hold_before ns"
 
-# ANTENNA PINS FROM SIGN-OFF
-# Sign-off's antenna check can flag gate pins that the router's own check
-# passes. Each flagged pin gets a diode of its own beside it.
-set antenna_pins {}
-if {[file exists $::env(SIGNOFF_ANTENNA)]} {
-  set in [open $::env(SIGNOFF_ANTENNA)]
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> inst_name pin]} {
-      lappend antenna_pins [list $inst_name $pin]
-    }
-  }
-  close $in
-}
-set antenna_pins [lsort -unique $antenna_pins]
-puts "antenna pins flagged by sign-off: [llength $antenna_pins]"
-
-# NPC MARKERS FROM SIGN-OFF
-# Some cell pairs break the nitride poly-cut spacing rule (npc.2) where they
-# abut, which the router's checker does not see. Each marker of sign-off's
-# DRC report, kept in ECO_NPC_MARKERS, names the abutment, and the cell on
-# its right moves one site to the right, into the fill that follows it.
-set npc_markers {}
-set in [open $::env(ECO_NPC_MARKERS)]
-while {[gets $in line] >= 0} {
-  if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s*$} $line -> x y]} {
-    lappend npc_markers [list $x $y]
-  } elseif {![regexp {^\s*(#.*)?$} $line]} {
-    error "eco: unread line in $::env(ECO_NPC_MARKERS): $line"
-  }
-}
-close $in
-puts "npc.2 markers from sign-off: [llength $npc_markers]"
-
-if {$setup_before >= 0 && $hold_before >= $::env(ECO_HOLD_TARGET) && [llength $antenna_pins] == 0 &&
-    [llength $npc_markers] == 0} {
+if {$setup_before >= 0 && $hold_before >= $::env(ECO_HOLD_TARGET)} {
   puts "eco: nothing to repair, the database is passed on"
   write_db $build/eco.odb
   write_def $build/eco.def
-  file mkdir $build/eco
   file copy -force $build/final/xcor.gds $build/eco/xcor.gds
   exit
 }
@@ -96,66 +63,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-
-set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
-set diodes 0
-foreach entry $antenna_pins {
-  lassign $entry inst_name pin
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
-    puts "antenna pin $inst_name/$pin not found"
-    continue
-  }
-  set net [[$inst findITerm $pin] getNet]
-  set diode [odb::dbInst_create $block $diode_master eco_diode_[incr diodes]]
-  lassign [$inst getLocation] x y
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm DIODE] connect $net
-}
-puts "diodes added at flagged pins: $diodes"
-
-set dbu [$block getDefUnits]
-set site [expr {round(0.46 * $dbu)}]
-set moved 0
-foreach marker $npc_markers {
-  lassign $marker marker_x marker_y
-  set x [expr {round($marker_x * $dbu)}]
-  set y [expr {round($marker_y * $dbu)}]
-  set right ""
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$box yMin] <= $y && [$box yMax] >= $y && abs([$box xMin] - $x) <= $site / 2 &&
-        ![[$inst getMaster] isFiller] && [[$inst getMaster] getType] eq "CORE"} {
-      set right $inst
-    }
-  }
-  if {$right eq ""} {
-    puts "npc.2 marker at $marker_x $marker_y: no cell starts there"
-    continue
-  }
-  set box [$right getBBox]
-  set free 1
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {$inst ne $right && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin] &&
-        [$other xMin] < [$box xMax] + $site && [$other xMax] > [$box xMax]} {
-      set free 0
-    }
-  }
-  if {!$free} {
-    puts "npc.2 marker at $marker_x $marker_y: no free site right of [$right getName]"
-    continue
-  }
-  lassign [$right getLocation] cell_x cell_y
-  $right setLocation [expr {$cell_x + $site}] $cell_y
-  incr moved
-  puts "npc.2 marker at $marker_x $marker_y: [$right getName] moved one site right"
-}
-puts "cells moved for npc.2: $moved"
 
 if {$setup_before < 0} {
   repair_timing -setup -setup_margin 0 -skip_cell_moves
@@ -202,6 +109,37 @@ foreach inst [$block getInsts] {
 check_placement
 puts "cells new, resized or moved: [llength $changed]"
 
+# NPC ABUTMENTS
+# Every pair of NPC_PAIRS that still abuts stops the stage: a legalization
+# ran without the padding.
+set npc_pairs [dict create]
+foreach pair $::env(NPC_PAIRS) {
+  dict set npc_pairs [string map {: " "} $pair] 1
+}
+set right_edges [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict set right_edges "[$box xMax] [$box yMin]" $inst
+}
+set abutments 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set key "[$box xMin] [$box yMin]"
+  if {![dict exists $right_edges $key]} {
+    continue
+  }
+  set left [dict get $right_edges $key]
+  set pair [lmap cell [list $left $inst] { string map {sky130_fd_sc_hd__ ""} [[$cell getMaster] getName] }]
+  if {[dict exists $npc_pairs $pair]} {
+    puts "npc.2 abutment: [$left getName] ([lindex $pair 0]) | [$inst getName] ([lindex $pair 1])"
+    incr abutments
+  }
+}
+puts "npc.2 abutments: $abutments"
+if {$abutments > 0} {
+  error "eco: $abutments cell pairs abut that break npc.2"
+}
+
 # ROUTING OF THE TOUCHED NETS
 set touched [dict create]
 foreach inst $changed {
@@ -221,24 +159,33 @@ dict for {name net} $touched {
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-check_antennas -report_file $reports/eco_antenna.rpt
+
+# Rerouted long nets can break an antenna rule again.
+set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
+for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
+  puts "antenna round $round: $antenna_nets nets"
+  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
+}
+if {$antenna_nets > 0} {
+  error "eco: $antenna_nets nets break an antenna rule, see $reports/eco_antenna.rpt"
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_parasitics -for_timing
-read_sdc $::env(TIMING_SDC)
-puts "after: setup [worst max] ns, hold [worst min] ns"
-
 # DATABASE
 write_db $build/eco.odb
 write_def $build/eco.def
 
+extract_corners after
+puts "after: setup [worst max] ns, hold [worst min] ns"
+
 # GDS
 # Streamed as in the finish stage, with the merge script that stage wrote.
-file mkdir $build/eco
 set lefs [list $::env(TECH_LEF) $::env(SC_LEF)]
 foreach sram $::env(SRAM_MASTERS) {
   lappend lefs [file normalize $build/kit/$sram.lef]

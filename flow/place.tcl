@@ -11,10 +11,16 @@ set reports $build/reports
 file mkdir $reports
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# conb_1 beside some cells breaks npc.2, so it keeps a site free on each
-# side through every legalization.
+# NPC PADDING
+# The nitride poly-cut shapes of some abutting pairs end closer than 0.27 um
+# across the shared edge (npc.2), which the router's checker does not see.
+# conb_1 breaks it beside o21ai_0, and3_1 and a few others, and and2_0 with
+# thirteen masters on its left (o21ai_1, buf_1, a2111oi_0 and more), so both
+# keep a free site on those sides through every legalization. NPC_PAIRS in
+# flow/backend.mk lists the pairs.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
   -left $::env(CONB_PADDING) -right $::env(CONB_PADDING)
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
 # FIRST PLACEMENT
 set start [clock seconds]

@@ -11,6 +11,7 @@ set reports $build/reports
 file mkdir $reports
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
   -left $::env(CONB_PADDING) -right $::env(CONB_PADDING)
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
 # Port budgets follow the tree, and the tree's arrivals follow the wires.
 estimate_parasitics -placement
@@ -79,6 +80,37 @@ set diodes [repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERAT
 puts "antenna repair: $diodes"
 check_placement
 
+# NPC ABUTMENTS
+# Every pair of NPC_PAIRS that still abuts stops the stage: a legalization
+# ran without the padding.
+set npc_pairs [dict create]
+foreach pair $::env(NPC_PAIRS) {
+  dict set npc_pairs [string map {: " "} $pair] 1
+}
+set right_edges [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict set right_edges "[$box xMax] [$box yMin]" $inst
+}
+set abutments 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set key "[$box xMin] [$box yMin]"
+  if {![dict exists $right_edges $key]} {
+    continue
+  }
+  set left [dict get $right_edges $key]
+  set pair [lmap cell [list $left $inst] { string map {sky130_fd_sc_hd__ ""} [[$cell getMaster] getName] }]
+  if {[dict exists $npc_pairs $pair]} {
+    puts "npc.2 abutment: [$left getName] ([lindex $pair 0]) | [$inst getName] ([lindex $pair 1])"
+    incr abutments
+  }
+}
+puts "npc.2 abutments: $abutments"
+if {$abutments > 0} {
+  error "route: $abutments cell pairs abut that break npc.2"
+}
+
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count $::env(SETUP_PATH_COUNT) \
   -fields {slew cap fanout} -digits 3 > $reports/grt_setup.rpt
@@ -94,6 +126,22 @@ set start [clock seconds]
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
 
+# ANTENNAS ON THE ROUTED WIRES
+# Detailed routes can differ from the guides the repair judged, so the check
+# is repeated on the wires, and each round that finds a net repairs it and
+# routes again.
+set antenna_nets [check_antennas -report_file $reports/route_antenna.rpt]
+for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
+  puts "antenna round $round: $antenna_nets nets"
+  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  file delete $reports/route_drc.rpt
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  set antenna_nets [check_antennas -report_file $reports/route_antenna.rpt]
+}
+if {$antenna_nets > 0} {
+  error "route: $antenna_nets nets break an antenna rule, see $reports/route_antenna.rpt"
+}
+
 set markers 0
 if {[file exists $reports/route_drc.rpt]} {
   set in [open $reports/route_drc.rpt]
@@ -106,7 +154,6 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 puts "router violations: $markers"
 
-check_antennas -report_file $reports/route_antenna.rpt
 report_design_area
 
 # DATABASE
