@@ -15,6 +15,7 @@ export CORE_CLOCK_SKEW_LIMIT = 0.6
 export LANE_CLOCK_SKEW_LIMIT = 0.5
 export HOLD_MARGIN = 0.15
 export CLOCK_SINK_SLEW = 0.20
+
 export ECO_HOLD_TARGET ?= 0
 
 # ROUTING
@@ -112,7 +113,7 @@ check-model: $(FLOW_BUILD)/views/xcor.lef
 	    --signoff $(SIGNOFF_TIMING)/$$corner/sta.tsv --corner $$corner || exit 1; \
 	done
 
-.PHONY: cts route finish eco views layout-picture check-clocks check-gray
+.PHONY: cts route finish eco views layout-picture check-clocks check-gray rc-calibration
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 finish: $(FLOW_BUILD)/final.odb
@@ -145,6 +146,18 @@ export CHECK_DEF
 
 check-clocks:
 	openroad -no_splash -exit scripts/check_clocks.tcl
+
+# WIRE RC CALIBRATION
+# Estimates on a routed layout against its extraction: make rc-calibration
+# CAL_DEF=... CAL_SPEF=... (sign-off's ss SPEF of that layout)
+CAL_DEF ?= $(FLOW_BUILD)/eco.def
+CAL_SPEF ?= build/signoff/xcor/parasitics/ss_100C_1v60.spef
+rc-calibration:
+	@test -f $(CAL_DEF) -a -f $(CAL_SPEF) || { echo "rc-calibration: no $(CAL_DEF) or $(CAL_SPEF)"; exit 1; }
+	set -o pipefail; for session in extracted estimated; do \
+	  CAL_SESSION=$$session CAL_DEF=$(CAL_DEF) CAL_SPEF=$(CAL_SPEF) CAL_WORK=$(BUILD)/rc_calibration \
+	    openroad -no_splash -exit scripts/rc_calibration.tcl || exit 1; \
+	done | grep '^CALIBRATION'
 
 check-gray:
 	openroad -no_splash -exit scripts/check_gray.tcl

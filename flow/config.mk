@@ -19,6 +19,18 @@ export SRAM_DIR = $(KIT_REF)/sky130_sram_macros
 export SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 export RC_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export RC_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+# Wire RC per micron (kohm, pF), fitted to sign-off's extraction at ss
+export CLOCK_WIRE_RES = 1.6e-4
+export CLOCK_WIRE_CAP = 1.7e-4
+export SIGNAL_WIRE_RES = 9.0e-4
+export SIGNAL_WIRE_CAP = 1.7e-4
+# Ohms a cut, which the technology LEF leaves out; extraction sets them as
+# sign-off does
+export CUT_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+# Layer, resistance and capacitance per micron: the technology LEF's sheet
+# resistance over the minimum width, and twice its area and edge capacitance
+export LAYER_RC = met1 8.929e-4 1.695e-4 met2 8.929e-4 1.558e-4 met3 1.567e-4 1.714e-4 \
+  met4 1.567e-4 1.518e-4 met5 1.781e-5 1.756e-4
 export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 # FLOORPLAN

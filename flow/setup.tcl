@@ -60,5 +60,16 @@ read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # WIRE RC
-# Estimates follow the kit's extraction rules for the slow corner's wires.
-set_extraction_rules_file $::env(RC_RULES_SLOW)
+# Placement estimates use wire values fitted to sign-off's extraction of a
+# routed layout at ss (runs/rc_calibration.rst): clock arrivals then lie
+# within 5% of the extracted ones. The technology LEF's layer values give
+# half the capacitance, and clock arrivals 20% early.
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+set_wire_rc -signal -resistance $::env(SIGNAL_WIRE_RES) -capacitance $::env(SIGNAL_WIRE_CAP)
+
+# Global-route estimates take each layer's LEF values with the capacitance
+# doubled, which brings them to the fitted value. The values are given
+# outright, since a database keeps the last set_layer_rc with its layers.
+foreach {layer resistance capacitance} $::env(LAYER_RC) {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}

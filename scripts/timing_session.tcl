@@ -62,12 +62,15 @@ if {[info exists ::env($spef_variable)] && [file exists $::env($spef_variable)]}
   read_spef $::env($spef_variable)
   set source "SPEF $::env($spef_variable)"
 } elseif {$routed} {
+  foreach {layer ohms} $::env(CUT_RESISTANCE) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
   set source "extracted with [file tail $rules]"
 } else {
-  set_wire_rc -signal -layer met2
-  set_wire_rc -clock -layer met4
+  set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+  set_wire_rc -signal -resistance $::env(SIGNAL_WIRE_RES) -capacitance $::env(SIGNAL_WIRE_CAP)
   estimate_parasitics -placement
   set source "estimated from placement"
 }
