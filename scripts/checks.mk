@@ -5,30 +5,37 @@ CHECKS_BUILD ?= build/checks
 SCAN_REPORT ?= $(FLOW_BUILD)/place.log
 CHECKS_PHYSICAL_CELLS ?= $(TAP_CELL) $(ENDCAP_CELL)
 
-# PLACED NETLIST
-# Taken from the layout flow where it writes one, otherwise written here from
-# the placed DEF without taps and endcaps, which have no logic.
+# NETLISTS
+# The placed netlist is taken from the layout flow where it writes one. The
+# placed and final netlists are otherwise written here from their DEF without
+# taps, endcaps and fill, which have no logic.
 PLACED_NETLIST = $(if $(wildcard $(FLOW_BUILD)/place.v),$(FLOW_BUILD)/place.v,$(CHECKS_BUILD)/place.v)
+FINAL_NETLIST = $(CHECKS_BUILD)/eco.v
+CHECKS_NETLIST_CELLS = $(CHECKS_PHYSICAL_CELLS) $(FILL_CELLS)
 
-$(CHECKS_BUILD)/place.v: $(FLOW_BUILD)/place.odb scripts/checks.mk
+$(CHECKS_BUILD)/%.v: $(FLOW_BUILD)/%.odb scripts/checks.mk
 	@mkdir -p $(CHECKS_BUILD)
 	{ echo 'read_lef $(TECH_LEF)'; echo 'read_lef $(SC_LEF)'; \
 	  for macro in $(SRAM_MASTERS); do echo "read_lef $(SRAM_DIR)/lef/$$macro.lef"; done; \
-	  echo 'read_def $(FLOW_BUILD)/place.def'; \
-	  echo 'write_verilog -remove_cells {$(CHECKS_PHYSICAL_CELLS)} $@.tmp'; \
-	} >$(CHECKS_BUILD)/write_netlist.tcl
-	openroad -threads 2 -no_splash -exit $(CHECKS_BUILD)/write_netlist.tcl \
-	  >$(CHECKS_BUILD)/write_netlist.log 2>&1 || { tail -n 20 $(CHECKS_BUILD)/write_netlist.log; exit 1; }
+	  echo 'read_def $(FLOW_BUILD)/$*.def'; \
+	  echo 'write_verilog -remove_cells {$(CHECKS_NETLIST_CELLS)} $@.tmp'; \
+	} >$(CHECKS_BUILD)/write_$*_netlist.tcl
+	openroad -threads 2 -no_splash -exit $(CHECKS_BUILD)/write_$*_netlist.tcl \
+	  >$(CHECKS_BUILD)/write_$*_netlist.log 2>&1 || { tail -n 20 $(CHECKS_BUILD)/write_$*_netlist.log; exit 1; }
 	mv $@.tmp $@
+
+# The checks run on the final netlist once the ECO stage has written one,
+# after hold repair, and on the placed one before that.
+CHECKED_NETLIST = $(if $(wildcard $(FLOW_BUILD)/eco.odb),$(FINAL_NETLIST),$(PLACED_NETLIST))
 
 # CHECKS
 .PHONY: scan-shift reset-xcheck deskew
 
-scan-shift: $(PLACED_NETLIST)
-	scripts/scan_shift.sh $(PLACED_NETLIST) $(SCAN_REPORT) $(CHECKS_BUILD)/scan_shift
+scan-shift: $(CHECKED_NETLIST)
+	scripts/scan_shift.sh $(CHECKED_NETLIST) $(SCAN_REPORT) $(CHECKS_BUILD)/scan_shift
 
-# The placed netlist joins the synthesized one once a placement exists.
-RESET_XCHECK_NETLISTS = $(SYNTH_DIR)/xcor.v $(if $(wildcard $(FLOW_BUILD)/place.odb),$(PLACED_NETLIST))
+# The laid-out netlist joins the synthesized one once a placement exists.
+RESET_XCHECK_NETLISTS = $(SYNTH_DIR)/xcor.v $(if $(wildcard $(FLOW_BUILD)/place.odb),$(CHECKED_NETLIST))
 
 reset-xcheck: $(RESET_XCHECK_NETLISTS)
 	WORK_DIR=$(CHECKS_BUILD)/reset_xcheck scripts/reset_xcheck.sh $(RESET_XCHECK_NETLISTS)
