@@ -67,6 +67,11 @@ if {[info exists ::env($spef_variable)] && [file exists $::env($spef_variable)]}
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
+  # The extraction is annotated through its SPEF: read straight from the
+  # extractor, the clock nets of a routed layout kept about half their delay.
+  set spef $build/[file rootname [file tail $def]]_$corner.spef
+  write_spef $spef
+  read_spef $spef
   set source "extracted with [file tail $rules]"
 } else {
   set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
