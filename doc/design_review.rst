@@ -86,12 +86,14 @@ yet is marked open in the last column.
      - Gated stage 3.64 mm from a north-centre clock pin: about 3.8 to 4.0 ns
        of insertion against 3.5 ns (an estimate from Liberty figures).
      - medium
-     - Clock budget of 1.5 ns trunk, 1.7 ns gates and leaves, 0.3 ns margin.
-       Clock pin over the sinks' centroid, gated sinks within about 2.6 mm.
-     - Clock check on the routed layout with sign-off's parasitics: core
-       insertion 4.92 to 5.52 ns and skew 0.60 ns at ss (run SO3,
-       scripts/check_clocks.tcl). The budget fails, and the item is open
-       in signoff/pending
+     - Clock budget by stage (specification, Clock budget): own trees with
+       the same stage count to every register, each stage under about
+       0.3 pF, gates driving through buffers beside them, double spacing on
+       the nets above the leaves, balancing by driver size.
+     - Clock check on the extracted ECO layout: core insertion 2.848 to
+       3.520 ns and skew 0.672 ns at ss (runs/clock_tree.rst, design E),
+       from 4.92 to 5.52 ns in run SO4. Still 20 ps and 72 ps over, open in
+       signoff/pending. Lanes and the fast corner pass
    * - S1
      - Two identical commands from one side in flight share a signature and
        index, so the second store overwrites the first and the first copy

@@ -888,35 +888,58 @@ with ``scan_en`` and ``test_mode`` high.
 Clock budget
 ------------
 
-The core clock enters at the north edge over the centroid of its sinks and
-drives a trunk balanced over four quadrants, with taps for the SRAM clock
-pins. Insertion is limited to 3.5 ns and skew to 0.6 ns at ss, with the
-sign-off derates. We split the insertion as follows:
+Insertion is limited to 3.5 ns and skew to 0.6 ns at ss for the core clock,
+and to 3.0 ns and 0.5 ns for each lane clock (the PHY hand-off window), with
+the sign-off derates (5% late on cells and wires). We aim at 3.2 ns and
+0.45 ns at the tree stage, which leaves room for hold buffers, routing and
+the ECO stage.
+
+The core clock enters at the north edge over the centroid of its sinks. A
+sky130 ``buf_16`` at ss takes about 0.35 ns into a light load and
+1.7 ns/pF beyond that, and a routed clock wire about 0.2 fF a micron, so a
+stage that drives 1 mm costs about 0.6 ns. Each stage therefore drives well
+under 0.3 pF, and every register sees the same number of stages:
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
+   * - Stage
+     - Drives
      - Budget (ns)
-     - Basis
-   * - Trunk, pin to quadrant taps
-     - 1.5
-     - A repeated trunk costs about 0.5 ns a mm at ss, so the taps lie
-       within about 2.6 mm of the pin along the wire
-   * - Clock gate and leaf levels
-     - 1.7
-     - One ``sdlclkp`` and two to three buffer levels
-   * - Margin
-     - 0.3
+   * - Port and feed repeater
+     - About 1 mm from the pin to four arm repeaters
+     - 0.55
+   * - Arm repeater
+     - A third of the way out, two or three sector drivers
+     - 0.65
+   * - Sector driver (twelve)
+     - Regions and clock gates of its part of the core
+     - 0.6
+   * - Region driver, or clock gate
+     - Six branch buffers, or the gate's drivers beside it
+     - 0.6
+   * - Branch buffer, or gate driver
+     - Four leaves or two SRAM taps, or up to eight leaves
+     - 0.5
+   * - Leaf buffer or SRAM tap
+     - At most 24 registers within 160 um, or one SRAM clock pin
+     - 0.35
+   * - Total
      -
+     - 3.25
 
-Gated sinks therefore stay within about 2.6 mm of the pin, and the trace skid
-buffer sits in the north half of the east edge. Each lane clock drives a
-local tree in its lane region (insertion within 3.0 ns, skew within 0.5 ns,
-the PHY hand-off window). ``pclk`` drives a small tree at the north edge. The
-first clock tree run measures insertion and skew of each tree at ss and ff
-with the project's clock check (scripts/check_clocks.tcl), and the trunk is
-redesigned if the budget fails.
+A clock gate takes the strongest ``sdlclkp`` and drives its leaves through
+buffers beside it, because a gate driving 0.27 pF took 1.4 ns. The gate and
+its drivers take the place of a region driver and a branch buffer, so gates
+hang from the sector drivers beside the regions. Skew is evened out by stepping the
+drivers of early subtrees down in size, never by extra buffers. Clock nets
+above the leaves are routed with double spacing, which lowers their coupling
+capacitance.
+
+Each lane clock drives a tree of the same kind, two sectors and no arms, in
+its lane region. ``pclk`` drives a small tree at the north edge. The
+project's clock check (scripts/check_clocks.tcl) measures insertion and skew
+of each tree at ss and ff on sign-off's parasitics.
 
 Outline
 -------

@@ -5,10 +5,9 @@ export TIMING_SDC = $(SDC_FILE)
 export SHIFT_SDC = constraints/xcor_shift.sdc
 
 # CLOCK TREES
-# The tree builder keeps 0.1 ns of the skew limits in hand for the SRAM taps
-# and for routing (core 0.6 ns, lanes 0.5 ns).
-export CORE_CLOCK_SKEW = 0.5
-export LANE_CLOCK_SKEW = 0.4
+# Limits of the clock check; the tree builder, which serves pclk alone, keeps
+# 0.1 ns of its 0.5 ns skew limit in hand.
+export PCLK_CLOCK_SKEW = 0.4
 export CORE_CLOCK_INSERTION = 3.5
 export LANE_CLOCK_INSERTION = 3.0
 export CORE_CLOCK_SKEW_LIMIT = 0.6
@@ -16,16 +15,39 @@ export LANE_CLOCK_SKEW_LIMIT = 0.5
 export HOLD_MARGIN = 0.15
 export CLOCK_SINK_SLEW = 0.20
 
+# Own trees of core_clk and the lane clocks: registers under a leaf buffer,
+# leaves under a branch buffer, SRAM taps under a branch buffer of their own,
+# branches under a region driver, regions and gates under a sector driver.
+# The core has twelve sectors under four arm repeaters, a lane two sectors.
+export CLOCK_TREE_CELL = sky130_fd_sc_hd__buf_16
+export CLOCK_LEAF_SIZE = 24
+export CLOCK_LEAF_SPAN = 160
+export CLOCK_BRANCH_FANOUT = 4
+export CLOCK_BRANCH_SPAN = 600
+export CLOCK_GATE_FANOUT = 8
+export CLOCK_SRAM_BRANCH_FANOUT = 2
+export CLOCK_REGION_FANOUT = 6
+export CORE_SECTORS = 12
+export LANE_SECTORS = 2
+export CLOCK_FEED_SPACING = 1200
+export CLOCK_BALANCE_WINDOW = 0.12
+export CLOCK_BALANCE_ROUNDS = 8
+export CLOCK_BALANCE_PERCENTILE = 75
+export CLOCK_DRIVER_SIZES = sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8 \
+  sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_4
 export ECO_HOLD_TARGET ?= 0
 
 # ROUTING
 # Adjustments of 0.45, 0.35 and 0.1 left 251 tracks of overflow along the
-# east edge of the lane regions and at the mouths of the SRAM channels;
+# east edge of the lane regions and at the mouths of the SRAM channels.
+# With 0.05 on met3 and met4, two gcell edges at the context engines stayed
+# one track over once the pending table and the own clock trees had grown;
 # these leave none.
 export ROUTE_ADJUST_MET1 = 0.20
 export ROUTE_ADJUST_MET2 = 0.10
-export ROUTE_ADJUST_UPPER = 0.05
+export ROUTE_ADJUST_UPPER = 0.0
 export ALLOW_OVERFLOW ?= 0
+export CLOCK_NDR_SPACING = met1 0.28 met2 0.28 met3 0.6 met4 0.6
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN = 30
 export DIODE_CELL = sky130_fd_sc_hd__diode_2

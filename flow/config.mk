@@ -28,9 +28,12 @@ export SIGNAL_WIRE_CAP = 1.7e-4
 # sign-off does
 export CUT_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 # Layer, resistance and capacitance per micron: the technology LEF's sheet
-# resistance over the minimum width, and twice its area and edge capacitance
-export LAYER_RC = met1 8.929e-4 1.695e-4 met2 8.929e-4 1.558e-4 met3 1.567e-4 1.714e-4 \
-  met4 1.567e-4 1.518e-4 met5 1.781e-5 1.756e-4
+# resistance over the minimum width, and 2.4 times its area and edge
+# capacitance. The router estimates clock nets by these layer values alone,
+# and at twice the LEF's values the own trees read 0.4 ns early against
+# their extraction; at 2.4 times they lie within 3% at either end.
+export LAYER_RC = met1 8.929e-4 2.034e-4 met2 8.929e-4 1.870e-4 met3 1.567e-4 2.057e-4 \
+  met4 1.567e-4 1.822e-4 met5 1.781e-5 2.107e-4
 export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 # FLOORPLAN

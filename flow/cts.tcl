@@ -12,6 +12,7 @@ file mkdir $reports
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
   -left $::env(CONB_PADDING) -right $::env(CONB_PADDING)
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
 proc um {value} {
   return [expr {double($value) / $::dbu}]
@@ -89,262 +90,370 @@ proc gated_nets {net} {
 
 # CLOCK SINKS AND GATES
 set clock_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set sram_tap_cell sky130_fd_sc_hd__clkbuf_8
-set pad_cell sky130_fd_sc_hd__clkbuf_8
-
 set core_net [[$block findBTerm core_clk] getNet]
 set core_sinks [load_pins $core_net]
-proc sink_weight {iterm} {
-  set inst [$iterm getInst]
-  if {![is_clock_gate $inst]} {
-    return 1
+
+# Groups of at most size items, each within a bounding box of at most span
+# (width plus height), by recursive bisection across the longer side. An item
+# is {payload x y}.
+proc bisect {items size {span 1e9}} {
+  set count [llength $items]
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= 1 || ($count <= $size && $width + $height <= $span)} {
+    return [list $items]
   }
-  set gated [output_net $inst]
-  expr {$gated eq "NULL" ? 1 : max(1, [llength [$gated getITerms]] - 1)}
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set groups [expr {max(2, int(ceil($count / double($size))))}]
+  set split [expr {max(1, int(round($count * ($groups / 2) / double($groups))))}]
+  concat [bisect [lrange $sorted 0 [expr {$split - 1}]] $size $span] \
+    [bisect [lrange $sorted $split end] $size $span]
 }
 
-# Median of a list of {coordinate weight} pairs, by weight.
-proc weighted_median {points} {
-  set total 0
-  foreach point $points {
-    incr total [lindex $point 1]
-  }
-  set sum 0
-  foreach point [lsort -real -index 0 $points] {
-    incr sum [lindex $point 1]
-    if {2 * $sum >= $total} {
-      return [lindex $point 0]
-    }
-  }
-  return [lindex $points end 0]
-}
-
-# CORE_CLK TRUNK
-# The trunk runs from the north pin, through repeaters at most 1200 um apart,
-# to a centre buffer that drives one tap in each of four quadrants of equal
-# load (registers behind a clock gate count in full). Each tap stands at the
-# centroid of its load. The trunk's nets are left out of
-# clock_tree_synthesis, which would otherwise buffer them again, and its arms
-# are evened out by padding once the trees are built.
-set sinks {}
-set sram_pins [dict create]
-foreach iterm $core_sinks {
-  lassign [iterm_center $iterm] x y
-  lappend sinks [list $iterm $x $y [sink_weight $iterm]]
-  if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-    dict lappend sram_pins [[$iterm getInst] getName] $iterm
-  }
-}
-set split_x [weighted_median [lmap sink $sinks { list [lindex $sink 1] [lindex $sink 3] }]]
-set halves [dict create west {} east {}]
-foreach sink $sinks {
-  dict lappend halves [expr {[lindex $sink 1] < $split_x ? "west" : "east"}] $sink
-}
-set quadrant_sinks [dict create]
-foreach {side north south} {west 0 2 east 1 3} {
-  set half [dict get $halves $side]
-  set split_y [weighted_median [lmap sink $half { list [lindex $sink 2] [lindex $sink 3] }]]
-  dict set quadrant_sinks $north {}
-  dict set quadrant_sinks $south {}
-  foreach sink $half {
-    dict lappend quadrant_sinks [expr {[lindex $sink 2] >= $split_y ? $north : $south}] $sink
-  }
-}
-
-set quadrant_taps {}
-set tap_points {}
-foreach quadrant {0 1 2 3} {
-  set group [dict get $quadrant_sinks $quadrant]
+proc centroid {items} {
   set sum_x 0.0
   set sum_y 0.0
-  set weight 0
-  foreach sink $group {
-    lassign $sink iterm x y load
-    set sum_x [expr {$sum_x + $x * $load}]
-    set sum_y [expr {$sum_y + $y * $load}]
-    incr weight $load
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
   }
-  set x [expr {$sum_x / $weight}]
-  set y [expr {$sum_y / $weight}]
-  set tap [add_buffer $trunk_cell $x $y clk_core_q$quadrant [lmap sink $group { lindex $sink 0 }]]
-  lappend quadrant_taps $tap
-  lappend tap_points [list $x $y]
-  puts [format "core_clk quadrant %d: %d sinks, load %d, tap at %.0f %.0f" \
-    $quadrant [llength $group] $weight $x $y]
+  list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]
 }
 
-# The centre drives the four taps itself: they lie a few hundred microns
-# apart, and a level of side buffers cost more delay than the longer wires.
-set center_x 0.0
-set center_y 0.0
-foreach point $tap_points {
-  set center_x [expr {$center_x + [lindex $point 0] / 4.0}]
-  set center_y [expr {$center_y + [lindex $point 1] / 4.0}]
+proc sink_item {iterm} {
+  concat [list $iterm] [iterm_center $iterm]
 }
-set trunk_loads [load_pins $core_net]
-set hub [add_buffer $trunk_cell $center_x $center_y clk_core_centre $trunk_loads]
 
-# Repeaters from the centre back to the pin, along x first, then y.
-set pin_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
-set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set pin_y [um [$pin_box yMin]]
-set feed_length [expr {abs($pin_x - $center_x) + abs($pin_y - $center_y)}]
-set repeaters [expr {max(1, int(ceil($feed_length / 1200.0)))}]
-set load [$hub findITerm A]
-for {set step 1} {$step <= $repeaters} {incr step} {
-  set along [expr {$feed_length * $step / double($repeaters)}]
-  set dx [expr {abs($pin_x - $center_x)}]
-  if {$along <= $dx} {
-    set x [expr {$center_x + ($pin_x > $center_x ? $along : -$along)}]
-    set y $center_y
-  } else {
-    set x $pin_x
-    set y [expr {$center_y + ($along - $dx)}]
+# One buffer for each group, at the group's centroid; returns the buffers'
+# input pins as items for the level above.
+proc buffer_groups {groups master prefix} {
+  set inputs {}
+  foreach group $groups {
+    lassign [centroid $group] x y
+    set buffer [add_buffer $master $x $y $prefix [lmap item $group { lindex $item 0 }]]
+    [output_net $buffer] setSigType CLOCK
+    lappend inputs [list [$buffer findITerm A] $x $y]
   }
-  if {$step == $repeaters} {
-    set y [expr {$pin_y - 20.0}]
-  }
-  set repeater [add_buffer $trunk_cell $x $y clk_core_feed$step [list $load]]
-  set load [$repeater findITerm A]
+  return $inputs
 }
-puts "core_clk trunk: $repeaters feed repeaters over [format %.0f $feed_length] um"
 
-# SRAM TAPS
-# Each SRAM clock pin takes its clock from a tap of its own on the quadrant
-# net, just outside the macro edge that holds the pin, so that its arrival can
-# be padded to that of the flops.
-set sram_taps [dict create]
-dict for {name pins} $sram_pins {
-  set box [[$block findInst $name] getBBox]
-  set left [um [$box xMin]]
-  set right [um [$box xMax]]
-  set bottom [um [$box yMin]]
-  set top [um [$box yMax]]
-  foreach iterm $pins {
+# OWN CLOCK TREES
+# The core and lane trees are built here level by level, so that every
+# register sees the same number of stages: pin, feed, arm (core only),
+# sector, region, a clock gate or a branch buffer, and a leaf buffer of at
+# most CLOCK_LEAF_SIZE registers within CLOCK_LEAF_SPAN. The SRAM clock pins
+# have a tap of their own in the leaf level. Each buffer stands at the
+# centroid of its loads and each clock gate at that of its leaves, so the
+# levels balance by topology and wire. The tree builder built the lane trees
+# ten stages deep, 3.3 ns against their 3.0 ns limit.
+set tree_cell $::env(CLOCK_TREE_CELL)
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
+set leaf_size $::env(CLOCK_LEAF_SIZE)
+set leaf_span $::env(CLOCK_LEAF_SPAN)
+
+# Returns the items of the level below the sectors, each {pin x y}, and of
+# the level below the regions.
+proc build_tree {clock prefix sectors} {
+  global tree_cell gate_cell leaf_size leaf_span dbu block
+  set net [[$block findBTerm $clock] getNet]
+  set free_sinks {}
+  set sram_sinks {}
+  set gates {}
+  foreach iterm [load_pins $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend sram_sinks $iterm
+    } elseif {[is_clock_gate $inst]} {
+      lappend gates $inst
+    } else {
+      lappend free_sinks [sink_item $iterm]
+    }
+  }
+
+  # Leaves behind each clock gate. The gate takes the strongest size, stands
+  # at the centroid of its leaves, and drives them through buffers beside
+  # it, each with at most CLOCK_GATE_FANOUT leaves: the gate alone took
+  # 1.4 ns into 0.27 pF, and 1.0 ns into drivers spread over its leaves. It
+  # hangs from the sector level, beside the regions, so that gated and free
+  # registers see the same number of stages.
+  set middle_level {}
+  set gate_level {}
+  foreach gate $gates {
+    set gated [output_net $gate]
+    set items [lmap iterm [load_pins $gated] { sink_item $iterm }]
+    set leaves [buffer_groups [bisect $items $leaf_size $leaf_span] $tree_cell ${prefix}leaf]
+    lassign [centroid $leaves] x y
+    foreach group [bisect $leaves $::env(CLOCK_GATE_FANOUT)] {
+      set driver [add_buffer $tree_cell $x $y ${prefix}gate_driver [lmap item $group { lindex $item 0 }]]
+      [output_net $driver] setSigType CLOCK
+    }
+    replace_cell [$gate getName] $gate_cell
+    $gate setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    $gated setSigType CLOCK
+    lappend gate_level [sink_item [$gate findITerm CLK]]
+  }
+
+  # Leaves of the free registers under branch buffers.
+  set leaves [buffer_groups [bisect $free_sinks $leaf_size $leaf_span] $tree_cell ${prefix}leaf]
+  lappend middle_level {*}[buffer_groups [bisect $leaves $::env(CLOCK_BRANCH_FANOUT) \
+    $::env(CLOCK_BRANCH_SPAN)] $tree_cell ${prefix}branch]
+
+  # SRAM taps just outside the macro edge that holds each clock pin, under
+  # branch buffers of their own.
+  set sram_taps {}
+  foreach iterm $sram_sinks {
+    set box [[$iterm getInst] getBBox]
     lassign [iterm_center $iterm] x y
-    set gaps [list [expr {$x - $left}] [expr {$right - $x}] [expr {$y - $bottom}] [expr {$top - $y}]]
+    set gaps [list [expr {$x - [um [$box xMin]]}] [expr {[um [$box xMax]] - $x}] \
+      [expr {$y - [um [$box yMin]]}] [expr {[um [$box yMax]] - $y}]]
     switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
-      0 { set x [expr {$left - 4.0}] }
-      1 { set x [expr {$right + 4.0}] }
-      2 { set y [expr {$bottom - 4.0}] }
-      3 { set y [expr {$top + 4.0}] }
+      0 { set x [expr {[um [$box xMin]] - 4.0}] }
+      1 { set x [expr {[um [$box xMax]] + 4.0}] }
+      2 { set y [expr {[um [$box yMin]] - 4.0}] }
+      3 { set y [expr {[um [$box yMax]] + 4.0}] }
     }
-    set tap [add_buffer $sram_tap_cell $x $y clk_core_sram [list $iterm]]
-    dict set sram_taps [$tap getName] [pin_name $iterm]
+    set tap [add_buffer $tree_cell $x $y ${prefix}sram [list $iterm]]
+    [output_net $tap] setSigType CLOCK
+    lappend sram_taps [list [$tap findITerm A] $x $y]
   }
+  if {[llength $sram_taps] > 0} {
+    lappend middle_level {*}[buffer_groups [bisect $sram_taps $::env(CLOCK_SRAM_BRANCH_FANOUT)] \
+      $tree_cell ${prefix}branch]
+  }
+
+  # Regions, with the gates beside them, and the sector drivers, each a
+  # bisection of the level below. With more than four sectors the feed
+  # drives them through four arm repeaters a third of the way out from their
+  # centroid, since one buffer driving all four arms of the core at once took
+  # over a nanosecond.
+  set regions [buffer_groups [bisect $middle_level $::env(CLOCK_REGION_FANOUT)] $tree_cell ${prefix}region]
+  set upper_level [concat $regions $gate_level]
+  set size [expr {int(ceil([llength $upper_level] / double($sectors)))}]
+  set top [buffer_groups [bisect $upper_level $size] $tree_cell ${prefix}sector]
+  lassign [centroid $top] center_x center_y
+  if {[llength $top] > 4} {
+    set arms {}
+    foreach group [bisect $top [expr {int(ceil([llength $top] / 4.0))}]] {
+      lassign [centroid $group] x y
+      set x [expr {$center_x + ($x - $center_x) / 3.0}]
+      set y [expr {$center_y + ($y - $center_y) / 3.0}]
+      lappend arms [lmap item $group { list [lindex $item 0] $x $y }]
+    }
+    set top [buffer_groups $arms $tree_cell ${prefix}arm]
+  }
+  puts [format "%s tree: %d gates, %d free registers, %d SRAM pins, %d middle, %d regions, %d below the feed" \
+    $clock [llength $gates] [llength $free_sinks] [llength $sram_sinks] \
+    [llength $middle_level] [llength $regions] [llength $top]]
+
+  # Feed repeaters from the pin towards the centroid, straight in from the
+  # pin's edge first, at most CLOCK_FEED_SPACING apart. The last one drives
+  # the level below.
+  set pin_box [lindex [[lindex [[$block findBTerm $clock] getBPins] 0] getBoxes] 0]
+  set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set core [$block getCoreArea]
+  set vertical [expr {$pin_y > [um [$core yMax]] || $pin_y < [um [$core yMin]]}]
+  set inward [expr {$vertical ? ($center_y > $pin_y ? 1 : -1) : ($center_x > $pin_x ? 1 : -1)}]
+  set start_x [expr {$vertical ? $pin_x : $pin_x + 20.0 * $inward}]
+  set start_y [expr {$vertical ? $pin_y + 20.0 * $inward : $pin_y}]
+  set first [expr {$vertical ? abs($center_y - $start_y) : abs($center_x - $start_x)}]
+  set second [expr {$vertical ? abs($center_x - $start_x) : abs($center_y - $start_y)}]
+  set feed_length [expr {$first + $second}]
+  set repeaters [expr {max(1, int(ceil($feed_length / $::env(CLOCK_FEED_SPACING))))}]
+  set loads [lmap item $top { lindex $item 0 }]
+  for {set step $repeaters} {$step >= 1} {incr step -1} {
+    set along [expr {$feed_length * ($step - 1) / double($repeaters)}]
+    if {$along <= $first} {
+      set x [expr {$vertical ? $start_x : $start_x + $inward * $along}]
+      set y [expr {$vertical ? $start_y + $inward * $along : $start_y}]
+    } elseif {$vertical} {
+      set x [expr {$start_x + ($center_x > $start_x ? 1 : -1) * ($along - $first)}]
+      set y $center_y
+    } else {
+      set x $center_x
+      set y [expr {$start_y + ($center_y > $start_y ? 1 : -1) * ($along - $first)}]
+    }
+    set repeater [add_buffer $tree_cell $x $y ${prefix}feed $loads]
+    [output_net $repeater] setSigType CLOCK
+    set loads [list [$repeater findITerm A]]
+  }
+  $net setSigType CLOCK
+  puts "$clock feed: $repeaters repeaters over [format %.0f $feed_length] um"
+  list $upper_level $middle_level
 }
 
-# The nets above the quadrant taps are clock nets, so that estimates take
-# them for wires on the upper layers, as the router will lay them.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match clk_core_* $name]} {
-    $inst setPlacementStatus PLACED
-    if {[regexp {^clk_core_(feed|centre)} $name]} {
-      [output_net $inst] setSigType CLOCK
+set own_trees [dict create core_clk [list clk_core_ $::env(CORE_SECTORS)]]
+foreach lane {0 1 2 3} {
+  dict set own_trees rclk$lane [list clk_rclk${lane}_ $::env(LANE_SECTORS)]
+}
+set tree_levels [dict create]
+dict for {clock setting} $own_trees {
+  lassign $setting prefix sectors
+  dict set tree_levels $clock [build_tree $clock $prefix $sectors]
+}
+
+# BALANCE BY DRIVER SIZE
+# Subtrees that come out early step their driver down one size at a time,
+# which slows that stage without a buffer of its own: first the regions and
+# gates below the sector drivers, then the branches below each region.
+# Leaves are left alone: at their light loads a smaller buffer is often the
+# faster one. A subtree's time is the mean arrival at the outputs of its
+# leaves. The target is a high percentile of the subtrees, not the latest
+# one: chasing a late outlier slowed every other subtree towards it.
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+
+proc late_arrival {pin clock} {
+  with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+  if {[regexp "\\($clock \\^\\) r\\s+(\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return $late
+  }
+  return ""
+}
+
+proc tree_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || !([is_tree_cell $inst] || [is_clock_gate $inst])} {
+      continue
     }
+    lappend found $inst
+    set next [output_net $inst]
+    if {$next ne "NULL"} {
+      lappend found {*}[tree_below $next]
+    }
+  }
+  return $found
+}
+
+proc subtree_time {leaves clock} {
+  set sum 0.0
+  set count 0
+  foreach leaf $leaves {
+    set time [late_arrival [$leaf getName]/X $clock]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  expr {$count ? $sum / $count : ""}
+}
+
+# items: list of {drivers leaves}; an item's drivers change size together.
+# The target is given, or else the percentile of the first round. Items
+# earlier than the target less the window step down a size, and items past
+# the target step back up. Returns the target.
+proc balance {clock label items sizes window rounds {target ""}} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set times {}
+    foreach item $items {
+      lappend times [subtree_time [lindex $item 1] $clock]
+    }
+    set valid [lsearch -all -inline -not -exact $times ""]
+    if {[llength $valid] == 0} {
+      error "cts: no $clock arrival at the leaves"
+    }
+    if {$target eq ""} {
+      set sorted [lsort -real $valid]
+      set target [lindex $sorted [expr {int(floor($::env(CLOCK_BALANCE_PERCENTILE) / 100.0 * ([llength $sorted] - 1)))}]]
+    }
+    set changed 0
+    foreach item $items time $times {
+      if {$time eq ""} {
+        continue
+      }
+      set step [expr {$time < $target - $window ? 1 : ($time > $target + $window / 2.0 ? -1 : 0)}]
+      if {$step == 0} {
+        continue
+      }
+      foreach driver [lindex $item 0] {
+        set index [expr {[lsearch $sizes [[$driver getMaster] getName]] + $step}]
+        if {$index >= 0 && $index < [llength $sizes]} {
+          replace_cell [$driver getName] [lindex $sizes $index]
+          incr changed
+        }
+      }
+    }
+    puts [format "%s balance %s round %d: %.3f to %.3f ns, target %.3f, %d drivers resized" \
+      $clock $label $round [tcl::mathfunc::min {*}$valid] [tcl::mathfunc::max {*}$valid] $target $changed]
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $target
+}
+
+proc leaves_of {inst prefix} {
+  set names [lmap cell [tree_below [output_net $inst]] { $cell getName }]
+  lmap name [lsearch -all -inline -regexp $names "^${prefix}(leaf|sram)"] { $::block findInst $name }
+}
+
+set sizes $::env(CLOCK_DRIVER_SIZES)
+dict for {clock levels} $tree_levels {
+  lassign [dict get $own_trees $clock] prefix
+  lassign $levels upper_level middle_level
+  set upper_items {}
+  foreach item $upper_level {
+    set inst [[lindex $item 0] getInst]
+    if {[is_clock_gate $inst]} {
+      set drivers [lmap iterm [load_pins [output_net $inst]] { $iterm getInst }]
+    } else {
+      set drivers [list $inst]
+    }
+    lappend upper_items [list $drivers [leaves_of $inst $prefix]]
+  }
+  set target [balance $clock upper $upper_items $sizes $::env(CLOCK_BALANCE_WINDOW) $::env(CLOCK_BALANCE_ROUNDS)]
+
+  set branch_items {}
+  foreach item $middle_level {
+    set inst [[lindex $item 0] getInst]
+    if {![is_clock_gate $inst]} {
+      lappend branch_items [list [list $inst] [leaves_of $inst $prefix]]
+    }
+  }
+  balance $clock branch $branch_items $sizes $::env(CLOCK_BALANCE_WINDOW) $::env(CLOCK_BALANCE_ROUNDS) $target
+}
+
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(core|rclk[0-3])_} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
   }
 }
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match clk_core_* [$inst getName]]} {
+  if {[regexp {^clk_(core|rclk[0-3])_} [$inst getName]] || [is_clock_gate $inst]} {
     $inst setPlacementStatus FIRM
   }
 }
 
-# TREE NETS
-set core_nets {}
-set quadrant_nets {}
-foreach tap $quadrant_taps {
-  set net [output_net $tap]
-  lappend quadrant_nets $net
-  lappend core_nets $net
-  lappend core_nets {*}[gated_nets $net]
-}
-
-set lane_nets [dict create]
-foreach lane {0 1 2 3} {
-  set net [[$block findBTerm rclk$lane] getNet]
-  dict set lane_nets $lane [concat [list $net] [gated_nets $net]]
-}
+# PCLK TREE
+# The APB clock has 125 registers at the north edge, and the tree builder
+# serves it. A net behind a gate gets no tree unless it is listed, and the
+# gated nets go first, so that the root is balanced against them. The tree
+# carries no non-default rule: with one, repair after the tree stopped on
+# the rule's records, and the global router underflowed on clock nets.
 set pclk_net [[$block findBTerm pclk] getNet]
-set pclk_nets [concat [list $pclk_net] [gated_nets $pclk_net]]
-
-proc net_names {nets} {
-  lmap net $nets { $net getName }
-}
-
-# CLOCK TREES
-# Each call bounds the skew of its own clocks. Gated nets are listed, since a
-# net behind a gate gets no tree otherwise, and their trees are built first:
-# the trees above the gates are then balanced against the delay behind each
-# gate, which a single call leaves unbalanced. The trees carry no non-default
-# rule: with one, repair after the tree stopped on the rule's records, and the
-# global router underflowed on clock nets.
-proc split_roots {nets roots} {
-  set gated {}
-  set root_names {}
-  foreach net $nets {
-    if {[lsearch -exact $roots [$net getName]] < 0} {
-      lappend gated [$net getName]
-    } else {
-      lappend root_names [$net getName]
-    }
-  }
-  list $gated $root_names
-}
-
-set lane_gated {}
-set lane_roots {}
-set lane_list {}
-dict for {lane nets} $lane_nets {
-  lassign [split_roots $nets [list [[lindex $nets 0] getName]]] gated roots
-  lappend lane_gated {*}$gated
-  lappend lane_roots {*}$roots
-  lappend lane_list {*}[net_names $nets]
-}
-lassign [split_roots $pclk_nets [list [$pclk_net getName]]] gated roots
-lappend lane_gated {*}$gated
-lappend lane_roots {*}$roots
-lassign [split_roots $core_nets [net_names $quadrant_nets]] core_gated core_roots
+set pclk_gated [lmap net [gated_nets $pclk_net] { $net getName }]
 
 # The sink slew limit is set at the slow corner so that the clock pins stay
 # under sign-off's 150 ps at the typical one; the tree builder alone left a
 # few gated leaves at 151 ps there.
 set tree_options [list -buf_list $clock_cells -root_buf sky130_fd_sc_hd__clkbuf_16 -apply_ndr none \
-  -max_sink_slew $::env(CLOCK_SINK_SLEW)]
-set start [clock seconds]
-foreach {nets skew} [list $lane_gated $::env(LANE_CLOCK_SKEW) $lane_roots $::env(LANE_CLOCK_SKEW) \
-    $core_gated $::env(CORE_CLOCK_SKEW) $core_roots $::env(CORE_CLOCK_SKEW)] {
+  -max_sink_slew $::env(CLOCK_SINK_SLEW) -max_skew $::env(PCLK_CLOCK_SKEW)]
+foreach nets [list $pclk_gated [list [$pclk_net getName]]] {
   if {[llength $nets] > 0} {
-    clock_tree_synthesis -clk_nets $nets -max_skew $skew {*}$tree_options
+    clock_tree_synthesis -clk_nets $nets {*}$tree_options
   }
 }
-puts "clock_tree_synthesis: [expr {[clock seconds] - $start}] s"
-
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
-  }
-}
-
-# A clock of a few registers can be left without a tree, which sign-off does
-# not accept, so such a net gets one buffer.
-foreach net [concat $core_nets $lane_list $pclk_nets] {
-  if {[catch {$net getName}]} {
-    set net [$block findNet $net]
-  }
-  set driver [$net getFirstOutput]
-  set sinks [llength [load_pins $net]]
-  if {$driver eq "NULL" || $sinks == 0} {
-    continue
-  }
-  set tree_loads [lmap iterm [load_pins $net] { is_tree_cell [$iterm getInst] }]
-  if {$sinks <= 10 && 1 ni $tree_loads && ![is_tree_cell [$driver getInst]]} {
-    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
-      -buffer_name clk_leaf -net_name clk_leaf
-    puts "clock net [$net getName]: $sinks sinks, one buffer added"
   }
 }
 
@@ -380,157 +489,19 @@ foreach lane {0 1 2 3} {
   puts "rclk$lane: $added tree cells joined lane${lane}_group"
 }
 
-# QUADRANT AND SRAM PADDING
-# The quadrant trees come out with different depths, and the SRAM taps hang
-# wherever the tree builder put them. Early quadrants get clock buffers ahead
-# of their tap until their mean flop arrival at ss meets the latest
-# quadrant's, and then each early SRAM tap is padded to that mean.
-estimate_parasitics -placement
-
-proc late_arrival {pin} {
-  with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
-  if {[regexp {\(core_clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return $late
-  }
-  if {![info exists ::arrival_warned]} {
-    puts "no core_clk arrival at $pin: $text"
-    set ::arrival_warned 1
-  }
-  return ""
-}
-
-proc subtree_clock_pins {net} {
-  set pins {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_tree_cell $inst] || [is_clock_gate $inst]} {
-        set next [output_net $inst]
-        if {$next ne "NULL"} {
-          lappend pending $next
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend pins [pin_name $iterm]
-      }
-    }
-  }
-  return $pins
-}
-
-proc mean_arrival {pins} {
-  set step [expr {max(1, [llength $pins] / 300)}]
-  set sum 0.0
-  set count 0
-  for {set index 0} {$index < [llength $pins]} {incr index $step} {
-    set time [late_arrival [lindex $pins $index]]
-    if {$time ne ""} {
-      set sum [expr {$sum + $time}]
-      incr count
-    }
-  }
-  expr {$count ? $sum / $count : ""}
-}
-
-proc add_pads {tap count} {
-  lassign [iterm_center [$tap findITerm A]] x y
-  for {set pad 0} {$pad < $count} {incr pad} {
-    insert_buffer -load_pins [get_pins [pin_name [$tap findITerm A]]] \
-      -buffer_cell $::pad_cell -location [list $x $y] \
-      -buffer_name clk_core_pad -net_name clk_core_pad
-  }
-}
-
-# taps: tap instance name -> script that returns its arrival; targets alike.
-# A first pad on each early tap measures a pad's delay, the rest follow from
-# it, and a last round trims.
-proc pad_taps {taps targets} {
-  set pads [dict create]
-  set steps [dict create]
-  foreach round {measure fill trim} {
-    set before [dict create]
-    dict for {tap_name measure} $taps {
-      set arrival [eval $measure]
-      set target [eval [dict get $targets $tap_name]]
-      if {$arrival eq "" || $target eq ""} {
-        continue
-      }
-      set step [expr {[dict exists $steps $tap_name] ? [dict get $steps $tap_name] : 0.2}]
-      set gap [expr {$target - $arrival}]
-      if {$gap < $step / 2.0} {
-        continue
-      }
-      dict set before $tap_name $arrival
-      set count [expr {$round eq "fill" ? max(1, int(round($gap / $step))) : 1}]
-      add_pads [$::block findInst $tap_name] $count
-      dict incr pads $tap_name $count
-    }
-    estimate_parasitics -placement
-    if {$round eq "measure"} {
-      dict for {tap_name arrival} $before {
-        dict set steps $tap_name [expr {max(0.05, [eval [dict get $taps $tap_name]] - $arrival)}]
-      }
-    }
-  }
-  dict for {tap_name measure} $taps {
-    set pad_count [expr {[dict exists $pads $tap_name] ? [dict get $pads $tap_name] : 0}]
-    puts [format "%-24s %2d pads, arrival %s ns, target %s ns" $tap_name $pad_count \
-      [eval $measure] [eval [dict get $targets $tap_name]]]
-  }
-}
-
-set quadrant_pins [dict create]
-foreach tap $quadrant_taps {
-  dict set quadrant_pins [$tap getName] [subtree_clock_pins [output_net $tap]]
-}
-set quadrant_means [dict create]
-dict for {tap_name pins} $quadrant_pins {
-  set mean [mean_arrival $pins]
-  puts "$tap_name: [llength $pins] register clock pins, mean arrival $mean ns"
-  if {$mean ne ""} {
-    dict set quadrant_means $tap_name $mean
-  }
-}
-if {[dict size $quadrant_means] == 0} {
-  error "cts: no arrival found below the quadrant taps"
-}
-set latest [tcl::mathfunc::max {*}[dict values $quadrant_means]]
-set taps [dict create]
-set targets [dict create]
-dict for {tap_name pins} $quadrant_pins {
-  dict set taps $tap_name [list mean_arrival $pins]
-  dict set targets $tap_name [list expr $latest]
-}
-pad_taps $taps $targets
-
-set taps [dict create]
-set targets [dict create]
-dict for {tap_name pin} $sram_taps {
-  dict set taps $tap_name [list late_arrival $pin]
-  dict set targets $tap_name [list expr $latest]
-}
-pad_taps $taps $targets
-
-detailed_placement
-check_placement
-
-# TREE REPORT
-report_cts -out_file $reports/cts_tree.rpt
-foreach corner {slow fast} {
-  report_clock_latency -scenes $corner -digits 3 > $reports/cts_latency_$corner.rpt
-}
-puts [exec cat $reports/cts_latency_slow.rpt]
-
 # CONSTRAINTS FOR THE BUILT TREE
 # Port budgets count from the mean arrival at the registers, so the SDC is
 # read again now that the tree is there.
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
+
+# TREE REPORT
+estimate_parasitics -placement
+report_cts -out_file $reports/cts_tree.rpt
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner -digits 3 > $reports/cts_latency_$corner.rpt
+}
+puts [exec cat $reports/cts_latency_slow.rpt]
 
 # TIMING REPAIR
 # Setup is repaired at ss and hold at ff, with both corners loaded.

@@ -17,6 +17,25 @@ set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 estimate_parasitics -placement
 read_sdc $::env(TIMING_SDC)
 
+# CLOCK WIRE SPACING
+# The nets of the own trees above the leaves carry a rule of double spacing,
+# which lowers their coupling capacitance; with it the core's latest register
+# came 0.15 ns earlier. It is set here, after the tree stage's repairs, which
+# stopped on such rules.
+create_ndr -name clock_spacing -spacing $::env(CLOCK_NDR_SPACING)
+set spaced 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(core|rclk[0-3])_(feed|arm|sector|region|branch|gate_driver)} [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        assign_ndr -ndr clock_spacing -net [[$iterm getNet] getName]
+        incr spaced
+      }
+    }
+  }
+}
+puts "clock nets with double spacing: $spaced"
+
 # LAYERS
 # Signals stay on met1 to met4; met5 holds the grid and the block pins.
 # The adjustments are set here and not earlier, because the placer reads

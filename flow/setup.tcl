@@ -67,9 +67,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 set_wire_rc -signal -resistance $::env(SIGNAL_WIRE_RES) -capacitance $::env(SIGNAL_WIRE_CAP)
 
-# Global-route estimates take each layer's LEF values with the capacitance
-# doubled, which brings them to the fitted value. The values are given
-# outright, since a database keeps the last set_layer_rc with its layers.
+# Layer values serve global-route estimates, and the router's estimates of
+# clock nets. They are given outright, since a database keeps the last
+# set_layer_rc with its layers.
 foreach {layer resistance capacitance} $::env(LAYER_RC) {
   set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
 }

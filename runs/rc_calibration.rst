@@ -55,11 +55,43 @@ trace where the figure of 2.68 to 3.40 ns came from. The tree was too deep
 (runs/clock_tree.rst).
 
 The flow now sets the fitted values with set_wire_rc in flow/setup.tcl
-(flow/config.mk, CLOCK_WIRE_* and SIGNAL_WIRE_*), and gives global-route
-estimates each layer's LEF values with the capacitance doubled (LAYER_RC).
+(flow/config.mk, CLOCK_WIRE_* and SIGNAL_WIRE_*), and gives each layer its
+LEF values with the capacitance scaled (LAYER_RC).
 A database keeps the layers' values from the last set_layer_rc, so they are
 given outright: a first version scaled the stored values and compounded the
 factor stage by stage (clock nets read 1.1 fF a micron at the tree stage).
+
+Own trees
+---------
+
+The router prices clock nets at the tree stage by the layer values alone,
+not by set_wire_rc. On the first routed own tree (design D2 of
+runs/clock_tree.rst) its estimate with twice the LEF's capacitance read
+early against the extraction of the same ECO layout, and 2.4 times matched:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk late arrival at ss, ns
+     - Earliest
+     - Median
+     - Latest
+   * - Extracted
+     - 2.934
+     - 3.314
+     - 3.743
+   * - Estimate, layer capacitance 2.0 x LEF
+     - 2.726
+     - 3.079
+     - 3.354
+   * - Estimate, layer capacitance 2.4 x LEF
+     - 2.954
+     - 3.328
+     - 3.614
+
+LAYER_RC now carries 2.4 times the LEF's capacitance. The routed trees have
+longer clock wires than the placement estimate assumes, and the double
+spacing does not show in it.
 
 Not done
 --------
