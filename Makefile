@@ -38,14 +38,19 @@ ci:
 # FULL SIGN-OFF
 # The layout is rebuilt to GDS, the sign-off command judges it, and the
 # project's own checks run on the same database with sign-off's parasitics.
+# SIGNOFF_FLAGS takes --release and --record for a release run.
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
-OWN_CHECKS := check-floorplan scan-shift reset-xcheck check-clocks check-gray deskew figures
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := check-floorplan scan-shift reset-xcheck check-clocks check-gray deskew \
+  check-views check-model figures
 
 signoff: eco views
-	signoff run $(SIGNOFF_CONFIG) -j 10; echo "sign-off exit $$?" >$(BUILD)/signoff.status
+	signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_FLAGS); echo "sign-off exit $$?" >$(BUILD)/signoff.status
 	$(MAKE) -k $(OWN_CHECKS) SLOW_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
-	  FAST_SPEF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
+	  FAST_SPEF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing/func; \
+	  echo "own checks exit $$?" >>$(BUILD)/signoff.status
 	@cat $(BUILD)/signoff.status
+	@! grep -q 'exit [^0]' $(BUILD)/signoff.status
 
 # BENCH FIGURES
 # The deskew spread, EOF-to-record latency and line rate come from the
