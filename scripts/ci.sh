@@ -27,6 +27,9 @@ FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 # FUNCTION
 step function signoff run "$CONFIG" --only "$FUNCTION_CHECKS" -j 8 --out build/ci/signoff-function
 
+# LANE DESKEW WITH DELAYED GRAY BUSES
+step deskew make deskew
+
 # FLOW THROUGH PLACEMENT
 step synthesis make synth
 step floorplan make floorplan
