@@ -2696,6 +2696,13 @@ module xcor_tb;
     // a copy's lookup next to a store into another bucket
     commits_on_two_buckets();
 
+    // every slot of a held bucket copy while another bucket is written
+    lookups_beside_writes(1);
+    lookups_beside_writes(3);
+
+    // two stores into one bucket decided in consecutive cycles
+    stores_in_consecutive_cycles();
+
     // eviction after pairing clears the other side's link
     cdb = next_cdb();
     correlate_pair(0, 24'h500001, 16'h0501, 16'h0502, cdb, 1, 0);
@@ -2967,6 +2974,189 @@ module xcor_tb;
     for (int d = 1; d <= 8; d++)
       if (!reached[d])
         fail($sformatf("no lookup ended %0d cycles after a store into another bucket", d));
+  endtask
+
+  // A LUN that puts a command of this origin into the bucket under a signature not taken yet.
+  function automatic logic [63:0] lun_in_bucket(logic [15:0] first_level, logic [127:0] cdb, logic [31:0] fcp_dl,
+                                                bit origin, logic [5:0] bucket, ref logic [31:0] taken[$]);
+    for (int value = 0; value < 65536; value++) begin
+      logic [63:0] lun;
+      logic [31:0] sig;
+      bit fresh;
+      lun = {first_level, 16'(value), 32'h0};
+      sig = signature(lun, cdb, fcp_dl, origin);
+      fresh = 1;
+      foreach (taken[i])
+        if (taken[i] == sig)
+          fresh = 0;
+      if (fresh && bucket_of(sig) == bucket) begin
+        taken.push_back(sig);
+        return lun;
+      end
+    end
+    fail($sformatf("no LUN puts a command into bucket %02h", bucket));
+    return 64'h0;
+  endfunction
+
+  task automatic wait_seen(tb_frame first, tb_frame second, string what);
+    real deadline;
+    deadline = $realtime + 20000.0;
+    while (!(first.seen && second.seen) && $realtime < deadline)
+      #20;
+    if (!(first.seen && second.seen))
+      fail($sformatf("%s: records never seen", what));
+  endtask
+
+  // LOOKUPS BESIDE A WRITE
+  // Four commands fill slots 0 to 3 of one bucket. Each copy then carries 40
+  // words after FCP_DL, and a command into another bucket starts 12 words
+  // after it on the other store lane, so that store is written while the copy
+  // holds its complete bucket copy. The write must change no slot of that
+  // copy, and each copy pairs with its own command whatever its slot. The
+  // records bound the store's EOF between the copy's probe and its EOF.
+  task automatic lookups_beside_writes(int lookup_lane);
+    int command_lane;
+    int write_lane;
+    bit origin;
+    logic [127:0] cdb;
+    logic [127:0] other_cdb;
+    logic [127:0] store_cdb[4];
+    logic [63:0] lun[4];
+    logic [31:0] taken[$];
+    logic [5:0] bucket;
+    logic [23:0] host;
+    tb_frame stores[4];
+    tb_frame f;
+    tb_frame g;
+    longint start;
+    longint copy_sof;
+    longint store_eof;
+
+    command_lane = lookup_lane == 1 ? 2 : 0;
+    write_lane = 2 - command_lane;
+    origin = lane_origin(command_lane);
+    host = 24'h780001 + 24'(lookup_lane) * 24'h000100;
+    $display("correlation: lane %0d lookups beside a store on lane %0d", lookup_lane, write_lane);
+
+    cdb = next_cdb();
+    while (model.live_entries(signature(64'h0012000000000000, cdb, 32'h400, origin), bench_now) != 0)
+      cdb = next_cdb();
+    bucket = bucket_of(signature(64'h0012000000000000, cdb, 32'h400, origin));
+    for (int slot = 0; slot < 4; slot++)
+      lun[slot] = lun_in_bucket(16'h0012, cdb, 32'h400, origin, bucket, taken);
+
+    // fill the bucket
+    for (int slot = 0; slot < 4; slot++) begin
+      f = make_command(host, 24'h790001 + 24'(slot), 16'h0A01 + 16'(slot), 8'h01, lun[slot], cdb, 32'h400);
+      send_and_wait(command_lane, f);
+      #(20 * core_period_ns);
+    end
+    if (model.live_entries(signature(lun[0], cdb, 32'h400, origin), bench_now) != BUCKET_SLOTS)
+      fail($sformatf("lookups beside a write: bucket %02h not full", bucket));
+    #(40 * core_period_ns);
+
+    // one copy per slot, each beside a store into another bucket
+    for (int slot = 0; slot < 4; slot++) begin
+      other_cdb = next_cdb();
+      while (bucket_of(signature(64'h0013000000000000, other_cdb, 32'h400, !origin)) == bucket ||
+             model.live_entries(signature(64'h0013000000000000, other_cdb, 32'h400, !origin), bench_now) ==
+             BUCKET_SLOTS)
+        other_cdb = next_cdb();
+      g = make_command(host + 24'h010000, 24'h7A0001 + 24'(slot), 16'h0A11 + 16'(slot), 8'h01, lun[slot], cdb,
+                       32'h400, 40);
+      g.expect_flag(FLAG_PAIRED, 1);
+      g.expect_flag(FLAG_AMBIGUOUS, 0);
+      store_cdb[slot] = other_cdb;
+      stores[slot] = make_command(host + 24'h020000, 24'h7B0001 + 24'(slot), 16'h0A21 + 16'(slot), 8'h01,
+                                  64'h0013000000000000, other_cdb, 32'h400);
+      start = (rclk_count[lookup_lane] > rclk_count[write_lane] ? rclk_count[lookup_lane] :
+               rclk_count[write_lane]) + 8;
+      g.start_edge = start;
+      stores[slot].start_edge = start + 12;
+      send(lookup_lane, g, 2);
+      send(write_lane, stores[slot], 2);
+      wait_seen(g, stores[slot], "lookups beside a write");
+      copy_sof = longint'(g.record[127:96]) - longint'(g.record[95:86]);
+      store_eof = stores[slot].record[127:96];
+      if (store_eof < copy_sof + 30 || store_eof > longint'(g.record[127:96]) - 12)
+        fail($sformatf("lookups beside a write: store EOF at %0d, copy from %0d to %0d", store_eof, copy_sof,
+                       g.record[127:96]));
+      #(40 * core_period_ns);
+    end
+
+    // the stores' own copies, so that no command is left behind
+    for (int slot = 0; slot < 4; slot++) begin
+      f = make_command(host + 24'h030000, 24'h7C0001 + 24'(slot), 16'h0A31 + 16'(slot), 8'h01, 64'h0013000000000000,
+                       store_cdb[slot], 32'h400);
+      f.expect_flag(FLAG_PAIRED, 1);
+      send_and_wait(write_lane == 0 ? 3 : 1, f);
+    end
+  endtask
+
+  // STORES IN CONSECUTIVE CYCLES
+  // Commands on lanes 0 and 2 into one bucket start at the same edge number,
+  // with eight words after FCP_DL, so that both probes are done before the
+  // EOFs. Lane 2 runs 9.4 ns behind lane 0, so the EOF times are 0 or 1
+  // cycle apart and the two stores are decided in consecutive cycles. The
+  // second decision takes the first store from the write stage, where it must
+  // count as an entry of another signature, and neither store is ambiguous.
+  // Lane 0 first fills 0 to 2 slots, so that the first store of the pair
+  // takes slot 0, 1 or 2.
+  task automatic stores_in_consecutive_cycles();
+    logic [127:0] cdb;
+    logic [63:0] lun[4];
+    logic [31:0] taken[$];
+    logic [5:0] bucket;
+    tb_frame pair[2];
+    tb_frame f;
+    int distance;
+    bit reached;
+    int serial;
+
+    $display("correlation: two stores into one bucket in consecutive cycles");
+    serial = 0;
+    for (int filled = 0; filled < 3; filled++) begin
+      reached = 0;
+      for (int attempt = 0; attempt < 4 && !reached; attempt++) begin
+        cdb = next_cdb();
+        while (model.live_entries(signature(64'h0014000000000000, cdb, 32'h400, 0), bench_now) != 0)
+          cdb = next_cdb();
+        bucket = bucket_of(signature(64'h0014000000000000, cdb, 32'h400, 0));
+        taken.delete();
+        for (int i = 0; i < filled + 2; i++)
+          lun[i] = lun_in_bucket(16'h0014, cdb, 32'h400, i == filled + 1, bucket, taken);
+
+        for (int i = 0; i < filled; i++) begin
+          f = make_command(24'h7D0001, 24'h7E0001 + 24'(i), 16'h0B01 + 16'(serial), 8'h01, lun[i], cdb, 32'h400);
+          serial++;
+          send_and_wait(0, f);
+          #(20 * core_period_ns);
+        end
+        pair[0] = make_command(24'h7D0001, 24'h7E0011, 16'h0B01 + 16'(serial), 8'h01, lun[filled], cdb, 32'h400, 8);
+        pair[1] = make_command(24'h7D0101, 24'h7E0111, 16'h0B02 + 16'(serial), 8'h01, lun[filled + 1], cdb, 32'h400,
+                               8);
+        serial += 2;
+        send_pair(pair[0], pair[1], attempt % 3, 0, 2);
+        distance = eof_distance(pair[0], pair[1]);
+        reached = distance >= -1 && distance <= 1;
+        #(40 * core_period_ns);
+
+        // copies: lane 3 for the commands of lane 0, lane 1 for the one of lane 2
+        for (int i = 0; i < filled + 2; i++) begin
+          f = make_command(24'h7F0001, 24'h800001 + 24'(i), 16'h0B01 + 16'(serial), 8'h01, lun[i], cdb, 32'h400);
+          serial++;
+          f.expect_flag(FLAG_PAIRED, 1);
+          f.expect_flag(FLAG_AMBIGUOUS, 0);
+          send_and_wait(i == filled + 1 ? 1 : 3, f);
+        end
+        #(40 * core_period_ns);
+      end
+      $display("correlation: stores into bucket %02h after %0d filled slots, EOFs %0d cycles apart", bucket, filled,
+               distance);
+      if (!reached)
+        fail($sformatf("no two stores into one bucket ended within a cycle of each other after %0d filled slots",
+                       filled));
+    end
   endtask
 
   // PAST THE 16-BIT TIME WRAP
