@@ -94,6 +94,7 @@ export SCAN_CHAINS_CORE = 8
 export SCAN_FIRST_LANE_CHAIN = 8
 export SCAN_PCLK_CHAIN = 12
 export SCAN_PORT_BUFFER = sky130_fd_sc_hd__buf_2
+export SCAN_OUT_GATE = sky130_fd_sc_hd__and2_1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.40

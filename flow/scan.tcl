@@ -157,7 +157,44 @@ proc data_driver {iterm} {
   return ""
 }
 
+# Registers of another clock in the logic cone of a D pin, up to a few cells
+# back. A reset-seen synchronizer takes the other side's reset through an OR
+# with test_mode, which the repeater walk above stops at.
+proc foreign_fanin {inst} {
+  set clock [clock_root [$inst findITerm CLK]]
+  set pending [list [[$inst findITerm D] getNet] 0]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net depth]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]] || $depth > 6} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[is_register [$driver getMaster]]} {
+        if {[clock_root [$driver findITerm CLK]] ne $clock} {
+          return 1
+        }
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet] [expr {$depth + 1}]
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc sync_first_stage {inst} {
+  if {[foreign_fanin $inst]} {
+    return 1
+  }
   set driver [data_driver [$inst findITerm D]]
   if {$driver eq ""} {
     return 0
@@ -262,10 +299,20 @@ proc output_net {inst} {
 }
 
 # The RTL ties scan_out low; the tie is cut and the chain end drives the
-# port through a buffer.
+# port through a buffer. An AND with scan_en holds the port low outside
+# shift: the last register of a chain can hold data that is unknown after
+# reset, and scan_out has no function there.
 proc drive_scan_out {block index last} {
   set net [port_net $block scan_out\[$index\]]
-  set source [output_net $last]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)] \
+    scan_out_gate_$index]
+  [$gate findITerm A] connect [output_net $last]
+  [$gate findITerm B] connect [port_net $block scan_en]
+  set source [odb::dbNet_create $block scan_out_gated_$index]
+  [$gate findITerm X] connect $source
+  lassign [$last getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
