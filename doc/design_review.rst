@@ -90,10 +90,11 @@ yet is marked open in the last column.
        the same stage count to every register, each stage under about
        0.3 pF, gates driving through buffers beside them, double spacing on
        the nets above the leaves, balancing by driver size.
-     - Clock check on the extracted ECO layout: core insertion 2.848 to
-       3.520 ns and skew 0.672 ns at ss (runs/clock_tree.rst, design E),
-       from 4.92 to 5.52 ns in run SO4. Still 20 ps and 72 ps over, open in
-       signoff/pending. Lanes and the fast corner pass
+     - Clock check on sign-off's parasitics in release run RL1: core
+       insertion 2.854 to 3.490 ns and skew 0.636 ns at ss
+       (runs/clock_tree.rst, design E), from 4.92 to 5.52 ns in run SO4.
+       Skew still 36 ps over, open in signoff/pending. Lanes and the fast
+       corner pass
    * - S1
      - Two identical commands from one side in flight share a signature and
        index, so the second store overwrites the first and the first copy

@@ -50,10 +50,11 @@ views are build products and are not committed.
      - The mean arrivals used in the constraints
 
 The constraints read on their own with the netlist, the SPEF and the
-Liberty files of the kit. Timed so in the functional mode, they give a worst
-setup and hold slack of +1.761 and +0.428 ns at ss and +4.934 and +0.089 ns
-at ff, where sign-off found +1.760, +0.428, +4.934 and +0.089 ns on the same
-layout.
+Liberty files of the kit. On the layout of run SO4, timed so in the
+functional mode, they gave a worst setup and hold slack of +1.761 and
++0.428 ns at ss and +4.934 and +0.089 ns at ff, where sign-off found +1.760,
++0.428, +4.934 and +0.089 ns. That comparison was not repeated for release
+run RL1 (sign-off: +1.581 and +0.434 ns at ss, +4.085 and +0.137 ns at ff).
 
 Pins
 ----
@@ -116,44 +117,44 @@ tree inside the block. All six are asynchronous to each other.
      - Mean arrival at ff (ns)
    * - ``core_clk``
      - 12.549
-     - 4.924 to 5.523
-     - 1.805 to 2.034
-     - 4.862
-     - 1.796
+     - 2.854 to 3.490
+     - 0.995 to 1.274
+     - 2.925
+     - 1.059
    * - ``rclk0``
      - 18.821
-     - 2.597 to 2.764
-     - 0.944 to 1.018
-     - 2.535
-     - 0.926
+     - 1.678 to 1.890
+     - 0.621 to 0.700
+     - 1.713
+     - 0.637
    * - ``rclk1``
      - 18.821
-     - 2.427 to 2.561
-     - 0.875 to 0.937
-     - 2.376
-     - 0.861
+     - 1.592 to 1.817
+     - 0.607 to 0.676
+     - 1.643
+     - 0.612
    * - ``rclk2``
      - 18.821
-     - 2.525 to 2.730
-     - 0.899 to 0.980
-     - 2.491
-     - 0.892
+     - 1.714 to 1.918
+     - 0.636 to 0.711
+     - 1.728
+     - 0.642
    * - ``rclk3``
      - 18.821
-     - 2.685 to 2.873
-     - 0.969 to 1.044
-     - 2.662
-     - 0.962
+     - 1.696 to 1.869
+     - 0.643 to 0.697
+     - 1.714
+     - 0.638
    * - ``pclk``
      - 20.0
-     - 0.940 to 0.949
-     - 0.360 to 0.363
-     - 0.900
-     - 0.345
+     - 0.822 to 0.839
+     - 0.322 to 0.329
+     - 0.790
+     - 0.310
 
-The insertion delays come from sign-off run SO4 on the ECO layout, as the
+The insertion delays come from release run RL1 on the ECO layout, as the
 late arrival with the 5 % derate from the clock pin to the earliest and
-latest sink, and will be updated by the final run. The mean arrival is
+latest sink, on sign-off's parasitics. The mean arrival is
 taken without derate over the registers, as the port budgets use it.
 
 The lane inputs are timed at the pin against their own ``rclkN`` (1.0 ns
@@ -259,16 +260,22 @@ is the top metal, so the chip's met5 straps or ring cannot cross the block.
 They must meet the block's straps at their ends on the west and east edges,
 at the same height and width, and every strap should be fed at both ends.
 
-At sign-off's power corner (typical, 1.8 V) the block draws 155.7 mW, of
-which 97.5 mW is in the SRAMs, so each rail carries about 86.5 mA. The
-largest current in any one segment of the grid is 2.23 mA on VDD and
+At sign-off's power corner (typical, 1.8 V) the block draws 158.2 mW in
+run RL1, of which 97.5 mW is in the SRAMs, so each rail carries about
+88 mA. The
+largest current in any one segment of the grid in run SO4 (fed along the
+straps) was 2.23 mA on VDD and
 2.22 mA on VSS.
 
-The drop figure of run SO4 (0.06 %) was taken with every strap fed along
-its whole length and says nothing about feeds at the strap ends.
-**Open: the static drop with the straps fed at their ends will be given by
-the final sign-off run, and entered here.** doc/floorplan.rst estimates
-29 mV (1.8 %) along a strap fed at one end alone.
+Sign-off judges the static drop with the grid fed at both ends of every
+met5 strap, at the west and east edges, where the chip's straps join it. In
+release run RL1 the drop was 6.19 mV (0.344 %) on VDD and 6.16 mV (0.342 %)
+on VSS, worst under engine B's bank 2 in the middle of the core, against
+2.5 %. That leaves about 2.15 % of the supply to the chip's own grid up to
+the strap ends. Run SO4's 0.06 % was taken with every strap fed along its
+whole length and said nothing about the ends. doc/floorplan.rst estimates
+29 mV (1.8 %) along a strap fed at one end alone, so both ends must be
+fed.
 
 Keep-outs and routing
 ---------------------
@@ -301,9 +308,9 @@ Timing model against sign-off
 
 Each model was instantiated alone under the port lines of its view
 constraints and the design-wide derates, and its worst port slack compared
-with sign-off's flat timing of run SO4 (``make check-model``, which fails at
-a difference over 0.02 ns). The table gives the sign-off slack and, in
-brackets, the model's difference from it, in ns.
+with sign-off's flat timing of release run RL1 (``make check-model``, which
+fails at a difference over 0.02 ns). The table gives the sign-off slack and,
+in brackets, the model's difference from it, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -315,45 +322,45 @@ brackets, the model's difference from it, in ns.
      - Setup at ff
      - Hold at ff
    * - Lane 0 in
-     - 8.904 (+0.000)
-     - 0.613 (-0.002)
-     - 10.223 (-0.000)
-     - 0.732 (+0.000)
+     - 10.031 (-0.000)
+     - 0.584 (-0.000)
+     - 10.634 (-0.000)
+     - 0.730 (+0.001)
    * - Lane 1 in
-     - 8.906 (+0.003)
-     - 0.662 (-0.000)
-     - 10.288 (+0.001)
-     - 0.735 (+0.001)
+     - 9.798 (-0.005)
+     - 0.662 (+0.004)
+     - 10.582 (-0.002)
+     - 0.752 (+0.003)
    * - Lane 2 in
-     - 8.873 (+0.004)
-     - 0.656 (-0.004)
-     - 10.265 (+0.001)
-     - 0.750 (-0.001)
+     - 9.696 (-0.007)
+     - 0.570 (+0.005)
+     - 10.530 (-0.002)
+     - 0.709 (+0.002)
    * - Lane 3 in
-     - 8.649 (-0.000)
-     - 1.531 (+0.001)
-     - 10.166 (-0.001)
-     - 1.028 (-0.000)
+     - 9.849 (-0.005)
+     - 0.655 (+0.001)
+     - 10.592 (-0.000)
+     - 0.760 (+0.001)
    * - Trace in
-     - 2.586 (+0.001)
-     - 0.696 (-0.001)
-     - 5.204 (+0.000)
-     - 0.207 (-0.000)
+     - 2.670 (-0.000)
+     - 1.003 (+0.000)
+     - 5.251 (-0.000)
+     - 0.322 (-0.001)
    * - Trace out
-     - 1.760 (-0.008)
-     - 0.975 (-0.001)
-     - 4.951 (-0.002)
-     - 0.288 (+0.000)
+     - 2.931 (-0.002)
+     - 0.939 (+0.000)
+     - 5.371 (-0.002)
+     - 0.298 (-0.001)
    * - APB in
-     - 4.418 (+0.001)
-     - 0.604 (-0.002)
-     - 7.778 (-0.002)
-     - 0.152 (-0.001)
+     - 4.712 (+0.001)
+     - 0.596 (-0.001)
+     - 7.981 (+0.000)
+     - 0.151 (-0.000)
    * - APB out
-     - 7.076 (-0.004)
-     - 0.762 (+0.002)
-     - 8.688 (-0.002)
-     - 0.212 (+0.001)
+     - 8.143 (-0.003)
+     - 0.765 (+0.001)
+     - 9.009 (-0.001)
+     - 0.211 (-0.000)
 
 The SRAMs have typical views only, so every arc through them rests on the
 typical tables with a 10 % derate and is an estimate at ss and ff.
@@ -361,10 +368,14 @@ typical tables with a 10 % derate and is an estimate at ss and ff.
 Known limits and open items
 ---------------------------
 
-- ``core_clk`` insertion is 4.924 to 5.523 ns at ss in SO4, against a limit
-  of 3.5 ns, so the block is not signed off and the core clock figures above
-  will move.
-- The static drop with edge feeds is open until the final run (see Power).
+- ``core_clk`` skew is 0.636 ns at ss in RL1, against 0.6 ns (insertion
+  3.490 ns against 3.5 ns), so the block is not signed off and the core
+  clock figures above can still move.
+- In release 1.0 scan chain 10 ends on the first stage of lane 2's
+  reset-seen synchronizer, which sign-off's crossings check fails, and
+  ``scan_out[4]`` and ``scan_out[7]`` are unknown after reset outside shift.
+  Both are fixed after the release on main (commit ``ad3993c``), not yet
+  judged by a full sign-off run.
 - The models cover the functional mode only. In shift ``scan_en`` and
   ``test_mode`` have no arcs, and shift timing needs the netlist with the
   shift constraints.

@@ -112,10 +112,47 @@ column give the cause, the fix and the report lines.
      - 0
      - 7.085
      - signoff_third.rst
+   * - DR1
+     - 5832061
+     - DRC and antenna
+     - +2.254
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 7.085
+     - drc_antenna.rst
+   * - CT-E
+     - ded2c32
+     - routed, clock check
+     - +1.592
+     - 0
+     - +0.103
+     - 0
+     -
+     - 7.085
+     - clock_tree.rst
+   * - RL1
+     - 6ea635e
+     - full sign-off, clean checkout
+     - +1.581
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 7.085
+     - release.rst
 
 S1 times with synthesis's own estimate. P5 used a stand-in netlist of the
 same RTL, P6 onwards the synthesis netlist. R1 is the first route, with the
 router's layer adjustments at 0.20, 0.10 and 0.05 in the global-route stage,
 which left no overflow where the placement trial's 0.45, 0.35 and 0.1 left
 five tracks. SO1 to SO3 judged the finished database, SO4 the ECO stage's.
-runs/signoff.csv holds the figures of the last run made with ``--record``.
+DR1 ran the flow from the floorplan in a build folder of its own with the
+working tree that became commit 5832061, and judged it with ``--only
+drc,antenna,slack``. CT-E is design E of the clock tree record, routed from
+the working tree just before commit ded2c32 (which added the and2_0 padding
+to the tree stage) and judged with ``--only slack`` and the project's clock
+check. RL1 is release 1.0: ``make signoff`` from a clean clone with an empty
+build folder. runs/signoff.csv holds the figures of the last run made with
+``--record``, which is RL1.

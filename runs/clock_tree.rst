@@ -105,11 +105,18 @@ ss and +0.103 ns hold (``signoff run --only slack``).
      - 0.987 to 1.288, skew 0.301
      - 3.5 / 0.6
 
+The release run RL1 rebuilt design E from a clean checkout (commit
+``6ea635e``, with ``and2_0`` padded in the tree stage too) and read 2.854 to
+3.490 ns with a skew of 0.636 ns at ss, and 0.995 to 1.274 ns (0.279 ns) at
+ff, on sign-off's parasitics: insertion within its limit, skew 36 ps over.
+Commit ``ad3993c`` then changed only the scan chains' ends; on its rebuilt
+layout the same tree read 2.825 to 3.803 ns with a skew of 0.978 ns.
+
 What is still open
 ------------------
 
-The core clock misses its insertion limit by 20 ps and its skew limit by
-72 ps at ss after five designs. The latest registers hang from the heaviest
+The core clock misses its skew limit at ss after five designs, by 36 ps in
+release 1.0, and its insertion is 10 ps inside the limit there. The latest registers hang from the heaviest
 sector and branch nets (up to 0.3 pF routed), and the earliest subtrees near
 the arms cannot be slowed further by driver size once their driver is at
 ``buf_4``. Small changes to the grouping move the outliers from one part of

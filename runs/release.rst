@@ -1,0 +1,247 @@
+Release run RL1
+===============
+
+Run RL1 is release 1.0: commit ``6ea635e``, cloned afresh with an empty
+build folder (a link to a new folder under /var/cache), built and judged
+with ``make signoff SIGNOFF_FLAGS=--record``. The flow took 8 minutes from
+synthesis to the ECO stage on 8 threads, and the sign-off command about an hour
+on 10 cores (DRC alone 56). A first attempt with ``--release --record``
+stopped at once: the command compares a release with the record and refuses
+to write the record in the same run. ``--release`` was therefore not run.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   FAIL  crossings    10 of 11 items passed, 746 s
+           fail reset/u_rst_core.stage[1]: u_rst_core.stage[1] to
+           u_lane2.u_core_seen.stage[0]: stage 1 of 2 (u_lane2.u_core_seen.stage[0])
+           must feed one flip-flop of its own clock and nothing else, and feeds
+           scan_out[10], u_lane2.u_core_seen.stage[1]
+   PASS  slack        45 of 45 items passed, 1202 s
+   PASS  clocks       40 of 40 items passed, 1708 s
+   PASS  drc          3 of 3 items passed, 3369 s
+   PASS  lvs          11 of 11 items passed, 1966 s
+   PASS  mutants      2 of 2 items passed, 1653 s
+   SIGNOFF FAIL xcor (not signed off): 28 passed; failed: crossings;
+     not applicable: frozen, rebuilt, levels, faults, record
+
+Scan chain 10 ended on the first stage of lane 2's reset-seen synchronizer.
+Its D comes from the core's reset synchronizer through an OR with
+``test_mode``, and the scan stitching looked for another clock's register
+only through buffers, so it took the register for an ordinary one. Commit
+``ad3993c`` after the release searches the logic cone of D as well, and
+gates each ``scan_out`` with ``scan_en``. On its rebuilt layout ``signoff
+run --only crossings`` passed (11 of 11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RL1
+     - SO4
+   * - Cells after synthesis (sign-off's count)
+     - 39,013
+     - 36,443
+   * - Cells placed (sign-off's count)
+     - 52,606
+     - 50,284
+   * - Utilization (cells, taps and macros over the core)
+     - 50.0 %
+     - 49.4 %
+   * - Setup slack, func, ss / tt / ff (ns)
+     - +1.581 / +3.335 / +4.085
+     - +1.760 / +3.960 / +4.934
+   * - Hold slack, func, ss / tt / ff (ns)
+     - +0.434 / +0.223 / +0.137
+     - +0.428 / +0.162 / +0.089
+   * - Setup / hold slack, shift, ss (ns)
+     - +1.942 / +0.434
+     - +2.272 / +0.450
+   * - Mean core_clk arrival at ss (ns)
+     - 2.925
+     - 4.862
+   * - Clock sink slew, worst (ps)
+     - 128.8
+     - 130.7
+   * - Power at tt (mW), of it clock and SRAMs
+     - 158.2, 23.7 and 97.5
+     - 155.7, 21.5 and 97.5
+   * - Static IR drop, VDD / VSS
+     - 0.344 % / 0.342 %, fed at the strap ends
+     - 0.057 %, fed along every strap
+   * - Wire length (m)
+     - 4.39
+     - 4.21
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+   * - Mutants caught, control mutants
+     - 96.7 % (29 of 30), 100 %
+     - 93.3 %, 100 %
+   * - Line and branch coverage
+     - 98.8 %, 98.4 %
+     - 99.1 %, 98.6 %
+   * - Bench: line rate, EOF to record, deskew spread, context loop
+     - 100 %, 9 cycles, 0 cycles, 4 cycles
+     - 100 %, 9 cycles, 0 cycles, not measured
+
+runs/signoff.csv holds this run's figures (``--record``).
+
+Project checks
+--------------
+
+The project's own checks ran on the same layout with this run's SPEF files
+(``make signoff`` runs them after the sign-off command).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan and scan targets (check-floorplan)
+     - 18 of 18 pass, utilization 48.33 % at the floorplan
+   * - Scan shift, 13 chains, final netlist (scan-shift)
+     - 13 of 13 pass
+   * - Four-state reset, synthesized and final netlists (reset-xcheck)
+     - **FAIL**: ``scan_out[4]`` and ``scan_out[7]`` unknown in 689 of 700
+       samples on the final netlist; the synthesized netlist passes
+   * - Clock insertion and skew, ss and ff (check-clocks)
+     - **FAIL**: core_clk skew 0.636 ns at ss; every other tree and corner
+       passes (table below)
+   * - Gray buses, ss and ff (check-gray)
+     - PASS, all twelve buses at both corners (table below)
+   * - Lane deskew with delayed pointer buses (deskew)
+     - 17 of 17 pass
+   * - Views and timing models (check-views, check-model)
+     - PASS: 401 pins, die and met5 straps of the LEF agree with the DEF and GDS; every port group of the ss and ff models within 7 ps of sign-off
+   * - Bench figures against the limits (figures)
+     - 3 of 3 pass (line rate 100 %, EOF to record 9 cycles, deskew spread 0 cycles)
+
+Clock trees on this run's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - ss insertion (ns)
+     - ss skew (ns)
+     - ff insertion (ns)
+     - ff skew (ns)
+   * - core_clk
+     - 2.854 to 3.490
+     - 0.636 (limit 0.6)
+     - 0.995 to 1.274
+     - 0.279
+   * - rclk0
+     - 1.678 to 1.890
+     - 0.213
+     - 0.621 to 0.700
+     - 0.078
+   * - rclk1
+     - 1.592 to 1.817
+     - 0.225
+     - 0.607 to 0.676
+     - 0.070
+   * - rclk2
+     - 1.714 to 1.918
+     - 0.203
+     - 0.636 to 0.711
+     - 0.074
+   * - rclk3
+     - 1.696 to 1.869
+     - 0.174
+     - 0.643 to 0.697
+     - 0.054
+   * - pclk
+     - 0.822 to 0.839
+     - 0.016
+     - 0.322 to 0.329
+     - 0.007
+
+Gray buses on this run's parasitics: the worst single bit's delay and the
+spread across the bits, in ns (limits 8.0 and 1.5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - ss delay
+     - ss spread
+     - ff delay
+     - ff spread
+   * - lane 0 write pointer
+     - 0.877
+     - 0.113
+     - 0.274
+     - 0.045
+   * - lane 0 read pointer
+     - 0.962
+     - 0.084
+     - 0.304
+     - 0.026
+   * - lane 0 time copy
+     - 1.052
+     - 0.334
+     - 0.326
+     - 0.114
+   * - lane 1 write pointer
+     - 0.843
+     - 0.125
+     - 0.261
+     - 0.049
+   * - lane 1 read pointer
+     - 0.888
+     - 0.071
+     - 0.274
+     - 0.021
+   * - lane 1 time copy
+     - 0.901
+     - 0.226
+     - 0.276
+     - 0.090
+   * - lane 2 write pointer
+     - 0.858
+     - 0.058
+     - 0.268
+     - 0.018
+   * - lane 2 read pointer
+     - 1.020
+     - 0.128
+     - 0.314
+     - 0.036
+   * - lane 2 time copy
+     - 0.885
+     - 0.115
+     - 0.271
+     - 0.037
+   * - lane 3 write pointer
+     - 0.942
+     - 0.061
+     - 0.298
+     - 0.017
+   * - lane 3 read pointer
+     - 0.968
+     - 0.040
+     - 0.297
+     - 0.013
+   * - lane 3 time copy
+     - 1.015
+     - 0.126
+     - 0.326
+     - 0.050
+
+Deskew (``make deskew``, lane_deskew_tb with every Gray-bus bit delayed on
+its own, rclk at 18.821 ns and +-100 ppm, full offset of 18 cycles): spread
+1 cycle at 0, +100 and -100 ppm, no word dropped, largest bit delay 8.000 ns,
+largest spread 1.497 ns. The top bench's deskew run gave a spread of 0
+cycles.
+
+Not run
+-------
+
+- ``signoff run --release``: the command refuses it together with
+  ``--record``, and a second full run did not fit in the session.
+- The typical corner of the clock and Gray-bus checks.
+- A full sign-off of commit ``ad3993c``, which fixes the scan chain ends.
