@@ -125,7 +125,7 @@ switch $session {
 
     # RESOLVED PORT DELAYS
     # A port budget counts from the mean clock arrival at the registers, which
-    # the source constraints find through a reference pin and a helper outside
+    # the source constraints find through a reference pin and a procedure outside
     # the views. Here each budget becomes a plain delay against the clock at
     # its port, once for each corner's arrival: the arrival is added to an
     # input delay and taken from an output delay.
