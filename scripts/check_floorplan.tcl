@@ -632,7 +632,7 @@ proc sync_first_stage {instance} {
 }
 
 # The next link of a chain: the SCD pin or the scan_out port reached from a
-# net, through repeaters.
+# net, through repeaters and the AND with scan_en that gates each scan_out.
 proc next_links {net} {
   global nets
   set found {}
@@ -653,7 +653,7 @@ proc next_links {net} {
         }
       } elseif {$pin eq "SCD"} {
         lappend found [list $instance SCD]
-      } elseif {$pin eq "A" && [is_repeater $instance]} {
+      } elseif {$pin eq "A" && ([is_repeater $instance] || [string match scan_out_gate_* $instance])} {
         lappend pending {*}[output_nets $instance]
       }
     }
