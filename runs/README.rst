@@ -142,6 +142,16 @@ column give the cause, the fix and the report lines.
      - 0
      - 7.085
      - release.rst
+   * - RL2
+     - 6bcc85f
+     - full sign-off, clean checkout
+     - +1.532
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 7.085
+     - release.rst
 
 S1 times with synthesis's own estimate. P5 used a stand-in netlist of the
 same RTL, P6 onwards the synthesis netlist. R1 is the first route, with the
@@ -154,5 +164,6 @@ drc,antenna,slack``. CT-E is design E of the clock tree record, routed from
 the working tree just before commit ded2c32 (which added the and2_0 padding
 to the tree stage) and judged with ``--only slack`` and the project's clock
 check. RL1 is release 1.0: ``make signoff`` from a clean clone with an empty
-build folder. runs/signoff.csv holds the figures of the last run made with
-``--record``, which is RL1.
+build folder. RL2 is the same on commit 6bcc85f, which carries the fix of
+the scan chain ends. runs/signoff.csv holds the figures of the last run made
+with ``--record``, which is RL2.

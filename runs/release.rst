@@ -245,3 +245,58 @@ Not run
   ``--record``, and a second full run did not fit in the session.
 - The typical corner of the clock and Gray-bus checks.
 - A full sign-off of commit ``ad3993c``, which fixes the scan chain ends.
+
+Run RL2 after the release
+-------------------------
+
+Commit ``6bcc85f`` on main carries the scan-chain fix of ``ad3993c`` on top
+of release 1.0. A clean clone of it ran ``make signoff
+SIGNOFF_FLAGS=--record`` as RL1 did.
+
+.. code-block:: text
+
+   PASS  crossings    11 of 11 items passed, 934 s
+   PASS  slack        45 of 45 items passed, 1427 s
+   PASS  clocks       40 of 40 items passed, 1935 s
+   PASS  drc          3 of 3 items passed, 3728 s
+   SIGNOFF PASS xcor: 29 passed; not applicable: frozen, rebuilt, levels,
+     faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RL2
+     - RL1
+   * - Setup slack, func, ss / ff (ns)
+     - +1.532 / +4.093
+     - +1.581 / +4.085
+   * - Hold slack, func, ss / ff (ns)
+     - +0.376 / +0.086
+     - +0.434 / +0.137
+   * - Utilization
+     - 50.0 %
+     - 50.0 %
+   * - Power at tt (mW)
+     - 157.3
+     - 158.2
+   * - Static IR drop, VDD / VSS
+     - 0.343 % / 0.341 %
+     - 0.344 % / 0.342 %
+   * - core_clk at ss, insertion and skew (project check)
+     - 2.825 to 3.803 ns, 0.978 ns (fails)
+     - 2.854 to 3.490 ns, 0.636 ns
+   * - Four-state reset check
+     - passes, 2 of 2
+     - fails on scan_out[4] and [7]
+   * - Mutants, coverage, bench figures
+     - as RL1
+     - 96.7 %, 98.8 / 98.4 %, 100 % / 9 / 0 / 4
+
+The sign-off command passes every check on RL2, but the project's clock
+check fails harder than in RL1: the change of the chain ends moved the
+placement a little, and the core tree's outliers with it. Scan shift passed
+13 of 13 chains and the reset check 2 of 2. The floorplan check failed its
+scan-chain item, since it did not follow a chain through the new gate at
+scan_out; commit ``ffea56f`` teaches it to, and it then passes 18 of 18 on
+RL2's placement. runs/signoff.csv now holds RL2's figures.
