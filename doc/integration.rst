@@ -374,8 +374,10 @@ Known limits and open items
 - In release 1.0 scan chain 10 ends on the first stage of lane 2's
   reset-seen synchronizer, which sign-off's crossings check fails, and
   ``scan_out[4]`` and ``scan_out[7]`` are unknown after reset outside shift.
-  Both are fixed after the release on main (commit ``ad3993c``), not yet
-  judged by a full sign-off run.
+  Both are fixed after the release on main (commit ``ad3993c``); run RL2
+  of that layout gave SIGNOFF PASS, but its core clock reads 2.825 to
+  3.803 ns with a skew of 0.978 ns at ss, so the clock figures above are
+  those of release 1.0.
 - The models cover the functional mode only. In shift ``scan_en`` and
   ``test_mode`` have no arcs, and shift timing needs the netlist with the
   shift constraints.
