@@ -296,7 +296,9 @@ SIGNOFF_FLAGS=--record`` as RL1 did.
 The sign-off command passes every check on RL2, but the project's clock
 check fails harder than in RL1: the change of the chain ends moved the
 placement a little, and the core tree's outliers with it. Scan shift passed
-13 of 13 chains and the reset check 2 of 2. The floorplan check failed its
+13 of 13 chains, the reset check 2 of 2, the Gray-bus check at both
+corners, the deskew bench 17 of 17, the view and model checks, and the bench
+figures 3 of 3. The floorplan check failed its
 scan-chain item, since it did not follow a chain through the new gate at
 scan_out; commit ``ffea56f`` teaches it to, and it then passes 18 of 18 on
 RL2's placement. runs/signoff.csv now holds RL2's figures.
