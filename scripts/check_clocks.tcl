@@ -30,14 +30,21 @@ proc late_arrival {pin} {
   return [lindex $times 0]
 }
 
+# The register search already returns the SRAM clock pins, so the macro
+# loop adds a pin only when it has not been taken for its clock.
 set sinks [dict create]
+set taken [dict create]
 foreach clock_name [dict keys $limits] {
   set clock [get_clocks $clock_name]
   if {[llength $clock] == 0} {
     fail "no clock $clock_name in the SDC"
   }
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    dict lappend sinks $clock_name $pin
+    set pin_name [get_full_name $pin]
+    if {![dict exists $taken $clock_name $pin_name]} {
+      dict set taken $clock_name $pin_name 1
+      dict lappend sinks $clock_name $pin
+    }
   }
 }
 foreach inst [get_cells -filter "ref_name =~ sky130_sram*"] {
@@ -46,7 +53,12 @@ foreach inst [get_cells -filter "ref_name =~ sky130_sram*"] {
     if {[llength $clocks] != 1} {
       fail "[get_full_name $pin] is clocked by [llength $clocks] clocks"
     }
-    dict lappend sinks [get_name $clocks] $pin
+    set clock_name [get_name $clocks]
+    set pin_name [get_full_name $pin]
+    if {![dict exists $taken $clock_name $pin_name]} {
+      dict set taken $clock_name $pin_name 1
+      dict lappend sinks $clock_name $pin
+    }
   }
 }
 

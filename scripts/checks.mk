@@ -43,3 +43,17 @@ reset-xcheck: $(RESET_XCHECK_NETLISTS)
 # Lane deskew with every Gray-bus bit delayed on its own
 deskew:
 	WORK_DIR=$(CHECKS_BUILD)/deskew scripts/deskew.sh
+
+# npc.2 pairs of the cell GDS against NPC_PAIRS, in any order
+.PHONY: check-npc-pairs
+check-npc-pairs:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/npc_pairs.py $(CELL_GDS) >$(CHECKS_BUILD)/npc_pairs.out
+	@LC_ALL=C sort -u $(CHECKS_BUILD)/npc_pairs.out >$(CHECKS_BUILD)/npc_pairs.found
+	@printf '%s\n' $(NPC_PAIRS) | LC_ALL=C sort -u >$(CHECKS_BUILD)/npc_pairs.listed
+	@missing=$$(LC_ALL=C comm -23 $(CHECKS_BUILD)/npc_pairs.found $(CHECKS_BUILD)/npc_pairs.listed); \
+	extra=$$(LC_ALL=C comm -13 $(CHECKS_BUILD)/npc_pairs.found $(CHECKS_BUILD)/npc_pairs.listed); \
+	echo "npc.2 pairs: $$(wc -l <$(CHECKS_BUILD)/npc_pairs.found) found, $(words $(NPC_PAIRS)) listed"; \
+	[ -z "$$missing" ] || echo "missing from NPC_PAIRS:" $$missing; \
+	[ -z "$$extra" ] || echo "not found in the GDS:" $$extra; \
+	[ -z "$$missing$$extra" ]
