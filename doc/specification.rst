@@ -906,12 +906,12 @@ under 0.3 pF, and every register sees the same number of stages:
    * - Stage
      - Drives
      - Budget (ns)
-   * - Port and feed repeater
-     - About 1 mm from the pin to four arm repeaters
+   * - Port and feed repeater (two chains)
+     - About 1 mm from the pin to three arm repeaters each
+     - 0.5
+   * - Arm repeater (six)
+     - A third of the way out, one or two sector drivers
      - 0.55
-   * - Arm repeater
-     - A third of the way out, two or three sector drivers
-     - 0.65
    * - Sector driver (twelve)
      - Regions and clock gates of its part of the core
      - 0.6
@@ -926,15 +926,42 @@ under 0.3 pF, and every register sees the same number of stages:
      - 0.35
    * - Total
      -
-     - 3.25
+     - 3.1
 
 A clock gate takes the strongest ``sdlclkp`` and drives its leaves through
 buffers beside it, because a gate driving 0.27 pF took 1.4 ns. The gate and
 its drivers take the place of a region driver and a branch buffer, so gates
-hang from the sector drivers beside the regions. Skew is evened out by stepping the
-drivers of early subtrees down in size, never by extra buffers. Clock nets
-above the leaves are routed with double spacing, which lowers their coupling
-capacitance.
+hang from the sector drivers beside the regions. Clock nets above the leaves
+are routed with double spacing, which lowers their coupling capacitance.
+
+The tree is balanced in two steps, and neither adds a stage:
+
+- At the tree stage, the loads of each leaf, branch and SRAM branch are split
+  by location until no net carries more than 0.25 pF estimated, and each
+  driver stands at the centroid of its loads. The SRAM taps pair up only
+  within the branch span. The subtree with the latest leaf is then moved,
+  one at a time, to whichever of the three nearest other drivers of its
+  parent's level (or, for a region or gate, of the arms) makes the latest
+  leaf earliest, while a move gains more than 5 ps. Subtrees earlier than
+  the 90th percentile of their level then step their driver down in size:
+  regions as far as ``buf_4``,
+  gate drivers and branches on through ``clkbuf_4``, ``buf_2``, ``clkbuf_2``
+  and the delay cells ``clkdlybuf4s18_2``, ``clkdlybuf4s25_2`` and
+  ``clkdlybuf4s50_2``, each of which takes the place of the buffer. A step
+  that takes a subtree past the target is taken back once and not tried
+  again.
+- In the ECO stage, the routed trees are extracted as sign-off extracts them
+  and balanced against those parasitics. Drivers above the latest leaves that
+  the tree stage slowed step back up while the latest leaf gets earlier.
+  Branch and gate drivers then step slower, one at a time from the earliest,
+  until their latest leaf is within 0.1 ns of the latest leaf less a 0.03 ns
+  guard; a step past that point, or one that takes a sink's slew over 0.2 ns
+  at ss, is taken back. The touched nets are routed again and extracted, for
+  up to three rounds, until a round narrows the core skew by less than 5 ps.
+  Hold and setup are repaired afterwards on the same extraction.
+
+Leaves keep their ``buf_16``: a smaller leaf loads its branch less, so its
+siblings come out earlier and the skew grows.
 
 Each lane clock drives a tree of the same kind, two sectors and no arms, in
 its lane region. ``pclk`` drives a small tree at the north edge. The

@@ -18,7 +18,9 @@ export CLOCK_SINK_SLEW = 0.20
 # Own trees of core_clk and the lane clocks: registers under a leaf buffer,
 # leaves under a branch buffer, SRAM taps under a branch buffer of their own,
 # branches under a region driver, regions and gates under a sector driver.
-# The core has twelve sectors under four arm repeaters, a lane two sectors.
+# The core has twelve sectors under six arm repeaters and two feed chains, a
+# lane two sectors. Leaves, branches and SRAM branches are split further
+# until no net carries more than CLOCK_NET_LOAD estimated.
 export CLOCK_TREE_CELL = sky130_fd_sc_hd__buf_16
 export CLOCK_LEAF_SIZE = 24
 export CLOCK_LEAF_SPAN = 160
@@ -29,13 +31,34 @@ export CLOCK_SRAM_BRANCH_FANOUT = 2
 export CLOCK_REGION_FANOUT = 6
 export CORE_SECTORS = 12
 export LANE_SECTORS = 2
-export CLOCK_FEED_SPACING = 1200
+export CLOCK_FEED_SPACING = 1400
+export CLOCK_FEEDS = 2
+export CLOCK_ARMS = 6
+# Arms a third of the way out: at two thirds and all the way to their
+# sectors' centroid the latest core leaf came 0.2 and 0.5 ns later.
+export CLOCK_ARM_REACH = 0.33
+export CLOCK_REPARENT_ROUNDS = 8
+export CLOCK_REPARENT_CHOICES = 3
 export CLOCK_BALANCE_WINDOW = 0.12
 export CLOCK_BALANCE_ROUNDS = 8
-export CLOCK_BALANCE_PERCENTILE = 75
+export CLOCK_BALANCE_PERCENTILE = 90
+export CLOCK_NET_LOAD = 0.25
 export CLOCK_DRIVER_SIZES = sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8 \
   sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_4
+export CLOCK_BRANCH_SIZES = $(CLOCK_DRIVER_SIZES) sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__buf_2 \
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 \
+  sky130_fd_sc_hd__clkdlybuf4s50_2
 export ECO_HOLD_TARGET ?= 0
+
+# Clock balance in the ECO stage: branch and gate drivers step through
+# CLOCK_BRANCH_SIZES towards the latest leaf less the guard, with the sinks'
+# slew at ss held to the tree stage's limit.
+export ECO_CLOCK_ROUNDS = 3
+export ECO_CLOCK_PASSES = 8
+export ECO_CLOCK_TAIL = 0.05
+export ECO_CLOCK_GUARD = 0.03
+export ECO_BRANCH_MARGIN = 0.10
+export ECO_CLOCK_SINK_SLEW = $(CLOCK_SINK_SLEW)
 
 # ROUTING
 # Adjustments of 0.45, 0.35 and 0.1 left 251 tracks of overflow along the
@@ -47,7 +70,7 @@ export ROUTE_ADJUST_MET1 = 0.20
 export ROUTE_ADJUST_MET2 = 0.10
 export ROUTE_ADJUST_UPPER = 0.0
 export ALLOW_OVERFLOW ?= 0
-export CLOCK_NDR_SPACING = met1 0.28 met2 0.28 met3 0.6 met4 0.6
+export CLOCK_NDR_SPACING = met1 0.14 met2 0.14 met3 0.6 met4 0.6
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN = 30
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
@@ -77,7 +100,8 @@ BACKEND_SCRIPTS = $(FLOW_SCRIPTS) flow/backend.mk
 cts_INPUTS = $(BACKEND_SCRIPTS) flow/cts.tcl $(FLOW_BUILD)/place.odb $(SDC_FILE)
 route_INPUTS = $(BACKEND_SCRIPTS) flow/route.tcl $(FLOW_BUILD)/cts.odb $(SDC_FILE)
 finish_INPUTS = $(BACKEND_SCRIPTS) flow/finish.tcl $(FLOW_BUILD)/route.odb
-eco_INPUTS = $(BACKEND_SCRIPTS) flow/eco.tcl $(FLOW_BUILD)/final.odb $(SDC_FILE)
+eco_INPUTS = $(BACKEND_SCRIPTS) flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl \
+  $(FLOW_BUILD)/final.odb $(SDC_FILE)
 views_INPUTS = $(BACKEND_SCRIPTS) flow/views.tcl $(FLOW_BUILD)/eco.odb $(SDC_FILE) $(SHIFT_SDC)
 
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb

@@ -23,7 +23,7 @@ proc is_clock_gate {inst} {
 }
 
 proc is_tree_cell {inst} {
-  regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_} [[$inst getMaster] getName]
+  regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|dlybuf4s[0-9]+)_} [[$inst getMaster] getName]
 }
 
 proc output_net {inst} {
@@ -94,23 +94,35 @@ set core_net [[$block findBTerm core_clk] getNet]
 set core_sinks [load_pins $core_net]
 
 # Groups of at most size items, each within a bounding box of at most span
-# (width plus height), by recursive bisection across the longer side. An item
-# is {payload x y}.
-proc bisect {items size {span 1e9}} {
+# (width plus height) and an estimated load of at most load pF, by recursive
+# bisection across the longer side. An item is {payload x y capacitance}.
+# The wire is taken as the half perimeter, longer by 5 % for each pin past
+# three, at the calibrated clock wire capacitance.
+proc net_load {items width height} {
+  set load 0.0
+  foreach item $items {
+    set load [expr {$load + [lindex $item 3]}]
+  }
+  set pins [llength $items]
+  expr {$load + $::env(CLOCK_WIRE_CAP) * ($width + $height) * (1.0 + 0.05 * max(0, $pins - 3))}
+}
+
+proc bisect {items size {span 1e9} {load 1e9}} {
   set count [llength $items]
   set xs [lmap item $items { lindex $item 1 }]
   set ys [lmap item $items { lindex $item 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$count <= 1 || ($count <= $size && $width + $height <= $span)} {
+  if {$count <= 1 || ($count <= $size && $width + $height <= $span &&
+                      [net_load $items $width $height] <= $load)} {
     return [list $items]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $items]
   set groups [expr {max(2, int(ceil($count / double($size))))}]
   set split [expr {max(1, int(round($count * ($groups / 2) / double($groups))))}]
-  concat [bisect [lrange $sorted 0 [expr {$split - 1}]] $size $span] \
-    [bisect [lrange $sorted $split end] $size $span]
+  concat [bisect [lrange $sorted 0 [expr {$split - 1}]] $size $span $load] \
+    [bisect [lrange $sorted $split end] $size $span $load]
 }
 
 proc centroid {items} {
@@ -123,8 +135,21 @@ proc centroid {items} {
   list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]
 }
 
+proc pin_cap {iterm} {
+  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+  if {![dict exists $::pin_caps $key]} {
+    set cap [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+    if {![string is double -strict $cap]} {
+      error "cts: no capacitance for $key"
+    }
+    dict set ::pin_caps $key $cap
+  }
+  dict get $::pin_caps $key
+}
+set pin_caps [dict create]
+
 proc sink_item {iterm} {
-  concat [list $iterm] [iterm_center $iterm]
+  concat [list $iterm] [iterm_center $iterm] [pin_cap $iterm]
 }
 
 # One buffer for each group, at the group's centroid; returns the buffers'
@@ -135,7 +160,7 @@ proc buffer_groups {groups master prefix} {
     lassign [centroid $group] x y
     set buffer [add_buffer $master $x $y $prefix [lmap item $group { lindex $item 0 }]]
     [output_net $buffer] setSigType CLOCK
-    lappend inputs [list [$buffer findITerm A] $x $y]
+    lappend inputs [sink_item [$buffer findITerm A]]
   }
   return $inputs
 }
@@ -153,11 +178,12 @@ set tree_cell $::env(CLOCK_TREE_CELL)
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set leaf_size $::env(CLOCK_LEAF_SIZE)
 set leaf_span $::env(CLOCK_LEAF_SPAN)
+set net_limit $::env(CLOCK_NET_LOAD)
 
-# Returns the items of the level below the sectors, each {pin x y}, and of
+# Returns the items of the level below the sectors, each {pin x y capacitance}, and of
 # the level below the regions.
 proc build_tree {clock prefix sectors} {
-  global tree_cell gate_cell leaf_size leaf_span dbu block
+  global tree_cell gate_cell leaf_size leaf_span dbu block net_limit
   set net [[$block findBTerm $clock] getNet]
   set free_sinks {}
   set sram_sinks {}
@@ -184,7 +210,7 @@ proc build_tree {clock prefix sectors} {
   foreach gate $gates {
     set gated [output_net $gate]
     set items [lmap iterm [load_pins $gated] { sink_item $iterm }]
-    set leaves [buffer_groups [bisect $items $leaf_size $leaf_span] $tree_cell ${prefix}leaf]
+    set leaves [buffer_groups [bisect $items $leaf_size $leaf_span $net_limit] $tree_cell ${prefix}leaf]
     lassign [centroid $leaves] x y
     foreach group [bisect $leaves $::env(CLOCK_GATE_FANOUT)] {
       set driver [add_buffer $tree_cell $x $y ${prefix}gate_driver [lmap item $group { lindex $item 0 }]]
@@ -198,9 +224,9 @@ proc build_tree {clock prefix sectors} {
   }
 
   # Leaves of the free registers under branch buffers.
-  set leaves [buffer_groups [bisect $free_sinks $leaf_size $leaf_span] $tree_cell ${prefix}leaf]
+  set leaves [buffer_groups [bisect $free_sinks $leaf_size $leaf_span $net_limit] $tree_cell ${prefix}leaf]
   lappend middle_level {*}[buffer_groups [bisect $leaves $::env(CLOCK_BRANCH_FANOUT) \
-    $::env(CLOCK_BRANCH_SPAN)] $tree_cell ${prefix}branch]
+    $::env(CLOCK_BRANCH_SPAN) $net_limit] $tree_cell ${prefix}branch]
 
   # SRAM taps just outside the macro edge that holds each clock pin, under
   # branch buffers of their own.
@@ -218,18 +244,21 @@ proc build_tree {clock prefix sectors} {
     }
     set tap [add_buffer $tree_cell $x $y ${prefix}sram [list $iterm]]
     [output_net $tap] setSigType CLOCK
-    lappend sram_taps [list [$tap findITerm A] $x $y]
+    lappend sram_taps [sink_item [$tap findITerm A]]
   }
   if {[llength $sram_taps] > 0} {
-    lappend middle_level {*}[buffer_groups [bisect $sram_taps $::env(CLOCK_SRAM_BRANCH_FANOUT)] \
+    lappend middle_level {*}[buffer_groups [bisect $sram_taps $::env(CLOCK_SRAM_BRANCH_FANOUT) \
+      $::env(CLOCK_BRANCH_SPAN) $net_limit] \
       $tree_cell ${prefix}branch]
   }
 
   # Regions, with the gates beside them, and the sector drivers, each a
   # bisection of the level below. With more than four sectors the feed
-  # drives them through four arm repeaters a third of the way out from their
-  # centroid, since one buffer driving all four arms of the core at once took
-  # over a nanosecond.
+  # drives them through CLOCK_ARMS arm repeaters a third of the way out from
+  # their centroid, since one buffer driving all the sectors of the core at
+  # once took over a nanosecond. Six arms under two feed chains took the
+  # latest core leaf from 3.66 to 3.48 ns at this stage, against four arms
+  # under one.
   set regions [buffer_groups [bisect $middle_level $::env(CLOCK_REGION_FANOUT)] $tree_cell ${prefix}region]
   set upper_level [concat $regions $gate_level]
   set size [expr {int(ceil([llength $upper_level] / double($sectors)))}]
@@ -237,52 +266,58 @@ proc build_tree {clock prefix sectors} {
   lassign [centroid $top] center_x center_y
   if {[llength $top] > 4} {
     set arms {}
-    foreach group [bisect $top [expr {int(ceil([llength $top] / 4.0))}]] {
+    foreach group [bisect $top [expr {int(ceil([llength $top] / double($::env(CLOCK_ARMS))))}]] {
       lassign [centroid $group] x y
-      set x [expr {$center_x + ($x - $center_x) / 3.0}]
-      set y [expr {$center_y + ($y - $center_y) / 3.0}]
-      lappend arms [lmap item $group { list [lindex $item 0] $x $y }]
+      set x [expr {$center_x + ($x - $center_x) * $::env(CLOCK_ARM_REACH)}]
+      set y [expr {$center_y + ($y - $center_y) * $::env(CLOCK_ARM_REACH)}]
+      lappend arms [lmap item $group { list [lindex $item 0] $x $y [lindex $item 3] }]
     }
     set top [buffer_groups $arms $tree_cell ${prefix}arm]
   }
+
   puts [format "%s tree: %d gates, %d free registers, %d SRAM pins, %d middle, %d regions, %d below the feed" \
     $clock [llength $gates] [llength $free_sinks] [llength $sram_sinks] \
     [llength $middle_level] [llength $regions] [llength $top]]
 
-  # Feed repeaters from the pin towards the centroid, straight in from the
-  # pin's edge first, at most CLOCK_FEED_SPACING apart. The last one drives
-  # the level below.
+  # Feed repeaters from the pin towards the centroid of their loads, straight
+  # in from the pin's edge first, at most CLOCK_FEED_SPACING apart. The last
+  # one drives the level below. With CLOCK_FEEDS of two, the pin drives two
+  # such chains, each to half of the level below.
   set pin_box [lindex [[lindex [[$block findBTerm $clock] getBPins] 0] getBoxes] 0]
   set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
   set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
   set core [$block getCoreArea]
   set vertical [expr {$pin_y > [um [$core yMax]] || $pin_y < [um [$core yMin]]}]
-  set inward [expr {$vertical ? ($center_y > $pin_y ? 1 : -1) : ($center_x > $pin_x ? 1 : -1)}]
-  set start_x [expr {$vertical ? $pin_x : $pin_x + 20.0 * $inward}]
-  set start_y [expr {$vertical ? $pin_y + 20.0 * $inward : $pin_y}]
-  set first [expr {$vertical ? abs($center_y - $start_y) : abs($center_x - $start_x)}]
-  set second [expr {$vertical ? abs($center_x - $start_x) : abs($center_y - $start_y)}]
-  set feed_length [expr {$first + $second}]
-  set repeaters [expr {max(1, int(ceil($feed_length / $::env(CLOCK_FEED_SPACING))))}]
-  set loads [lmap item $top { lindex $item 0 }]
-  for {set step $repeaters} {$step >= 1} {incr step -1} {
-    set along [expr {$feed_length * ($step - 1) / double($repeaters)}]
-    if {$along <= $first} {
-      set x [expr {$vertical ? $start_x : $start_x + $inward * $along}]
-      set y [expr {$vertical ? $start_y + $inward * $along : $start_y}]
-    } elseif {$vertical} {
-      set x [expr {$start_x + ($center_x > $start_x ? 1 : -1) * ($along - $first)}]
-      set y $center_y
-    } else {
-      set x $center_x
-      set y [expr {$start_y + ($center_y > $start_y ? 1 : -1) * ($along - $first)}]
+  set feeds [expr {[llength $top] > 1 ? $::env(CLOCK_FEEDS) : 1}]
+  foreach group [bisect $top [expr {int(ceil([llength $top] / double($feeds)))}]] {
+    lassign [centroid $group] center_x center_y
+    set inward [expr {$vertical ? ($center_y > $pin_y ? 1 : -1) : ($center_x > $pin_x ? 1 : -1)}]
+    set start_x [expr {$vertical ? $pin_x : $pin_x + 20.0 * $inward}]
+    set start_y [expr {$vertical ? $pin_y + 20.0 * $inward : $pin_y}]
+    set first [expr {$vertical ? abs($center_y - $start_y) : abs($center_x - $start_x)}]
+    set second [expr {$vertical ? abs($center_x - $start_x) : abs($center_y - $start_y)}]
+    set feed_length [expr {$first + $second}]
+    set repeaters [expr {max(1, int(ceil($feed_length / $::env(CLOCK_FEED_SPACING))))}]
+    set loads [lmap item $group { lindex $item 0 }]
+    for {set step $repeaters} {$step >= 1} {incr step -1} {
+      set along [expr {$feed_length * ($step - 1) / double($repeaters)}]
+      if {$along <= $first} {
+        set x [expr {$vertical ? $start_x : $start_x + $inward * $along}]
+        set y [expr {$vertical ? $start_y + $inward * $along : $start_y}]
+      } elseif {$vertical} {
+        set x [expr {$start_x + ($center_x > $start_x ? 1 : -1) * ($along - $first)}]
+        set y $center_y
+      } else {
+        set x $center_x
+        set y [expr {$start_y + ($center_y > $start_y ? 1 : -1) * ($along - $first)}]
+      }
+      set repeater [add_buffer $tree_cell $x $y ${prefix}feed $loads]
+      [output_net $repeater] setSigType CLOCK
+      set loads [list [$repeater findITerm A]]
     }
-    set repeater [add_buffer $tree_cell $x $y ${prefix}feed $loads]
-    [output_net $repeater] setSigType CLOCK
-    set loads [list [$repeater findITerm A]]
   }
   $net setSigType CLOCK
-  puts "$clock feed: $repeaters repeaters over [format %.0f $feed_length] um"
+  puts "$clock feed: $feeds chains, the last $repeaters repeaters over [format %.0f $feed_length] um"
   list $upper_level $middle_level
 }
 
@@ -296,14 +331,108 @@ dict for {clock setting} $own_trees {
   dict set tree_levels $clock [build_tree $clock $prefix $sectors]
 }
 
+# LATE SUBTREES MOVED TO ANOTHER DRIVER
+# The levels are formed by count, so a sector or a region can span a
+# millimetre where the loads are sparse, and its subtrees come out last (a
+# context engine's gates at 4.0 ns on one placement, 0.3 ns after the next
+# subtree). Each round walks up from the latest leaf, tries each branch,
+# region, gate or sector on its way on the nearest other drivers of its
+# parent's level, and a region or gate also on the nearest arms and feed
+# repeaters, a stage or two higher. It keeps the move that makes the tree's
+# latest leaf earliest, if it gains more than 5 ps.
+proc tree_latest {prefix} {
+  set latest 0.0
+  foreach inst [$::block getInsts] {
+    if {[regexp "^${prefix}(leaf|sram)\[0-9\]*$" [$inst getName]]} {
+      set time [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+      if {[string is double -strict $time] && $time > $latest} {
+        set latest $time
+        set ::latest_leaf $inst
+      }
+    }
+  }
+  return $latest
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc move_input {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc reparent_late {clock prefix} {
+  for {set round 1} {$round <= $::env(CLOCK_REPARENT_ROUNDS)} {incr round} {
+    estimate_parasitics -placement
+    set latest [tree_latest $prefix]
+    set best $latest
+    set best_move {}
+    set child $::latest_leaf
+    while {1} {
+      set input [clock_input $child]
+      set home [$input getNet]
+      set driver [$home getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set parent [$driver getInst]
+      if {[regexp "^${prefix}(region|sector|arm)\[0-9\]*$" [$parent getName]] &&
+          ![regexp "^${prefix}(leaf|sram|gate_driver)" [$child getName]]} {
+        regexp "^${prefix}(region|sector|arm)" [$parent getName] -> kind
+        lassign [iterm_center $input] x y
+        set choices {}
+        foreach level [expr {$kind eq "sector" ? {sector arm feed} : $kind}] {
+          set others {}
+          foreach inst [$::block getInsts] {
+            if {$inst ne $parent && [regexp "^${prefix}${level}\[0-9\]*$" [$inst getName]]} {
+              lassign [iterm_center [$inst findITerm X]] other_x other_y
+              lappend others [list $inst [expr {abs($other_x - $x) + abs($other_y - $y)}]]
+            }
+          }
+          lappend choices {*}[lrange [lsort -real -index 1 $others] 0 [expr {$::env(CLOCK_REPARENT_CHOICES) - 1}]]
+        }
+        foreach entry $choices {
+          set net [output_net [lindex $entry 0]]
+          move_input $input $net
+          estimate_parasitics -placement
+          set time [tree_latest $prefix]
+          if {$time < $best} {
+            set best $time
+            set best_move [list $input $net]
+          }
+          move_input $input $home
+        }
+      }
+      set child $parent
+    }
+    if {[llength $best_move] == 0 || $best > $latest - 0.005} {
+      puts [format "%s reparent round %d: latest leaf %.3f ns, no move gains" $clock $round $latest]
+      break
+    }
+    lassign $best_move input net
+    move_input $input $net
+    puts [format "%s reparent round %d: %s moved to %s, latest leaf %.3f to %.3f ns" $clock $round \
+      [[$input getInst] getName] [[[$net getFirstOutput] getInst] getName] $latest $best]
+  }
+}
+
 # BALANCE BY DRIVER SIZE
 # Subtrees that come out early step their driver down one size at a time,
 # which slows that stage without a buffer of its own: first the regions and
-# gates below the sector drivers, then the branches below each region.
-# Leaves are left alone: at their light loads a smaller buffer is often the
-# faster one. A subtree's time is the mean arrival at the outputs of its
-# leaves. The target is a high percentile of the subtrees, not the latest
-# one: chasing a late outlier slowed every other subtree towards it.
+# gates below the sector drivers, then the branches below each region, whose
+# list ends in delay cells. Leaves are left to the ECO stage, which balances
+# them on the routed tree. A subtree's time is the mean arrival at the
+# outputs of its leaves, and the target is the CLOCK_BALANCE_PERCENTILE of
+# the subtrees. Balanced to the latest subtree (a context engine's gate at
+# 3.66 ns), the whole tree went over its insertion limit.
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 
@@ -344,11 +473,15 @@ proc subtree_time {leaves clock} {
   expr {$count ? $sum / $count : ""}
 }
 
-# items: list of {drivers leaves}; an item's drivers change size together.
+# items: list of {drivers leaves ?sizes?}; an item's drivers change size
+# together, through its own sizes where it names them. Gate drivers take
+# the branch sizes, since they drive leaves as a branch does.
 # The target is given, or else the percentile of the first round. Items
 # earlier than the target less the window step down a size, and items past
-# the target step back up. Returns the target.
+# the target step back up once and stay there, since the coarse steps
+# otherwise swung the same items back and forth. Returns the target.
 proc balance {clock label items sizes window rounds {target ""}} {
+  set frozen [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set times {}
@@ -364,18 +497,24 @@ proc balance {clock label items sizes window rounds {target ""}} {
       set target [lindex $sorted [expr {int(floor($::env(CLOCK_BALANCE_PERCENTILE) / 100.0 * ([llength $sorted] - 1)))}]]
     }
     set changed 0
+    set index -1
     foreach item $items time $times {
+      incr index
       if {$time eq ""} {
         continue
       }
       set step [expr {$time < $target - $window ? 1 : ($time > $target + $window / 2.0 ? -1 : 0)}]
-      if {$step == 0} {
+      if {$step == 0 || ($step == 1 && [dict exists $frozen $index])} {
         continue
       }
+      if {$step == -1} {
+        dict set frozen $index 1
+      }
+      set item_sizes [expr {[llength $item] > 2 ? [lindex $item 2] : $sizes}]
       foreach driver [lindex $item 0] {
-        set index [expr {[lsearch $sizes [[$driver getMaster] getName]] + $step}]
-        if {$index >= 0 && $index < [llength $sizes]} {
-          replace_cell [$driver getName] [lindex $sizes $index]
+        set next [expr {[lsearch $item_sizes [[$driver getMaster] getName]] + $step}]
+        if {$next >= 0 && $next < [llength $item_sizes]} {
+          replace_cell [$driver getName] [lindex $item_sizes $next]
           incr changed
         }
       }
@@ -394,6 +533,10 @@ proc leaves_of {inst prefix} {
   lmap name [lsearch -all -inline -regexp $names "^${prefix}(leaf|sram)"] { $::block findInst $name }
 }
 
+dict for {clock levels} $tree_levels {
+  reparent_late $clock [lindex [dict get $own_trees $clock] 0]
+}
+
 set sizes $::env(CLOCK_DRIVER_SIZES)
 dict for {clock levels} $tree_levels {
   lassign [dict get $own_trees $clock] prefix
@@ -403,10 +546,10 @@ dict for {clock levels} $tree_levels {
     set inst [[lindex $item 0] getInst]
     if {[is_clock_gate $inst]} {
       set drivers [lmap iterm [load_pins [output_net $inst]] { $iterm getInst }]
+      lappend upper_items [list $drivers [leaves_of $inst $prefix] $::env(CLOCK_BRANCH_SIZES)]
     } else {
-      set drivers [list $inst]
+      lappend upper_items [list [list $inst] [leaves_of $inst $prefix]]
     }
-    lappend upper_items [list $drivers [leaves_of $inst $prefix]]
   }
   set target [balance $clock upper $upper_items $sizes $::env(CLOCK_BALANCE_WINDOW) $::env(CLOCK_BALANCE_ROUNDS)]
 
@@ -417,7 +560,8 @@ dict for {clock levels} $tree_levels {
       lappend branch_items [list [list $inst] [leaves_of $inst $prefix]]
     }
   }
-  balance $clock branch $branch_items $sizes $::env(CLOCK_BALANCE_WINDOW) $::env(CLOCK_BALANCE_ROUNDS) $target
+  balance $clock branch $branch_items $::env(CLOCK_BRANCH_SIZES) $::env(CLOCK_BALANCE_WINDOW) \
+    $::env(CLOCK_BALANCE_ROUNDS) $target
 }
 
 foreach inst [$block getInsts] {

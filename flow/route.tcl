@@ -18,10 +18,12 @@ estimate_parasitics -placement
 read_sdc $::env(TIMING_SDC)
 
 # CLOCK WIRE SPACING
-# The nets of the own trees above the leaves carry a rule of double spacing,
-# which lowers their coupling capacitance; with it the core's latest register
-# came 0.15 ns earlier. It is set here, after the tree stage's repairs, which
-# stopped on such rules.
+# The nets of the own trees above the leaves carry a rule of double spacing
+# on met3 and met4, which lowers their coupling capacitance; with it the
+# core's latest register came 0.15 ns earlier. On met1 and met2 the rule left
+# a gcell beside three gate drivers one track over, once the core had six
+# arms. It is set here, after the tree stage's repairs, which stopped on such
+# rules.
 create_ndr -name clock_spacing -spacing $::env(CLOCK_NDR_SPACING)
 set spaced 0
 foreach inst [$block getInsts] {
