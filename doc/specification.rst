@@ -906,8 +906,9 @@ under 0.3 pF, and every register sees the same number of stages:
    * - Stage
      - Drives
      - Budget (ns)
-   * - Port and feed repeater (two chains)
-     - About 1 mm from the pin to three arm repeaters each
+   * - Port and feed repeater (two chains, and one express feed)
+     - About 1 mm from the pin to three arm repeaters each, or to the
+       express drivers of the latest clock gates
      - 0.5
    * - Arm repeater (six)
      - A third of the way out, one or two sector drivers
@@ -939,10 +940,16 @@ The tree is balanced in two steps, and neither adds a stage:
 - At the tree stage, the loads of each leaf, branch and SRAM branch are split
   by location until no net carries more than 0.25 pF estimated, and each
   driver stands at the centroid of its loads. The SRAM taps pair up only
-  within the branch span. The subtree with the latest leaf is then moved,
+  within the branch span. The clock gates whose leaves come out within
+  0.25 ns of the latest leaf, at most six, then leave their sector for
+  express drivers of up to three gates each on a feed of their own from the
+  pin: a context engine's gate serves up to 280 registers spread over about
+  1 mm, and below its sector it and its drivers take 0.4 ns more than a
+  region and its branches. Next the subtree with the latest leaf is moved,
   one at a time, to whichever of the three nearest other drivers of its
-  parent's level (or, for a region or gate, of the arms) makes the latest
-  leaf earliest, while a move gains more than 5 ps. Subtrees earlier than
+  parent's level (or, for a region or gate, of the arms and feed
+  repeaters) makes the latest leaf earliest, while a move gains more than
+  5 ps. Subtrees earlier than
   the 90th percentile of their level then step their driver down in size:
   regions as far as ``buf_4``,
   gate drivers and branches on through ``clkbuf_4``, ``buf_2``, ``clkbuf_2``

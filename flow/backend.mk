@@ -37,7 +37,12 @@ export CLOCK_ARMS = 6
 # Arms a third of the way out: at two thirds and all the way to their
 # sectors' centroid the latest core leaf came 0.2 and 0.5 ns later.
 export CLOCK_ARM_REACH = 0.33
-export CLOCK_REPARENT_ROUNDS = 8
+# Late subtrees: the latest clock gates move to an express feed, then the
+# subtree with the latest leaf moves to a nearby driver, round by round.
+export CLOCK_EXPRESS_GATES = 6
+export CLOCK_EXPRESS_WINDOW = 0.25
+export CLOCK_EXPRESS_FANOUT = 3
+export CLOCK_REPARENT_ROUNDS = 16
 export CLOCK_REPARENT_CHOICES = 3
 export CLOCK_BALANCE_WINDOW = 0.12
 export CLOCK_BALANCE_ROUNDS = 8

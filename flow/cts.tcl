@@ -533,6 +533,68 @@ proc leaves_of {inst prefix} {
   lmap name [lsearch -all -inline -regexp $names "^${prefix}(leaf|sram)"] { $::block findInst $name }
 }
 
+# EXPRESS FEED FOR THE LATEST GATES
+# The clock gates whose leaves still come out within CLOCK_EXPRESS_WINDOW of
+# the latest leaf, at most CLOCK_EXPRESS_GATES of them, leave their sector
+# for express drivers on a feed of their own from the pin, two stages above
+# the sectors. The context engines' gates serve up to 280 registers over
+# about 1 mm; below a sector such a gate and its drivers took 0.4 ns more
+# than a region and its branches, and they set the latest leaf on every
+# placement tried. The balance below then slows them as needed.
+proc express_gates {clock prefix} {
+  global tree_cell block
+  estimate_parasitics -placement
+  set latest [tree_latest $prefix]
+  set late [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp "^${prefix}(leaf|sram)\[0-9\]*$" [$inst getName]]} {
+      continue
+    }
+    set time [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+    if {![string is double -strict $time] || $time < $latest - $::env(CLOCK_EXPRESS_WINDOW)} {
+      continue
+    }
+    set above $inst
+    while {1} {
+      set driver [[[clock_input $above] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set above [$driver getInst]
+      if {[is_clock_gate $above]} {
+        if {![dict exists $late [$above getName]] || [dict get $late [$above getName]] < $time} {
+          dict set late [$above getName] $time
+        }
+        break
+      }
+    }
+  }
+  set chosen [lrange [lsort -real -decreasing -stride 2 -index 1 $late] 0 [expr {2 * $::env(CLOCK_EXPRESS_GATES) - 1}]]
+  if {[llength $chosen] == 0} {
+    puts "$clock: no gate in the latest [format %.2f $::env(CLOCK_EXPRESS_WINDOW)] ns"
+    return
+  }
+  set root [[$block findBTerm $clock] getNet]
+  set items {}
+  foreach {name time} $chosen {
+    set pin [[$block findInst $name] findITerm CLK]
+    move_input $pin $root
+    lappend items [sink_item $pin]
+  }
+  set express [buffer_groups [bisect $items $::env(CLOCK_EXPRESS_FANOUT)] $tree_cell ${prefix}express]
+  set pin_box [lindex [[lindex [[$block findBTerm $clock] getBPins] 0] getBoxes] 0]
+  set x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set y [expr {[um [$pin_box yMin]] - 20.0}]
+  set feed [add_buffer $tree_cell $x $y ${prefix}feed [lmap item $express { lindex $item 0 }]]
+  [output_net $feed] setSigType CLOCK
+  estimate_parasitics -placement
+  puts [format "%s: %d gates on %d express drivers, latest leaf %.3f to %.3f ns" $clock \
+    [expr {[llength $chosen] / 2}] [llength $express] $latest [tree_latest $prefix]]
+}
+
+if {$::env(CLOCK_EXPRESS_GATES) > 0} {
+  express_gates core_clk [lindex [dict get $own_trees core_clk] 0]
+}
 dict for {clock levels} $tree_levels {
   reparent_late $clock [lindex [dict get $own_trees $clock] 0]
 }

@@ -27,7 +27,7 @@ read_sdc $::env(TIMING_SDC)
 create_ndr -name clock_spacing -spacing $::env(CLOCK_NDR_SPACING)
 set spaced 0
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(core|rclk[0-3])_(feed|arm|sector|region|branch|gate_driver)} [$inst getName]]} {
+  if {[regexp {^clk_(core|rclk[0-3])_(feed|arm|express|sector|region|branch|gate_driver)} [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         assign_ndr -ndr clock_spacing -net [[$iterm getNet] getName]
