@@ -54,7 +54,7 @@ Liberty files of the kit. On the layout of run SO4, timed so in the
 functional mode, they gave a worst setup and hold slack of +1.761 and
 +0.428 ns at ss and +4.934 and +0.089 ns at ff, where sign-off found +1.760,
 +0.428, +4.934 and +0.089 ns. That comparison was not repeated for release
-run RL1 (sign-off: +1.581 and +0.434 ns at ss, +4.085 and +0.137 ns at ff).
+run RL3 (sign-off: +1.552 and +0.394 ns at ss, +4.273 and +0.026 ns at ff).
 
 Pins
 ----
@@ -117,42 +117,42 @@ tree inside the block. All six are asynchronous to each other.
      - Mean arrival at ff (ns)
    * - ``core_clk``
      - 12.549
-     - 2.854 to 3.490
-     - 0.995 to 1.274
-     - 2.925
-     - 1.059
+     - 2.849 to 3.248
+     - 0.991 to 1.208
+     - 2.967
+     - 1.068
    * - ``rclk0``
      - 18.821
-     - 1.678 to 1.890
-     - 0.621 to 0.700
-     - 1.713
-     - 0.637
+     - 1.683 to 1.910
+     - 0.635 to 0.709
+     - 1.742
+     - 0.645
    * - ``rclk1``
      - 18.821
-     - 1.592 to 1.817
-     - 0.607 to 0.676
-     - 1.643
-     - 0.612
+     - 1.591 to 1.820
+     - 0.560 to 0.677
+     - 1.670
+     - 0.618
    * - ``rclk2``
      - 18.821
-     - 1.714 to 1.918
-     - 0.636 to 0.711
-     - 1.728
-     - 0.642
+     - 1.737 to 1.921
+     - 0.605 to 0.712
+     - 1.749
+     - 0.643
    * - ``rclk3``
      - 18.821
-     - 1.696 to 1.869
-     - 0.643 to 0.697
-     - 1.714
-     - 0.638
+     - 1.741 to 1.923
+     - 0.649 to 0.714
+     - 1.765
+     - 0.655
    * - ``pclk``
      - 20.0
-     - 0.822 to 0.839
-     - 0.322 to 0.329
-     - 0.790
-     - 0.310
+     - 0.814 to 0.821
+     - 0.317 to 0.321
+     - 0.779
+     - 0.304
 
-The insertion delays come from release run RL1 on the ECO layout, as the
+The insertion delays come from release run RL3 on the ECO layout, as the
 late arrival with the 5 % derate from the clock pin to the earliest and
 latest sink, on sign-off's parasitics. The mean arrival is
 taken without derate over the registers, as the port budgets use it.
@@ -160,7 +160,7 @@ taken without derate over the registers, as the port budgets use it.
 The lane inputs are timed at the pin against their own ``rclkN`` (1.0 ns
 minimum and 7.5 ns maximum input delay), so the PHY's forwarded clock and
 data must reach the pins together. The PHY hand-off gives each lane tree a
-window of 3.0 ns, and the latest lane sink sits at 2.873 ns (``rclk3``, ss).
+window of 3.0 ns, and the latest lane sink sits at 1.923 ns (``rclk3``, ss).
 
 The trace, APB and scan ports are timed from the mean clock arrival at the
 block's registers. In the view constraints this arrival is written into the
@@ -260,18 +260,18 @@ is the top metal, so the chip's met5 straps or ring cannot cross the block.
 They must meet the block's straps at their ends on the west and east edges,
 at the same height and width, and every strap should be fed at both ends.
 
-At sign-off's power corner (typical, 1.8 V) the block draws 158.2 mW in
-run RL1, of which 97.5 mW is in the SRAMs, so each rail carries about
-88 mA. The
+At sign-off's power corner (typical, 1.8 V) the block draws 156.1 mW in
+run RL3, of which 97.5 mW is in the SRAMs, so each rail carries about
+87 mA. The
 largest current in any one segment of the grid in run SO4 (fed along the
 straps) was 2.23 mA on VDD and
 2.22 mA on VSS.
 
 Sign-off judges the static drop with the grid fed at both ends of every
 met5 strap, at the west and east edges, where the chip's straps join it. In
-release run RL1 the drop was 6.19 mV (0.344 %) on VDD and 6.16 mV (0.342 %)
+release run RL3 the drop was 6.13 mV (0.341 %) on VDD and 6.09 mV (0.339 %)
 on VSS, worst under engine B's bank 2 in the middle of the core, against
-2.5 %. That leaves about 2.15 % of the supply to the chip's own grid up to
+2.5 %. That leaves about 2.16 % of the supply to the chip's own grid up to
 the strap ends. Run SO4's 0.06 % was taken with every strap fed along its
 whole length and said nothing about the ends. doc/floorplan.rst estimates
 29 mV (1.8 %) along a strap fed at one end alone, so both ends must be
@@ -308,7 +308,7 @@ Timing model against sign-off
 
 Each model was instantiated alone under the port lines of its view
 constraints and the design-wide derates, and its worst port slack compared
-with sign-off's flat timing of release run RL1 (``make check-model``, which
+with sign-off's flat timing of release run RL3 (``make check-model``, which
 fails at a difference over 0.02 ns). The table gives the sign-off slack and,
 in brackets, the model's difference from it, in ns.
 
@@ -322,45 +322,45 @@ in brackets, the model's difference from it, in ns.
      - Setup at ff
      - Hold at ff
    * - Lane 0 in
-     - 10.031 (-0.000)
-     - 0.584 (-0.000)
-     - 10.634 (-0.000)
-     - 0.730 (+0.001)
+     - 9.624 (-0.001)
+     - 0.743 (-0.001)
+     - 10.504 (-0.001)
+     - 0.764 (+0.001)
    * - Lane 1 in
-     - 9.798 (-0.005)
-     - 0.662 (+0.004)
-     - 10.582 (-0.002)
-     - 0.752 (+0.003)
+     - 9.639 (+0.000)
+     - 0.658 (-0.001)
+     - 10.516 (-0.000)
+     - 0.741 (+0.000)
    * - Lane 2 in
-     - 9.696 (-0.007)
-     - 0.570 (+0.005)
-     - 10.530 (-0.002)
-     - 0.709 (+0.002)
+     - 9.624 (-0.009)
+     - 0.644 (+0.002)
+     - 10.476 (-0.002)
+     - 0.775 (-0.000)
    * - Lane 3 in
-     - 9.849 (-0.005)
-     - 0.655 (+0.001)
-     - 10.592 (-0.000)
-     - 0.760 (+0.001)
+     - 9.956 (-0.006)
+     - 0.511 (+0.005)
+     - 10.622 (-0.000)
+     - 0.696 (+0.002)
    * - Trace in
-     - 2.670 (-0.000)
-     - 1.003 (+0.000)
-     - 5.251 (-0.000)
-     - 0.322 (-0.001)
+     - 2.174 (+0.001)
+     - 1.724 (-0.003)
+     - 5.018 (+0.000)
+     - 0.542 (-0.000)
    * - Trace out
-     - 2.931 (-0.002)
-     - 0.939 (+0.000)
-     - 5.371 (-0.002)
-     - 0.298 (-0.001)
+     - 2.893 (-0.007)
+     - 0.916 (+0.003)
+     - 5.374 (-0.003)
+     - 0.294 (+0.001)
    * - APB in
-     - 4.712 (+0.001)
-     - 0.596 (-0.001)
-     - 7.981 (+0.000)
-     - 0.151 (-0.000)
+     - 4.700 (+0.001)
+     - 0.653 (-0.001)
+     - 7.957 (+0.000)
+     - 0.160 (-0.000)
    * - APB out
-     - 8.143 (-0.003)
-     - 0.765 (+0.001)
-     - 9.009 (-0.001)
-     - 0.211 (-0.000)
+     - 8.150 (-0.003)
+     - 0.769 (+0.001)
+     - 9.003 (-0.001)
+     - 0.214 (+0.000)
 
 The SRAMs have typical views only, so every arc through them rests on the
 typical tables with a 10 % derate and is an estimate at ss and ff.
@@ -368,16 +368,13 @@ typical tables with a 10 % derate and is an estimate at ss and ff.
 Known limits and open items
 ---------------------------
 
-- ``core_clk`` skew is 0.636 ns at ss in RL1, against 0.6 ns (insertion
-  3.490 ns against 3.5 ns), so the block is not signed off and the core
-  clock figures above can still move.
-- In release 1.0 scan chain 10 ends on the first stage of lane 2's
-  reset-seen synchronizer, which sign-off's crossings check fails, and
-  ``scan_out[4]`` and ``scan_out[7]`` are unknown after reset outside shift.
-  Both are fixed after the release on main (commit ``ad3993c``); run RL2
-  of that layout gave SIGNOFF PASS, but its core clock reads 2.825 to
-  3.803 ns with a skew of 0.978 ns at ss, so the clock figures above are
-  those of release 1.0.
+- The figures above are those of release 1.1 (run RL3). Release 1.0 had
+  a scan chain ending on a synchronizer's first stage, two scan outputs
+  unknown after reset and a core clock skew of 0.636 ns at ss; all three
+  are fixed in release 1.1.
+- Hold at ff is +26 ps on a path inside the block (a merge-queue entry to
+  a parser register). A derate or hold uncertainty at the chip beyond
+  sign-off's own, applied to the block's registers, would eat into it.
 - The models cover the functional mode only. In shift ``scan_en`` and
   ``test_mode`` have no arcs, and shift timing needs the netlist with the
   shift constraints.

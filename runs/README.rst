@@ -152,6 +152,36 @@ column give the cause, the fix and the report lines.
      - 0
      - 7.085
      - release.rst
+   * - CT-F
+     - ff40f08
+     - ECO stage, clock check
+     - +1.553
+     - 0
+     - +0.026
+     - 0
+     -
+     - 7.085
+     - clock_tree.rst
+   * - CT-F/RL1
+     - ff40f08
+     - ECO stage on RL1's placement, clock check
+     - +1.584
+     - 0
+     - +0.059
+     - 0
+     -
+     - 7.085
+     - clock_tree.rst
+   * - RL3
+     - ff40f08
+     - full sign-off, clean checkout
+     - +1.552
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7.085
+     - release.rst
 
 S1 times with synthesis's own estimate. P5 used a stand-in netlist of the
 same RTL, P6 onwards the synthesis netlist. R1 is the first route, with the
@@ -165,5 +195,10 @@ the working tree just before commit ded2c32 (which added the and2_0 padding
 to the tree stage) and judged with ``--only slack`` and the project's clock
 check. RL1 is release 1.0: ``make signoff`` from a clean clone with an empty
 build folder. RL2 is the same on commit 6bcc85f, which carries the fix of
-the scan chain ends. runs/signoff.csv holds the figures of the last run made
-with ``--record``, which is RL2.
+the scan chain ends. CT-F is design F of the clock tree record on the
+current placement and CT-F/RL1 on release 1.0's, each taken from its
+placement through the ECO stage of commit ff40f08; their slacks are the ECO
+stage's own, on an extraction equal to sign-off's, not sign-off's. RL3 is
+release 1.1: ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+ff40f08. runs/signoff.csv holds the figures of the last run made with
+``--record``, which is RL3.
