@@ -182,6 +182,16 @@ column give the cause, the fix and the report lines.
      - 0
      - 7.085
      - release.rst
+   * - RL3R
+     - ff40f08
+     - release bars, RL3's build
+     - +1.552
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7.085
+     - release.rst
 
 S1 times with synthesis's own estimate. P5 used a stand-in netlist of the
 same RTL, P6 onwards the synthesis netlist. R1 is the first route, with the
@@ -200,5 +210,6 @@ current placement and CT-F/RL1 on release 1.0's, each taken from its
 placement through the ECO stage of commit ff40f08; their slacks are the ECO
 stage's own, on an extraction equal to sign-off's, not sign-off's. RL3 is
 release 1.1: ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
-ff40f08. runs/signoff.csv holds the figures of the last run made with
-``--record``, which is RL3.
+ff40f08, and RL3R is ``signoff run --release`` on RL3's build once its
+record was committed. runs/signoff.csv holds the figures of the last run
+made with ``--record``, which is RL3.

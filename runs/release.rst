@@ -302,3 +302,257 @@ figures 3 of 3. The floorplan check failed its
 scan-chain item, since it did not follow a chain through the new gate at
 scan_out; commit ``ffea56f`` teaches it to, and it then passes 18 of 18 on
 RL2's placement. runs/signoff.csv now holds RL2's figures.
+
+Release run RL3
+---------------
+
+Run RL3 is release 1.1: commit ``ff40f08``, cloned afresh with an empty
+build folder and built and judged with ``make signoff
+SIGNOFF_FLAGS=--record``, 99 minutes in all: about 19 from synthesis to the
+hand-off views on 8 threads, 53 for the sign-off command on 10 cores (DRC
+alone 53, beside the other checks), and 27 for the project's checks.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 365 s
+   PASS  crossings    11 of 11 items passed, 559 s
+   PASS  slack        45 of 45 items passed, 1179 s
+   PASS  mutants      2 of 2 items passed, 1401 s
+   PASS  ir           2 of 2 items passed, 1473 s
+   PASS  clocks       40 of 40 items passed, 1630 s
+   PASS  lvs          11 of 11 items passed, 1738 s
+   PASS  drc          3 of 3 items passed, 3160 s
+   SIGNOFF PASS xcor: 29 passed; not applicable: frozen, rebuilt, levels,
+     faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RL3
+     - RL1
+   * - Cells after synthesis, placed (sign-off's count)
+     - 39,013, 53,379
+     - 39,013, 52,606
+   * - Utilization (cells, taps and macros over the core)
+     - 50.0 %
+     - 50.0 %
+   * - Setup slack, func, ss / tt / ff (ns)
+     - +1.552 / +3.565 / +4.273
+     - +1.581 / +3.335 / +4.085
+   * - Hold slack, func, ss / tt / ff (ns)
+     - +0.394 / +0.100 / +0.026
+     - +0.434 / +0.223 / +0.137
+   * - Setup / hold slack, shift, ss (ns)
+     - +1.819 / +0.394
+     - +1.942 / +0.434
+   * - Mean core_clk arrival at ss / ff (ns)
+     - 2.967 / 1.068
+     - 2.925 / 1.059
+   * - Clock sink slew at tt, worst (ps, limit 150)
+     - 125.4
+     - 128.8
+   * - Power at tt (mW), of it clock and SRAMs
+     - 156.1, 21.7 and 97.5
+     - 158.2, 23.7 and 97.5
+   * - Static IR drop, VDD / VSS, fed at the strap ends
+     - 0.341 % / 0.339 % (6.13 / 6.09 mV)
+     - 0.344 % / 0.342 %
+   * - Wire length (m), vias
+     - 4.39, 517,697
+     - 4.39
+   * - DRC, LVS, antennas, router violations
+     - clean
+     - clean
+   * - Mutants caught, control mutants
+     - 96.7 % (29 of 30), 100 %
+     - 96.7 % (29 of 30), 100 %
+   * - Line and branch coverage
+     - 98.8 %, 98.4 %
+     - 98.8 %, 98.4 %
+   * - Bench: line rate, EOF to record, deskew spread, context loop
+     - 100 %, 9 cycles, 0 cycles, 4 cycles
+     - 100 %, 9 cycles, 0 cycles, 4 cycles
+
+Hold at ff is the thin figure: +26 ps from a merge-queue entry
+(``u_merge.gen_lane[2].u_queue.gen_entry[1].stored[61]``) to a parser
+register (``u_parser2.desc_fields[32]``), which the ECO stage had read as
++26 ps on its own extraction as well. The ECO stage repairs hold to zero slack (ECO_HOLD_TARGET),
+so a layout that moves could land anywhere between. runs/signoff.csv holds
+this run's figures (``--record``).
+
+Project checks
+~~~~~~~~~~~~~~
+
+The project's own checks ran on the same layout with this run's SPEF files,
+and all passed (``own checks exit 0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan and scan targets (check-floorplan)
+     - 18 of 18 pass, utilization 48.33 % at the floorplan, 13 chains
+   * - Scan shift, 13 chains, final netlist (scan-shift)
+     - 13 of 13 pass
+   * - Four-state reset, synthesized and final netlists (reset-xcheck)
+     - 2 of 2 pass, every ``scan_out`` known in all samples
+   * - Clock insertion and skew, ss and ff (check-clocks)
+     - PASS, every tree at both corners (table below)
+   * - Gray buses, ss and ff (check-gray)
+     - PASS, all twelve buses at both corners: worst bit 1.104 ns and
+       spread 0.386 ns at ss (lane 0 time copy), 0.340 and 0.131 ns at ff
+   * - Lane deskew with delayed pointer buses (deskew)
+     - 17 of 17 pass: spread 1 cycle at 0 and +-100 ppm, no word dropped,
+       largest bit delay 8.000 ns, largest spread 1.497 ns
+   * - Views and timing models (check-views, check-model)
+     - PASS: 401 pins, die and met5 straps of the LEF agree with the DEF
+       and GDS; every port group of the ss and ff models within 9 ps of
+       sign-off
+   * - Bench figures against the limits (figures)
+     - 3 of 3 pass (line rate 100 %, EOF to record 9 cycles, deskew spread
+       0 cycles)
+
+Clock trees on this run's parasitics (the project's clock check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - ss insertion (ns)
+     - ss skew (ns)
+     - ff insertion (ns)
+     - ff skew (ns)
+   * - core_clk
+     - 2.849 to 3.248
+     - 0.399
+     - 0.991 to 1.208
+     - 0.217
+   * - rclk0
+     - 1.683 to 1.910
+     - 0.227
+     - 0.635 to 0.709
+     - 0.074
+   * - rclk1
+     - 1.591 to 1.820
+     - 0.229
+     - 0.560 to 0.677
+     - 0.117
+   * - rclk2
+     - 1.737 to 1.921
+     - 0.184
+     - 0.605 to 0.712
+     - 0.108
+   * - rclk3
+     - 1.741 to 1.923
+     - 0.182
+     - 0.649 to 0.714
+     - 0.064
+   * - pclk
+     - 0.814 to 0.821
+     - 0.006
+     - 0.317 to 0.321
+     - 0.004
+
+The core tree is that of design F on this placement (runs/clock_tree.rst):
+the ECO stage's first clock round took its skew from 0.625 to 0.400 ns on
+its own extraction, and its second round was taken back.
+
+Gray buses on this run's parasitics: the worst single bit's delay and the
+spread across the bits, in ns (limits 8.0 and 1.5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - ss delay
+     - ss spread
+     - ff delay
+     - ff spread
+   * - lane 0 write pointer
+     - 0.868
+     - 0.097
+     - 0.271
+     - 0.030
+   * - lane 0 read pointer
+     - 1.039
+     - 0.142
+     - 0.324
+     - 0.044
+   * - lane 0 time copy
+     - 1.104
+     - 0.386
+     - 0.340
+     - 0.131
+   * - lane 1 write pointer
+     - 0.861
+     - 0.043
+     - 0.268
+     - 0.016
+   * - lane 1 read pointer
+     - 0.904
+     - 0.094
+     - 0.274
+     - 0.026
+   * - lane 1 time copy
+     - 0.941
+     - 0.149
+     - 0.285
+     - 0.045
+   * - lane 2 write pointer
+     - 0.838
+     - 0.040
+     - 0.261
+     - 0.016
+   * - lane 2 read pointer
+     - 1.008
+     - 0.107
+     - 0.309
+     - 0.042
+   * - lane 2 time copy
+     - 0.856
+     - 0.112
+     - 0.261
+     - 0.036
+   * - lane 3 write pointer
+     - 0.966
+     - 0.056
+     - 0.307
+     - 0.015
+   * - lane 3 read pointer
+     - 0.957
+     - 0.075
+     - 0.294
+     - 0.023
+   * - lane 3 time copy
+     - 1.060
+     - 0.248
+     - 0.328
+     - 0.087
+
+Release bars (RL3R)
+~~~~~~~~~~~~~~~~~~~
+
+With the record of RL3 committed (commit ``c6c38b7``) and pulled into the
+same clone, ``signoff run signoff/xcor.toml --release -j 10 --out
+build/signoff-release`` judged the same build again, in 62 minutes. Nothing
+was rebuilt, and signoff/pending was empty.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1052 s
+   PASS  slack        45 of 45 items passed, 1247 s
+   PASS  clocks       40 of 40 items passed, 1719 s
+   PASS  lvs          11 of 11 items passed, 2200 s
+   PASS  drc          3 of 3 items passed, 3675 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS xcor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Not run in RL3
+~~~~~~~~~~~~~~
+
+- The typical corner of the clock and Gray-bus checks (sign-off's own
+  checks cover tt).
+- The clock check on a third placement: the current netlist at a density of
+  0.38 or 0.42 did not route (runs/clock_tree.rst).
