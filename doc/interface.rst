@@ -201,6 +201,17 @@ corrected EOF time, ties by lower lane number first. A frame's corrected time
 is the time at which it crossed its tap point, in core cycles, after the
 lane's offset is added (specification, section Lane front end).
 
+A frame cut by a lane reset has no EOF word. Its record carries the
+corrected time of the last word of the frame that reached the parser. Words
+that were still in the lane buffer when the core saw the reset are lost, so
+this time lies at most ``RELEASE_LATENCY`` + 8 cycles before the corrected
+time at which ``rst_rclkN_n`` was asserted, and never after it. The record
+takes its place in the order of corrected EOF times like any other record.
+This holds while ``rclkN`` runs up to the reset. If ``rclkN`` stops inside a
+frame, the last word can be much older than the reset, and the cut record
+can then leave after records of other lanes with later times, so the reset
+must be asserted before the recovered clock is lost.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 18 68
@@ -379,7 +390,10 @@ read 0 and ignore writes. An address not listed completes with
 Writes to read-only registers complete without error and change nothing.
 ``COUNTER_CLEAR`` reads 0. Counters are 16 bits, saturate at ``16'hFFFF``, and are cleared by
 ``rst_core_n`` and by ``COUNTER_CLEAR``. A read returns the value at the core
-cycle in which the request arrived there.
+cycle in which the request arrived there. A clear takes effect at the end of
+the core cycle in which it arrives, after the events of that cycle, so an
+event counted in the same cycle is cleared with the others. A read arriving
+in that cycle does not include the event either, so no read ever shows it.
 
 The offsets and the window are kept in pclk registers, which read back
 what was written, and a copy is loaded into the core through the handshake.
@@ -387,6 +401,14 @@ The core uses its copy. After every core reset the pclk side loads all five
 values again, before ``core_ready`` rises. An offset above
 ``OFFSET_MAX`` (18 at a lane buffer depth of 16) is accepted, but words can
 then overflow the lane buffer and are counted as drops.
+
+The offset is added to each word as it leaves the lane buffer, so a new
+value applies from some word of the traffic in flight. To keep the records
+in order, write ``LANE_OFFSETn`` only while lane n is disabled in
+``CONTROL``, and enable the lane again no earlier than the old offset plus
+16 core cycles after the disable. An offset written while the lane carries
+frames is taken, but a lowered offset can send that lane's next records out
+of order, and the frame in progress gets a wrong ``sof_delta``.
 
 Resets
 ------
