@@ -10,6 +10,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 include tools/pnr.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/patch.mk
 include tools/synth.mk
 include tools/equivalence.mk
 include model/model.mk
@@ -28,23 +29,29 @@ bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/xcor/place.def --out $(BUILD)/signoff-early
 
-check-floorplan: place
-	tclsh scripts/check_floorplan.tcl $(BUILD)/xcor/place.def flow/config.mk
+# The released patch keeps release 1.1's floorplan, so its placement is checked.
+FLOORPLAN_DEF = $(if $(filter patch,$(LAYOUT_STAGE)),$(BASE_SOURCE)/build/xcor/place.def,$(BUILD)/xcor/place.def)
+FLOORPLAN_STAGE = $(if $(filter patch,$(LAYOUT_STAGE)),base,place)
+
+check-floorplan: $(FLOORPLAN_STAGE)
+	tclsh scripts/check_floorplan.tcl $(FLOORPLAN_DEF) flow/config.mk
 
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
 
 # FULL SIGN-OFF
-# The layout is rebuilt to GDS, the sign-off command judges it, and the
-# project's own checks run on the same database with sign-off's parasitics.
+# The released layout (LAYOUT_STAGE) is rebuilt to GDS, the sign-off command
+# judges it, and the project's own checks run on the same database with
+# sign-off's parasitics. The synthesized netlist of the RTL is sign-off's
+# reference for equivalence.
 # SIGNOFF_FLAGS takes --release and --record for a release run.
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan scan-shift reset-xcheck check-clocks check-gray deskew \
   check-views check-model figures
 
-signoff: eco views
+signoff: synth $(LAYOUT_STAGE) views
 	signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_FLAGS); echo "sign-off exit $$?" >$(BUILD)/signoff.status
 	$(MAKE) -k $(OWN_CHECKS) SLOW_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	  FAST_SPEF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing/func; \

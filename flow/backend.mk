@@ -4,6 +4,10 @@ export BACKEND_THREADS ?= 4
 export TIMING_SDC = $(SDC_FILE)
 export SHIFT_SDC = constraints/xcor_shift.sdc
 
+# The released layout: patch, release 1.1's database with the functional ECO
+# of flow/patch.mk, or eco, the full flow's last stage.
+export LAYOUT_STAGE ?= patch
+
 # CLOCK TREES
 # Limits of the clock check; the tree builder, which serves pclk alone, keeps
 # 0.1 ns of its 0.5 ns skew limit in hand.
@@ -105,15 +109,15 @@ BACKEND_SCRIPTS = $(FLOW_SCRIPTS) flow/backend.mk
 cts_INPUTS = $(BACKEND_SCRIPTS) flow/cts.tcl $(FLOW_BUILD)/place.odb $(SDC_FILE)
 route_INPUTS = $(BACKEND_SCRIPTS) flow/route.tcl $(FLOW_BUILD)/cts.odb $(SDC_FILE)
 finish_INPUTS = $(BACKEND_SCRIPTS) flow/finish.tcl $(FLOW_BUILD)/route.odb
-eco_INPUTS = $(BACKEND_SCRIPTS) flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl \
+eco_INPUTS = $(BACKEND_SCRIPTS) flow/eco.tcl flow/edit.tcl flow/clock_balance.tcl flow/extract.tcl \
   $(FLOW_BUILD)/final.odb $(SDC_FILE)
-views_INPUTS = $(BACKEND_SCRIPTS) flow/views.tcl $(FLOW_BUILD)/eco.odb $(SDC_FILE) $(SHIFT_SDC)
+views_INPUTS = $(BACKEND_SCRIPTS) flow/views.tcl $(FLOW_BUILD)/$(LAYOUT_STAGE).odb $(SDC_FILE) $(SHIFT_SDC)
 
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/route.odb
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/final.odb
-$(FLOW_BUILD)/views.inputs: $(FLOW_BUILD)/eco.odb
+$(FLOW_BUILD)/views.inputs: $(FLOW_BUILD)/$(LAYOUT_STAGE).odb
 
 # STAGES
 # A failed stage leaves no database behind, so make starts it again.
@@ -149,7 +153,7 @@ $(FLOW_BUILD)/views/xcor.lef: $(FLOW_BUILD)/views.inputs
 .PHONY: check-views check-model
 check-views: $(FLOW_BUILD)/views/xcor.lef
 	python3 scripts/check_views.py --lef $(FLOW_BUILD)/views/xcor.lef \
-	  --def $(FLOW_BUILD)/eco.def --gds $(FLOW_BUILD)/views/xcor.gds
+	  --def $(FLOW_BUILD)/$(LAYOUT_STAGE).def --gds $(FLOW_BUILD)/views/xcor.gds
 
 # The port slack of each timing model, instantiated alone under the view
 # constraints of its corner, against sign-off's flat timing of the layout.
@@ -173,15 +177,14 @@ eco: $(FLOW_BUILD)/eco.odb
 views: $(FLOW_BUILD)/views/xcor.lef
 
 # PICTURES
-# The layout at 800 px from the final DEF, and beside the route stage's
-# congestion table a map of its wire demand (RUDY). The script is written
-# here.
-runs/xcor_layout.png: $(FLOW_BUILD)/final.odb flow/backend.mk
+# The released layout at 800 px, and beside the route stage's congestion
+# table a map of its wire demand (RUDY). The script is written here.
+runs/xcor_layout.png: $(FLOW_BUILD)/$(LAYOUT_STAGE).odb flow/backend.mk
 	@printf '%s\n' \
 	  'read_lef $$::env(TECH_LEF)' \
 	  'read_lef $$::env(SC_LEF)' \
 	  'foreach sram $$::env(SRAM_MASTERS) { read_lef $$::env(FLOW_BUILD)/kit/$$sram.lef }' \
-	  'read_def $$::env(FLOW_BUILD)/final.def' \
+	  'read_def $$::env(FLOW_BUILD)/$$::env(LAYOUT_STAGE).def' \
 	  'save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} runs/xcor_layout.png' \
 	  'save_image -width 800 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} -display_option {Nets/Signal false} -display_option {Nets/Clock false} -display_option {Nets/Power false} -display_option {Nets/Ground false} $$::env(FLOW_BUILD)/reports/route_congestion.png' \
 	  >$(FLOW_BUILD)/layout_picture.tcl
@@ -193,7 +196,7 @@ layout-picture: runs/xcor_layout.png
 # CHECKS
 # Each runs one openroad session a corner on CHECK_DEF, with sign-off's SPEF
 # files when SLOW_SPEF and FAST_SPEF name them.
-CHECK_DEF ?= $(FLOW_BUILD)/eco.def
+CHECK_DEF ?= $(FLOW_BUILD)/$(LAYOUT_STAGE).def
 export CHECK_DEF
 
 check-clocks:
@@ -202,7 +205,7 @@ check-clocks:
 # WIRE RC CALIBRATION
 # Estimates on a routed layout against its extraction: make rc-calibration
 # CAL_DEF=... CAL_SPEF=... (sign-off's ss SPEF of that layout)
-CAL_DEF ?= $(FLOW_BUILD)/eco.def
+CAL_DEF ?= $(FLOW_BUILD)/$(LAYOUT_STAGE).def
 CAL_SPEF ?= build/signoff/xcor/parasitics/ss_100C_1v60.spef
 rc-calibration:
 	@test -f $(CAL_DEF) -a -f $(CAL_SPEF) || { echo "rc-calibration: no $(CAL_DEF) or $(CAL_SPEF)"; exit 1; }

@@ -49,7 +49,7 @@ switch $session {
     foreach sram $::env(SRAM_MASTERS) {
       read_lef $build/kit/$sram.lef
     }
-    read_def $build/eco.def
+    read_def $build/$::env(LAYOUT_STAGE).def
     foreach {layer ohms} $via_ohms {
       [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
@@ -67,7 +67,7 @@ switch $session {
     foreach lib [sram_libraries] {
       read_liberty $lib
     }
-    read_db $build/eco.odb
+    read_db $build/$::env(LAYOUT_STAGE).odb
 
     # TIMING MODEL
     # The model would count the input driver's delay into every arc, so the
@@ -93,7 +93,7 @@ switch $session {
         read_liberty -corner $corner_name $lib
       }
     }
-    read_db $build/eco.odb
+    read_db $build/$::env(LAYOUT_STAGE).odb
 
     # The SPEF is read again after the constraints, since the timer keeps
     # the nets' reduced models from before the driving cells and loads.
@@ -179,7 +179,7 @@ switch $session {
     foreach lib [sram_libraries] {
       read_liberty $lib
     }
-    read_db $build/eco.odb
+    read_db $build/$::env(LAYOUT_STAGE).odb
     write_verilog $views/$design.v
     write_verilog -include_pwr_gnd $views/${design}_power.v
 
@@ -233,11 +233,11 @@ switch $session {
     write_text $views/$design.lef $lef
 
     # LAYOUT
-    # The ECO stage writes the merged GDS; the views link it.
-    if {![file exists $build/eco/$design.gds]} {
-      error "views: no GDS at $build/eco/$design.gds"
+    # The released stage writes the merged GDS; the views link it.
+    if {![file exists $build/$::env(LAYOUT_STAGE)/$design.gds]} {
+      error "views: no GDS at $build/$::env(LAYOUT_STAGE)/$design.gds"
     }
-    exec ln -sfn ../eco/$design.gds $views/$design.gds
+    exec ln -sfn ../$::env(LAYOUT_STAGE)/$design.gds $views/$design.gds
   }
 
   default {

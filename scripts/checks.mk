@@ -2,7 +2,7 @@
 # Included by the top Makefile after flow/flow.mk and tools/synth.mk, whose
 # FLOW_BUILD, SYNTH_DIR and kit paths these rules use.
 CHECKS_BUILD ?= build/checks
-SCAN_REPORT ?= $(FLOW_BUILD)/place.log
+SCAN_REPORT ?= $(if $(filter patch,$(LAYOUT_STAGE)),$(BASE_SOURCE)/build/xcor/place.log,$(FLOW_BUILD)/place.log)
 CHECKS_PHYSICAL_CELLS ?= $(TAP_CELL) $(ENDCAP_CELL)
 
 # NETLISTS
@@ -10,7 +10,7 @@ CHECKS_PHYSICAL_CELLS ?= $(TAP_CELL) $(ENDCAP_CELL)
 # placed and final netlists are otherwise written here from their DEF without
 # taps, endcaps and fill, which have no logic.
 PLACED_NETLIST = $(if $(wildcard $(FLOW_BUILD)/place.v),$(FLOW_BUILD)/place.v,$(CHECKS_BUILD)/place.v)
-FINAL_NETLIST = $(CHECKS_BUILD)/eco.v
+FINAL_NETLIST = $(CHECKS_BUILD)/$(LAYOUT_STAGE).v
 CHECKS_NETLIST_CELLS = $(CHECKS_PHYSICAL_CELLS) $(FILL_CELLS)
 
 $(CHECKS_BUILD)/%.v: $(FLOW_BUILD)/%.odb scripts/checks.mk
@@ -24,9 +24,9 @@ $(CHECKS_BUILD)/%.v: $(FLOW_BUILD)/%.odb scripts/checks.mk
 	  >$(CHECKS_BUILD)/write_$*_netlist.log 2>&1 || { tail -n 20 $(CHECKS_BUILD)/write_$*_netlist.log; exit 1; }
 	mv $@.tmp $@
 
-# The checks run on the final netlist once the ECO stage has written one,
-# after hold repair, and on the placed one before that.
-CHECKED_NETLIST = $(if $(wildcard $(FLOW_BUILD)/eco.odb),$(FINAL_NETLIST),$(PLACED_NETLIST))
+# The checks run on the released layout's netlist once it is written, and on
+# the placed one before that.
+CHECKED_NETLIST = $(if $(wildcard $(FLOW_BUILD)/$(LAYOUT_STAGE).odb),$(FINAL_NETLIST),$(PLACED_NETLIST))
 
 # CHECKS
 .PHONY: scan-shift reset-xcheck deskew

@@ -42,7 +42,9 @@ step equivalence make equivalence-place
 step early signoff run "$CONFIG" --early build/xcor/place.def -j 8 --out build/ci/signoff-early
 
 # FLOORPLAN AND SCAN TARGETS
-step floorplan-targets make check-floorplan
+# On the full flow's placement of the present RTL; the released patch keeps
+# release 1.1's floorplan, which the release run checks.
+step floorplan-targets make check-floorplan LAYOUT_STAGE=eco
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -1,16 +1,25 @@
 include = "signoff/xcor.limits.toml"
 design = "design.json"
 
-# The layout judged is the ECO stage's, which takes the finished database
-# and mends what the last sign-off run reported; -D layout=final judges the
-# finished one.
+# The layout judged is release 1.1's database with the functional ECO of the
+# patch stage (flow/patch.mk). -D layout=eco judges the full flow's last
+# stage built from the same RTL (make with LAYOUT_STAGE=eco), whose layout
+# is a new one, so the frozen check fails there.
 [vars]
-layout = "eco"
+layout = "patch"
 
 [files]
 synth = "build/xcor/synth/xcor.v"
 def = "build/xcor/$layout.def"
 gds = "build/xcor/$layout/xcor.gds"
+
+# RELEASE 1.1 BASE
+# The patch keeps every cell of release 1.1 in its place, its clock trees,
+# pins and outline. Fill cells are taken out where new cells go and put back
+# round them, under new names.
+[frozen]
+start = "build/base-1.1/source/build/xcor/eco.def"
+keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 # The layout is made with run-time copies of the SRAM LEFs that give each
 # input pin a gate area, so antenna rules are checked on the nets into them.
