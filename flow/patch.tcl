@@ -202,7 +202,7 @@ proc place_near {inst iterms} {
 # & ~k[0] instead (a K flag is still seen through k[2:0]). A gate goes
 # between each net of the k[3] buffer tree and its parser loads, so no
 # buffer is left without a load. Behind an odd number of inverters the net
-# carries ~k[3] and the gate gives the complement. Scan inputs and the word
+# carries ~k[3], and an OR gives the complement. Scan inputs and the word
 # register's own hold path keep k[3]. lane_word_t holds k in bits 37:34.
 set patched 0
 foreach lane {0 1 2 3} {
@@ -242,16 +242,29 @@ foreach lane {0 1 2 3} {
   if {[dict size $groups] == 0} {
     error "patch: no parser load of k\[3\] found on lane $lane"
   }
+
+  # k[2:0] is ORed beside its registers, whose outputs are single-strength
+  # and leave no room for a long wire, and the OR goes to a gate beside each
+  # group of loads.
+  set any_low [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__or3_4] eco_eof_klow_$lane]
+  set any_low_net [odb::dbNet_create $block eco_eof_klow_lane$lane]
+  set register_pins {}
+  foreach {pin index} {A 0 B 1 C 2} {
+    [$any_low findITerm $pin] connect [lindex $k $index]
+    lappend register_pins [[lindex $k $index] getFirstOutput]
+  }
+  [$any_low findITerm X] connect $any_low_net
+  place_near $any_low $register_pins
+  incr patched
+
   dict for {source iterms} $groups {
     lassign $source feed inverted
-    set cell [expr {$inverted ? "or4_2" : "nor4b_2"}]
+    set cell [expr {$inverted ? "or2_2" : "and2b_2"}]
     set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$cell] eco_eof_decode_$patched]
     set net [odb::dbNet_create $block eco_eof_k3_lane${lane}_$patched]
-    foreach {pin index} {A 0 B 1 C 2} {
-      [$inst findITerm $pin] connect [lindex $k $index]
-    }
-    [$inst findITerm [expr {$inverted ? "D" : "D_N"}]] connect $feed
-    [$inst findITerm [expr {$inverted ? "X" : "Y"}]] connect $net
+    [$inst findITerm [expr {$inverted ? "A" : "A_N"}]] connect $any_low_net
+    [$inst findITerm B] connect $feed
+    [$inst findITerm X] connect $net
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $net
