@@ -3,7 +3,7 @@ xcor,bench_context_loop_cycles,4
 xcor,bench_deskew_spread_cycles,0
 xcor,bench_eof_to_record_cycles,9
 xcor,bench_line_rate_pct,100
-xcor,cell_area_um2,758930
+xcor,cell_area_um2,762051
 xcor,core_area_um2,6.97045e+06
 xcor,die_area_um2,7.08494e+06
 xcor,excepted_endpoints,3152
@@ -11,8 +11,8 @@ xcor,exceptions,70
 xcor,hold_slack_ns,0.026331
 xcor,max_delays_ns,8
 xcor,period_ns,12.549
-xcor,power_mw,156.111
-xcor,setup_slack_ns,1.55161
-xcor,synth_cells,39013
+xcor,power_mw,156.113
+xcor,setup_slack_ns,1.55146
+xcor,synth_cells,39044
 xcor,timed_endpoints,73011
-xcor,wire_length_um,4.3939e+06
+xcor,wire_length_um,4.39719e+06
