@@ -34,8 +34,10 @@ CHECKED_NETLIST = $(if $(wildcard $(FLOW_BUILD)/$(LAYOUT_STAGE).odb),$(FINAL_NET
 scan-shift: $(CHECKED_NETLIST)
 	scripts/scan_shift.sh $(CHECKED_NETLIST) $(SCAN_REPORT) $(CHECKS_BUILD)/scan_shift
 
-# The laid-out netlist joins the synthesized one once a placement exists.
-RESET_XCHECK_NETLISTS = $(SYNTH_DIR)/xcor.v $(if $(wildcard $(FLOW_BUILD)/place.odb),$(CHECKED_NETLIST))
+# The laid-out netlist joins the synthesized one once a placement or the
+# released layout exists; the patch has no placement stage of its own.
+RESET_XCHECK_NETLISTS = $(SYNTH_DIR)/xcor.v \
+  $(if $(wildcard $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/$(LAYOUT_STAGE).odb),$(CHECKED_NETLIST))
 
 reset-xcheck: $(RESET_XCHECK_NETLISTS)
 	WORK_DIR=$(CHECKS_BUILD)/reset_xcheck scripts/reset_xcheck.sh $(RESET_XCHECK_NETLISTS)
