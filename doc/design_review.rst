@@ -90,10 +90,10 @@ yet is marked open in the last column.
        the same stage count to every register, each stage under about
        0.3 pF, gates driving through buffers beside them, double spacing on
        the nets above the leaves, balancing by driver size.
-     - Clock check on sign-off's parasitics in release run RL1: core
-       insertion 2.854 to 3.490 ns and skew 0.636 ns at ss
-       (runs/clock_tree.rst, design E), from 4.92 to 5.52 ns in run SO4.
-       Skew still 36 ps over, open in signoff/pending. Lanes and the fast
+     - Clock check on sign-off's parasitics in release run RL3: core
+       insertion 2.849 to 3.248 ns and skew 0.399 ns at ss
+       (runs/clock_tree.rst, design F), from 4.92 to 5.52 ns in run SO4
+       and a skew of 0.636 ns with design E in RL1. Lanes and the fast
        corner pass
    * - S1
      - Two identical commands from one side in flight share a signature and
@@ -376,3 +376,64 @@ the severity none.
        result and can be dropped on a generation mismatch, and a record that
        waited for it would miss the latency limit of 10 cycles.
      - Open. New check in ``test=correlation`` on the frame after a pair
+
+Release 1.2
+-----------
+
+Release 1.2 fixes a fault of the frame parser found after release 1.1 by
+reading the RTL against the interface document, and states three rules of
+record and counter order that the interface left open. Each row names the
+bench case that checks it. The cases close the ``errors`` and ``order``
+runs, and the results are those of run RL4 (runs/release_1_2.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or ruling
+     - Covered by
+   * - E1
+     - An EOF-shaped word with ``k = 4'b1001`` ends the frame in release
+       1.1, since the parser's EOF test reads ``k[3]`` alone. The interface
+       takes the word as a data word with a K flag (section Lane words).
+     - high
+     - The ordered-set test requires ``k == 4'b1000`` for EOF as for SOF.
+       Made on release 1.1's layout by the patch stage, two gates a lane.
+     - Bench run ``test=errors``, the EOF cases with extra K flags (fail on
+       release 1.1's RTL, pass on 1.2's)
+   * - O1
+     - Which time the record of a frame cut by a lane reset carries, and
+       whether other lanes' records can then leave out of order.
+     - none
+     - The corrected time of the frame's last word, within
+       ``RELEASE_LATENCY`` + 8 cycles before the reset, in order like every
+       other record, while ``rclkN`` runs up to the reset (section Trace
+       records).
+     - Bench run ``test=order``, lane reset trials
+   * - O2
+     - An offset written while its lane carries frames.
+     - none
+     - Programming rule: write an offset only while the lane is disabled,
+       and enable it again no earlier than the old offset plus 16 cycles
+       after the disable (section Registers).
+     - Bench run ``test=order``, offset trials under the rule
+   * - O3
+     - ``COUNTER_CLEAR`` in the same core cycle as a counted event.
+     - none
+     - The clear wins, and no read shows the event (section Registers).
+     - Bench run ``test=order``, counter clear sweep
+   * - O4
+     - ``rclkN`` stops inside a frame well before ``rst_rclkN_n`` is
+       asserted. The cut record's time is then that of the last word, up
+       to the length of the stop before the reset, and the record can leave
+       after records of other lanes with later times (seen 18 cycles out of
+       order with a stop of 30 cycles, in a copy of the bench).
+     - medium
+     - Not fixed: the interface requires the reset before the recovered
+       clock is lost. A fix (the merger holding a lane with an open frame,
+       or the cut record taking the reset's time) is more than an ECO of a
+       few gates and is left for the next full-layer release.
+     - Open. No bench run, since the stop breaks the stated rule

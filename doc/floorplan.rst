@@ -504,6 +504,124 @@ On the synthesis netlist the worst setup slack after placement is +0.018 ns
 in P6 and +0.661 ns in P9 (+0.602 ns on the trial's global routes). Repair
 added 347 buffers in P9.
 
+Spare cells
+-----------
+
+Release 1.2 places spare cells into release 1.1's layout, so that a later
+fix can be made in the metal layers alone. The patch stage (``flow/patch.tcl``)
+puts them into free sites only, where fill cells stood, and no cell of
+release 1.1 moves. Each group is one tie cell and seven gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cell
+     - Width (um)
+     - Use
+   * - ``conb_1``
+     - 1.38
+     - ties every input of the group low
+   * - ``inv_2``
+     - 1.38
+     - inverter
+   * - ``nand2_2``, ``nor2_2``
+     - 2.30 each
+     - two-input NAND and NOR
+   * - ``a21oi_2``, ``o21ai_2``
+     - 3.22 each
+     - AOI21 and OAI21
+   * - ``mux2_2``
+     - 4.14
+     - two-input multiplexer
+   * - ``buf_4``
+     - 2.76
+     - buffer
+
+A group takes 20.70 um of one row (56.3 um2) plus the tie cell's padding.
+Outputs are left open, and every cell is marked do-not-touch so that no
+repair uses or removes it. The groups are spread over the registers of each
+unit, in proportion to the unit's register count and at least two to a
+unit, and each group goes into the free row segment nearest to its point.
+Groups of a lane whose segment lies in the lane's region join its group.
+Flip-flops are left out, since the clock trees are frozen and a spare flop
+would either join a tree or have its clock pin tied, which leaves an
+unclocked register in every timing check. A tied-off flop was not tried
+against sign-off's checks.
+
+The 54 groups hold 432 cells, about 0.8% of the placed cells and 3,040 um2
+(0.4% of the cell area). Their places, in um, from the patch stage's log
+of run RL4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 24 24 20
+
+   * - Unit
+     - Groups
+     - x
+     - y
+     - In a lane region
+   * - ``u_lane0``
+     - 5
+     - 12 to 535
+     - 1640 to 1901
+     - 3
+   * - ``u_lane1``
+     - 5
+     - 71 to 430
+     - 1341 to 1395
+     - 4
+   * - ``u_lane2``
+     - 5
+     - 154 to 369
+     - 672 to 1058
+     - 4
+   * - ``u_lane3``
+     - 5
+     - 164 to 458
+     - 44 to 639
+     - 3
+   * - ``u_parser0`` to ``u_parser3``
+     - 2 each
+     - 673 to 1461
+     - 509 to 1605
+     - 0
+   * - ``u_time``
+     - 2
+     - 320 to 535
+     - 536 to 1227
+     - 0
+   * - ``u_corr``
+     - 3
+     - 1065 to 1170
+     - 1074 to 1341
+     - 0
+   * - ``u_merge``
+     - 11
+     - 742 to 3186
+     - 1104 to 1452
+     - 0
+   * - ``u_regs``
+     - 2
+     - 937 to 963
+     - 1746 to 1926
+     - 0
+   * - ``u_ctx_a``
+     - 4
+     - 1474 to 2605
+     - 1523 to 1640
+     - 0
+   * - ``u_ctx_b``
+     - 4
+     - 1641 to 2017
+     - 506 to 1200
+     - 0
+
+None lies over a macro or its halo, since free sites exist only in rows.
+The merger's count follows its record queue and its per-lane descriptor
+queues, which hold a fifth of the registers.
+
 Open points
 -----------
 

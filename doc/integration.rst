@@ -54,7 +54,7 @@ Liberty files of the kit. On the layout of run SO4, timed so in the
 functional mode, they gave a worst setup and hold slack of +1.761 and
 +0.428 ns at ss and +4.934 and +0.089 ns at ff, where sign-off found +1.760,
 +0.428, +4.934 and +0.089 ns. That comparison was not repeated for release
-run RL3 (sign-off: +1.552 and +0.394 ns at ss, +4.273 and +0.026 ns at ff).
+run RL4 (sign-off: +1.551 and +0.394 ns at ss, +4.273 and +0.026 ns at ff).
 
 Pins
 ----
@@ -152,7 +152,7 @@ tree inside the block. All six are asynchronous to each other.
      - 0.779
      - 0.304
 
-The insertion delays come from release run RL3 on the ECO layout, as the
+The insertion delays come from release run RL4 on the released layout, as the
 late arrival with the 5 % derate from the clock pin to the earliest and
 latest sink, on sign-off's parasitics. The mean arrival is
 taken without derate over the registers, as the port budgets use it.
@@ -261,7 +261,7 @@ They must meet the block's straps at their ends on the west and east edges,
 at the same height and width, and every strap should be fed at both ends.
 
 At sign-off's power corner (typical, 1.8 V) the block draws 156.1 mW in
-run RL3, of which 97.5 mW is in the SRAMs, so each rail carries about
+run RL4, of which 97.5 mW is in the SRAMs, so each rail carries about
 87 mA. The
 largest current in any one segment of the grid in run SO4 (fed along the
 straps) was 2.23 mA on VDD and
@@ -269,7 +269,7 @@ straps) was 2.23 mA on VDD and
 
 Sign-off judges the static drop with the grid fed at both ends of every
 met5 strap, at the west and east edges, where the chip's straps join it. In
-release run RL3 the drop was 6.13 mV (0.341 %) on VDD and 6.09 mV (0.339 %)
+release run RL4 the drop was 6.13 mV (0.341 %) on VDD and 6.09 mV (0.339 %)
 on VSS, worst under engine B's bank 2 in the middle of the core, against
 2.5 %. That leaves about 2.16 % of the supply to the chip's own grid up to
 the strap ends. Run SO4's 0.06 % was taken with every strap fed along its
@@ -308,7 +308,7 @@ Timing model against sign-off
 
 Each model was instantiated alone under the port lines of its view
 constraints and the design-wide derates, and its worst port slack compared
-with sign-off's flat timing of release run RL3 (``make check-model``, which
+with sign-off's flat timing of release run RL4 (``make check-model``, which
 fails at a difference over 0.02 ns). The table gives the sign-off slack and,
 in brackets, the model's difference from it, in ns.
 
@@ -350,7 +350,7 @@ in brackets, the model's difference from it, in ns.
      - 2.893 (-0.007)
      - 0.916 (+0.003)
      - 5.374 (-0.003)
-     - 0.294 (+0.001)
+     - 0.294 (+0.000)
    * - APB in
      - 4.700 (+0.001)
      - 0.653 (-0.001)
@@ -368,7 +368,10 @@ typical tables with a 10 % derate and is an estimate at ss and ff.
 Known limits and open items
 ---------------------------
 
-- The figures above are those of release 1.1 (run RL3). Release 1.0 had
+- The figures above are those of release 1.2 (run RL4), whose patch left
+  every timing figure of release 1.1 (run RL3) within 1 ps. Release 1.2
+  holds 54 groups of spare cells with open outputs (doc/floorplan.rst,
+  Spare cells), which the views carry as ordinary cells. Release 1.0 had
   a scan chain ending on a synchronizer's first stage, two scan outputs
   unknown after reset and a core clock skew of 0.636 ns at ss; all three
   are fixed in release 1.1.

@@ -192,6 +192,36 @@ column give the cause, the fix and the report lines.
      - 0
      - 7.085
      - release.rst
+   * - PT1
+     - 8b1ac8d
+     - patch stage, full sign-off, working build
+     - +1.551
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7.085
+     - release_1_2.rst
+   * - RL4
+     - 3a63562
+     - patch stage, full sign-off, clean checkout
+     - +1.551
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7.085
+     - release_1_2.rst
+   * - RL4R
+     - 3a63562
+     - release bars, RL4's build
+     - +1.551
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7.085
+     - release_1_2.rst
 
 S1 times with synthesis's own estimate. P5 used a stand-in netlist of the
 same RTL, P6 onwards the synthesis netlist. R1 is the first route, with the
@@ -211,5 +241,11 @@ placement through the ECO stage of commit ff40f08; their slacks are the ECO
 stage's own, on an extraction equal to sign-off's, not sign-off's. RL3 is
 release 1.1: ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
 ff40f08, and RL3R is ``signoff run --release`` on RL3's build once its
-record was committed. runs/signoff.csv holds the figures of the last run
-made with ``--record``, which is RL3.
+record was committed. PT1 is the first patch stage (one ``nor4b_2`` a lane
+at the parser loads), judged by the sign-off command in the working build:
+30 checks passed and the electrical check failed on the long wires back to
+the word registers. RL4 is release 1.2: ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean clone of 3a63562, which rebuilds
+release 1.1 and patches it, and RL4R is ``signoff run --release`` on RL4's
+build. runs/signoff.csv holds the figures of the last run made with
+``--record``, which is RL4.
