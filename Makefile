@@ -5,59 +5,65 @@ export TMPDIR := /tmp
 
 BUILD := build
 DESIGN := xcor
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 include tools/pnr.mk
 include flow/flow.mk
+include flow/release.mk
 include flow/backend.mk
-include flow/patch.mk
 include tools/synth.mk
+include scripts/checks.mk
 include tools/equivalence.mk
 include model/model.mk
-include scripts/checks.mk
 
-.PHONY: help bench early ci signoff check-floorplan figures
+.PHONY: help bench early ci signoff signoff-1.1 signoff-1.2 check-floorplan figures
 
 help:
-	@echo "make synth | floorplan | place | bench | early | ci | model | signoff"
+	@echo "make synth | floorplan | place | bench | early | ci | model | signoff | signoff-1.1 | signoff-1.2"
 
 # FUNCTION CHECKS
-bench:
+# On the RTL and bench of RELEASE, the released one unless set
+bench: $(RELEASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
 # CONSTRAINTS ON THE PLACED DESIGN
+# Every release keeps release 1.1's floorplan and placement.
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/xcor/place.def --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG.1.1) --early $(BUILD)/xcor/place.def --out $(BUILD)/signoff-early
 
-# The released patch keeps release 1.1's floorplan, so its placement is checked.
-FLOORPLAN_DEF = $(if $(filter patch,$(LAYOUT_STAGE)),$(BASE_SOURCE)/build/xcor/place.def,$(BUILD)/xcor/place.def)
-FLOORPLAN_STAGE = $(if $(filter patch,$(LAYOUT_STAGE)),base,place)
-
-check-floorplan: $(FLOORPLAN_STAGE)
-	tclsh scripts/check_floorplan.tcl $(FLOORPLAN_DEF) flow/config.mk
+check-floorplan: place
+	tclsh scripts/check_floorplan.tcl $(BUILD)/xcor/place.def flow/config.mk
 
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
 
 # FULL SIGN-OFF
-# The released layout (LAYOUT_STAGE) is rebuilt to GDS, the sign-off command
-# judges it, and the project's own checks run on the same database with
-# sign-off's parasitics. The synthesized netlist of the RTL is sign-off's
-# reference for equivalence.
+# The chain of releases up to RELEASE is rebuilt to GDS, the sign-off command
+# judges RELEASE's configuration, and the project's own checks run on the
+# same layout with sign-off's parasitics. The synthesized netlist of the
+# release's RTL is sign-off's reference for equivalence.
 # SIGNOFF_FLAGS takes --release and --record for a release run.
-SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)-$(RELEASE)
+SIGNOFF_STATUS = $(BUILD)/signoff-$(RELEASE).status
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan scan-shift reset-xcheck check-clocks check-gray deskew \
   check-views check-model figures
 
-signoff: synth $(LAYOUT_STAGE) views
-	signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_FLAGS); echo "sign-off exit $$?" >$(BUILD)/signoff.status
+signoff: $(SYNTH_NETLIST) $(LAYOUT_ODB) views
+	signoff run $(SIGNOFF_CONFIG) -j 10 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
+	  echo "sign-off exit $$?" >$(SIGNOFF_STATUS)
 	$(MAKE) -k $(OWN_CHECKS) SLOW_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
-	  FAST_SPEF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing/func; \
-	  echo "own checks exit $$?" >>$(BUILD)/signoff.status
-	@cat $(BUILD)/signoff.status
-	@! grep -q 'exit [^0]' $(BUILD)/signoff.status
+	  FAST_SPEF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef; \
+	  echo "own checks exit $$?" >>$(SIGNOFF_STATUS)
+	@cat $(SIGNOFF_STATUS)
+	@! grep -q 'exit [^0]' $(SIGNOFF_STATUS)
+
+# The earlier releases, each against its own configuration
+signoff-1.1:
+	$(MAKE) signoff RELEASE=1.1
+
+signoff-1.2:
+	$(MAKE) signoff RELEASE=1.2
 
 # BENCH FIGURES
 # The deskew spread, EOF-to-record latency and line rate come from the
@@ -65,3 +71,10 @@ signoff: synth $(LAYOUT_STAGE) views
 # the spread with Gray-bus delays.
 figures:
 	scripts/figures.sh $(SIGNOFF_OUT)
+
+# The release's copy of the RTL and bench, and any make variable by name
+.PHONY: release-tree
+release-tree: $(RELEASE_DESIGN)
+
+print-%:
+	@echo $($*)

@@ -401,7 +401,7 @@ runs, and the results are those of run RL4 (runs/release_1_2.rst).
        takes the word as a data word with a K flag (section Lane words).
      - high
      - The ordered-set test requires ``k == 4'b1000`` for EOF as for SOF.
-       Made on release 1.1's layout by the patch stage, two gates a lane.
+       Made on release 1.1's layout by the ECO script, two gates a lane.
      - Bench run ``test=errors``, the EOF cases with extra K flags (fail on
        release 1.1's RTL, pass on 1.2's)
    * - O1

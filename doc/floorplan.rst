@@ -508,7 +508,7 @@ Spare cells
 -----------
 
 Release 1.2 places spare cells into release 1.1's layout, so that a later
-fix can be made in the metal layers alone. The patch stage (``flow/patch.tcl``)
+fix can be made in the metal layers alone. The ECO script (eco/1.2-eof-decode)
 puts them into free sites only, where fill cells stood, and no cell of
 release 1.1 moves. Each group is one tie cell and seven gates:
 

@@ -11,9 +11,20 @@ doc/interface.rst and the floorplan in doc/floorplan.rst.
 Views
 -----
 
-``make views`` writes every view into build/xcor/views/ from the ECO stage's
-database, and ``make check-views`` and ``make check-model`` check them. The
-views are build products and are not committed.
+The released configuration is the last ECO release, signoff/xcor-1.2.toml,
+whose layout is release 1.1's routed database with the ECO of
+eco/1.2-eof-decode. ``make views`` rebuilds the chain of releases and writes
+every view into build/release-1.2/views/ from the released layout, and
+``make check-views`` and ``make check-model`` check them. ``RELEASE=1.1``
+takes release 1.1's own layout (build/xcor/views/). The views are build
+products and are not committed.
+
+Releases are rebuilt from this tree alone. Release 1.1 is what rtl/, tb/,
+constraints/ and flow/ build up to the flow's eco stage (build/xcor/eco.def).
+Each later release has a folder in eco/ with its RTL and bench changes as
+patches and its script, which make applies to a copy of rtl/ and tb/ in
+build/release-N/tree and runs on the previous release's database
+(build/release-N/xcor.def and xcor.gds).
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +35,7 @@ views are build products and are not committed.
      - Notes
    * - Layout
      - xcor.gds
-     - Link to the ECO stage's GDS, merged with the cell and SRAM layouts.
+     - Link to the released layout's GDS, merged with the cell and SRAM layouts.
        Pins on datatype 16 and 20, labels on datatype 5
    * - Abstract
      - xcor.lef

@@ -4,10 +4,6 @@ export BACKEND_THREADS ?= 4
 export TIMING_SDC = $(SDC_FILE)
 export SHIFT_SDC = constraints/xcor_shift.sdc
 
-# The released layout: patch, release 1.1's database with the functional ECO
-# of flow/patch.mk, or eco, the full flow's last stage.
-export LAYOUT_STAGE ?= patch
-
 # CLOCK TREES
 # Limits of the clock check; the tree builder, which serves pclk alone, keeps
 # 0.1 ns of its 0.5 ns skew limit in hand.
@@ -111,13 +107,11 @@ route_INPUTS = $(BACKEND_SCRIPTS) flow/route.tcl $(FLOW_BUILD)/cts.odb $(SDC_FIL
 finish_INPUTS = $(BACKEND_SCRIPTS) flow/finish.tcl $(FLOW_BUILD)/route.odb
 eco_INPUTS = $(BACKEND_SCRIPTS) flow/eco.tcl flow/edit.tcl flow/clock_balance.tcl flow/extract.tcl \
   $(FLOW_BUILD)/final.odb $(SDC_FILE)
-views_INPUTS = $(BACKEND_SCRIPTS) flow/views.tcl $(FLOW_BUILD)/$(LAYOUT_STAGE).odb $(SDC_FILE) $(SHIFT_SDC)
 
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/route.odb
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/final.odb
-$(FLOW_BUILD)/views.inputs: $(FLOW_BUILD)/$(LAYOUT_STAGE).odb
 
 # STAGES
 # A failed stage leaves no database behind, so make starts it again.
@@ -133,39 +127,49 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/finish.inputs
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 	$(LAYOUT) -log $(FLOW_BUILD)/eco.log flow/eco.tcl >/dev/null || { rm -f $@; exit 1; }
 
+# HAND-OFF VIEWS
+# The views are written from the layout of RELEASE into its build folder.
 # The parasitics are extracted by openroad from the DEF, since the layout
 # tool's own extraction differs from sign-off's. The sessions after it read
 # its SPEF files, and the abstract comes last, so that its LEF stands for the
 # set.
 export TYPICAL_LIB = $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 export RC_RULES_TYPICAL = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+export VIEWS_DIR = $(RELEASE_BUILD)/views
 VIEW_SESSIONS = slow fast typical func shift abstract
-$(FLOW_BUILD)/views/xcor.lef: $(FLOW_BUILD)/views.inputs
-	@mkdir -p $(FLOW_BUILD)/views
+views_INPUTS = $(BACKEND_SCRIPTS) flow/views.tcl $(LAYOUT_ODB) $(LAYOUT_DEF) $(SDC_FILE) $(SHIFT_SDC)
+
+$(VIEWS_DIR).inputs: $(LAYOUT_ODB) FORCE
+	@mkdir -p $(VIEWS_DIR)
+	@sha256sum $(views_INPUTS) >$@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(VIEWS_DIR)/xcor.lef: $(VIEWS_DIR).inputs
+	@mkdir -p $(VIEWS_DIR)
 	VIEW_SESSION=parasitics openroad -threads $(BACKEND_THREADS) -no_splash -exit \
-	  -log $(FLOW_BUILD)/views_parasitics.log flow/views.tcl >/dev/null || { rm -f $@; exit 1; }
+	  -log $(VIEWS_DIR)/parasitics.log flow/views.tcl >/dev/null || { rm -f $@; exit 1; }
 	for session in $(VIEW_SESSIONS); do \
-	  VIEW_SESSION=$$session $(LAYOUT) -log $(FLOW_BUILD)/views_$$session.log flow/views.tcl >/dev/null \
+	  VIEW_SESSION=$$session $(LAYOUT) -log $(VIEWS_DIR)/$$session.log flow/views.tcl >/dev/null \
 	    || { rm -f $@; exit 1; }; \
 	done
 
 # The abstract's die and pins against the DEF and GDS it was written from.
 .PHONY: check-views check-model
-check-views: $(FLOW_BUILD)/views/xcor.lef
-	python3 scripts/check_views.py --lef $(FLOW_BUILD)/views/xcor.lef \
-	  --def $(FLOW_BUILD)/$(LAYOUT_STAGE).def --gds $(FLOW_BUILD)/views/xcor.gds
+check-views: $(VIEWS_DIR)/xcor.lef
+	python3 scripts/check_views.py --lef $(VIEWS_DIR)/xcor.lef \
+	  --def $(LAYOUT_DEF) --gds $(VIEWS_DIR)/xcor.gds
 
 # The port slack of each timing model, instantiated alone under the view
 # constraints of its corner, against sign-off's flat timing of the layout.
-SIGNOFF_TIMING ?= build/signoff/xcor/timing/func
-check-model: $(FLOW_BUILD)/views/xcor.lef
-	@mkdir -p $(FLOW_BUILD)/views_compare
+SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/timing/func
+check-model: $(VIEWS_DIR)/xcor.lef
+	@mkdir -p $(VIEWS_DIR)/compare
 	for pair in ss_100C_1v60:$(SLOW_LIB) ff_n40C_1v95:$(FAST_LIB); do \
-	  corner=$${pair%%:*}; rm -f $(FLOW_BUILD)/views_compare/model_$$corner.tsv; \
-	  VIEWS=$(FLOW_BUILD)/views MODEL_CORNER=$$corner CELL_LIB=$${pair#*:} COMPARE_DIR=$(FLOW_BUILD)/views_compare \
+	  corner=$${pair%%:*}; rm -f $(VIEWS_DIR)/compare/model_$$corner.tsv; \
+	  VIEWS=$(VIEWS_DIR) MODEL_CORNER=$$corner CELL_LIB=$${pair#*:} COMPARE_DIR=$(VIEWS_DIR)/compare \
 	    sta -threads $(BACKEND_THREADS) -no_splash -no_init -exit scripts/compare_model.tcl \
-	    >$(FLOW_BUILD)/views_compare/$$corner.log 2>&1 || exit 1; \
-	  python3 scripts/compare_model.py --model $(FLOW_BUILD)/views_compare/model_$$corner.tsv \
+	    >$(VIEWS_DIR)/compare/$$corner.log 2>&1 || exit 1; \
+	  python3 scripts/compare_model.py --model $(VIEWS_DIR)/compare/model_$$corner.tsv \
 	    --signoff $(SIGNOFF_TIMING)/$$corner/sta.tsv --corner $$corner || exit 1; \
 	done
 
@@ -174,17 +178,17 @@ cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 finish: $(FLOW_BUILD)/final.odb
 eco: $(FLOW_BUILD)/eco.odb
-views: $(FLOW_BUILD)/views/xcor.lef
+views: $(VIEWS_DIR)/xcor.lef
 
 # PICTURES
-# The released layout at 800 px, and beside the route stage's congestion
+# The layout of RELEASE at 800 px, and beside the route stage's congestion
 # table a map of its wire demand (RUDY). The script is written here.
-runs/xcor_layout.png: $(FLOW_BUILD)/$(LAYOUT_STAGE).odb flow/backend.mk
+runs/xcor_layout.png: $(LAYOUT_ODB) flow/backend.mk
 	@printf '%s\n' \
 	  'read_lef $$::env(TECH_LEF)' \
 	  'read_lef $$::env(SC_LEF)' \
 	  'foreach sram $$::env(SRAM_MASTERS) { read_lef $$::env(FLOW_BUILD)/kit/$$sram.lef }' \
-	  'read_def $$::env(FLOW_BUILD)/$$::env(LAYOUT_STAGE).def' \
+	  'read_def $$::env(LAYOUT_DEF)' \
 	  'save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} runs/xcor_layout.png' \
 	  'save_image -width 800 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} -display_option {Nets/Signal false} -display_option {Nets/Clock false} -display_option {Nets/Power false} -display_option {Nets/Ground false} $$::env(FLOW_BUILD)/reports/route_congestion.png' \
 	  >$(FLOW_BUILD)/layout_picture.tcl
@@ -196,7 +200,7 @@ layout-picture: runs/xcor_layout.png
 # CHECKS
 # Each runs one openroad session a corner on CHECK_DEF, with sign-off's SPEF
 # files when SLOW_SPEF and FAST_SPEF name them.
-CHECK_DEF ?= $(FLOW_BUILD)/$(LAYOUT_STAGE).def
+CHECK_DEF ?= $(LAYOUT_DEF)
 export CHECK_DEF
 
 check-clocks:
@@ -205,7 +209,7 @@ check-clocks:
 # WIRE RC CALIBRATION
 # Estimates on a routed layout against its extraction: make rc-calibration
 # CAL_DEF=... CAL_SPEF=... (sign-off's ss SPEF of that layout)
-CAL_DEF ?= $(FLOW_BUILD)/$(LAYOUT_STAGE).def
+CAL_DEF ?= $(LAYOUT_DEF)
 CAL_SPEF ?= build/signoff/xcor/parasitics/ss_100C_1v60.spef
 rc-calibration:
 	@test -f $(CAL_DEF) -a -f $(CAL_SPEF) || { echo "rc-calibration: no $(CAL_DEF) or $(CAL_SPEF)"; exit 1; }

@@ -101,7 +101,7 @@ if {$setup_before < 0 || $hold_before < $::env(ECO_HOLD_TARGET)} {
     foreach line [split $text "\n"] {
       if {[regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)} $line -> pin slack]} {
         insert_buffer -load_pins [get_pins $pin] -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
-          -buffer_name eco_hold -net_name eco_hold_net
+          -buffer_name eco_hold -net_name eco_hold
         incr mended
       }
     }

@@ -1,5 +1,5 @@
 set build $::env(FLOW_BUILD)
-set views $build/views
+set views $::env(VIEWS_DIR)
 file mkdir $views
 set session $::env(VIEW_SESSION)
 set design $::env(DESIGN_NAME)
@@ -49,7 +49,7 @@ switch $session {
     foreach sram $::env(SRAM_MASTERS) {
       read_lef $build/kit/$sram.lef
     }
-    read_def $build/$::env(LAYOUT_STAGE).def
+    read_def $::env(LAYOUT_DEF)
     foreach {layer ohms} $via_ohms {
       [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
@@ -67,7 +67,7 @@ switch $session {
     foreach lib [sram_libraries] {
       read_liberty $lib
     }
-    read_db $build/$::env(LAYOUT_STAGE).odb
+    read_db $::env(LAYOUT_ODB)
 
     # TIMING MODEL
     # The model would count the input driver's delay into every arc, so the
@@ -79,8 +79,8 @@ switch $session {
         lappend undriven $line
       }
     }
-    write_text $build/${design}_undriven_$session.sdc [join $undriven "\n"]
-    read_sdc $build/${design}_undriven_$session.sdc
+    write_text $views/${design}_undriven_$session.sdc [join $undriven "\n"]
+    read_sdc $views/${design}_undriven_$session.sdc
     read_spef $views/${design}_$corner.spef
     write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
   }
@@ -93,7 +93,7 @@ switch $session {
         read_liberty -corner $corner_name $lib
       }
     }
-    read_db $build/$::env(LAYOUT_STAGE).odb
+    read_db $::env(LAYOUT_ODB)
 
     # The SPEF is read again after the constraints, since the timer keeps
     # the nets' reduced models from before the driving cells and loads.
@@ -129,8 +129,8 @@ switch $session {
     # the views. Here each budget becomes a plain delay against the clock at
     # its port, once for each corner's arrival: the arrival is added to an
     # input delay and taken from an output delay.
-    write_sdc -no_timestamp -digits 4 $build/${design}_${session}_written.sdc
-    set written [split [read_text $build/${design}_${session}_written.sdc] "\n"]
+    write_sdc -no_timestamp -digits 4 $views/${design}_${session}_written.sdc
+    set written [split [read_text $views/${design}_${session}_written.sdc] "\n"]
 
     # A reference pin's arrival carries the derate of the check: the late one
     # for setup, the early one for hold.
@@ -179,7 +179,7 @@ switch $session {
     foreach lib [sram_libraries] {
       read_liberty $lib
     }
-    read_db $build/$::env(LAYOUT_STAGE).odb
+    read_db $::env(LAYOUT_ODB)
     write_verilog $views/$design.v
     write_verilog -include_pwr_gnd $views/${design}_power.v
 
@@ -187,7 +187,7 @@ switch $session {
     # met1 to met4 are obstructed over the whole block. On met5 only the gaps
     # between the supply straps are obstructed, so the chip grid can join the
     # straps at their ends on the block edges.
-    write_abstract_lef -bloat_occupied_layers $build/${design}_bloated.lef
+    write_abstract_lef -bloat_occupied_layers $views/${design}_bloated.lef
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set die [$block getDieArea]
@@ -224,7 +224,7 @@ switch $session {
     }
     puts "views: [llength $bands] met5 straps, [llength $gaps] met5 obstructions"
 
-    set lef [read_text $build/${design}_bloated.lef]
+    set lef [read_text $views/${design}_bloated.lef]
     set whole [format "    LAYER met5 ;\n     RECT  0 0 %g %g ;\n" $width $height]
     if {[string first $whole $lef] < 0} {
       error "views: the abstract has no whole-block obstruction on met5"
@@ -233,11 +233,14 @@ switch $session {
     write_text $views/$design.lef $lef
 
     # LAYOUT
-    # The released stage writes the merged GDS; the views link it.
-    if {![file exists $build/$::env(LAYOUT_STAGE)/$design.gds]} {
-      error "views: no GDS at $build/$::env(LAYOUT_STAGE)/$design.gds"
+    # The release's last stage writes the merged GDS beside the views folder;
+    # the views link it.
+    set gds $::env(LAYOUT_GDS)
+    set parent [file dirname $views]/
+    if {![file exists $gds] || [string first $parent $gds] != 0} {
+      error "views: no GDS at $gds under $parent"
     }
-    exec ln -sfn ../$::env(LAYOUT_STAGE)/$design.gds $views/$design.gds
+    exec ln -sfn ../[string range $gds [string length $parent] end] $views/$design.gds
   }
 
   default {

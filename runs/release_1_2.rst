@@ -5,9 +5,9 @@ Release 1.2 changes one line of the frame parser after release 1.1 was
 signed off, and makes the change on release 1.1's routed database, so that
 every placed cell, the clock trees, the pins and the outline stay as chip
 integration holds them. It also places spare cells for later fixes in the
-metal layers. The full flow from the changed RTL still builds
-(``make eco``, judged with ``LAYOUT_STAGE=eco``) and is the way to a later
-full-layer release, but it is not what is released.
+metal layers. The release was first built from git history and its own
+copy of the RTL; since then it is kept as an ECO folder,
+eco/1.2-eof-decode, on release 1.1's tree (section Rebuilt from the tree).
 
 Cause
 -----
@@ -45,17 +45,16 @@ makes the SOF's own ``k[2:0]`` test redundant. With it both runs pass in
 the simulator and in Verilator, and sign-off's bench check passed 20 of 20
 items on the working tree before the release run.
 
-The patch stage
----------------
+The ECO script
+--------------
 
-``make base`` extracts commit ``ff40f08`` into build/base-1.1/source and
-runs that commit's own ``make eco`` there, with only PATH, HOME and the
-kit's location passed in. Its eco.def has sha256 ``23c72bd9f118...``, the
-same bytes as RL3's, in each of the three builds made (the working build
-twice and RL4's clean clone), so the patch starts from the layout that RL3
-signed off.
+For RL4 the base was commit ``ff40f08`` extracted into a build folder and
+built there by that commit's own ``make eco``. Its eco.def had sha256
+``23c72bd9f118...``, the same bytes as RL3's, in each of the three builds
+made (the working build twice and RL4's clean clone), so the patch started
+from the layout that RL3 signed off.
 
-``flow/patch.tcl`` then works on that database:
+The script, now eco/1.2-eof-decode/patch.tcl, then works on that database:
 
 - It records the free row segments (runs of fill cells) and removes the
   fill.
@@ -95,7 +94,7 @@ Equivalence
 
 Sign-off compares the patched netlist register by register with the
 synthesized netlist of the changed RTL (``equiv``, 6 of 6) and with the RTL
-itself (``rtl``, 6 of 6). ``make equivalence-patch`` proves the same netlist
+itself (``rtl``, 6 of 6). ``make equivalence-release RELEASE=1.2`` proves the same netlist
 equal to the RTL with the project's equivalence tool (exit 0, tools/README.rst),
 and release 1.1's unpatched netlist fails it against the same RTL (exit 2,
 620 points differ).
@@ -223,5 +222,41 @@ Not checked
   bench run drives it, and it stays for the next full-layer release.
 - The typical corner of the project's clock and Gray-bus checks was not
   run, as in RL3.
-- The full flow from the changed RTL (``LAYOUT_STAGE=eco``) was not run to
-  sign-off in this release.
+- The full flow from the changed RTL was not run to sign-off in this
+  release.
+
+Rebuilt from the tree
+---------------------
+
+RL4 built release 1.1 from git history and release 1.2 from a tree whose
+rtl/ and tb/ held release 1.2's sources. The tree now holds release 1.1
+again, and release 1.2 is the folder eco/1.2-eof-decode: rtl.patch and
+tb.patch (the changes of ``4a63809`` and ``fc58412`` against ``ff40f08``),
+patch.tcl (the script of ``3a63562``, reading its start and writing its
+results through environment variables) and a note. flow/eco.tcl sources the
+edit procedures from flow/edit.tcl, with only their file paths and message
+prefix changed, and flow/backend.mk, flow/views.tcl and scripts/checks.mk
+take the layout of the release in hand. ``make release-1.2`` on this tree
+rebuilt both layouts from an empty build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - sha256
+     - Against
+   * - Release 1.1, build/xcor/eco.def
+     - ``23c72bd9f118...``
+     - equal to RL3's, and to the build of ``ff40f08`` from git history
+   * - Release 1.2, build/release-1.2/xcor.def
+     - ``670bccc47bf6...``
+     - equal to a build of ``3a63562``, RL4's commit, from a clean clone
+       on the same machine
+
+RL4's own DEF was not kept, so the second row compares with a rebuild of
+RL4's commit. Release 1.1's build has repeated byte for byte on both
+machines used, and release 1.2's on this one, so RL4's verdict stands for
+the rebuilt release 1.2. The frozen check of signoff/xcor-1.2.toml on the
+rebuilt layout (``--only frozen``) gave RL4's figures: six of six keep
+items unchanged, 440 cells added, none removed, resized or moved, and 108
+nets rerouted.

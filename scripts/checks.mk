@@ -1,8 +1,10 @@
 # NETLIST CHECKS
-# Included by the top Makefile after flow/flow.mk and tools/synth.mk, whose
-# FLOW_BUILD, SYNTH_DIR and kit paths these rules use.
-CHECKS_BUILD ?= build/checks
-SCAN_REPORT ?= $(if $(filter patch,$(LAYOUT_STAGE)),$(BASE_SOURCE)/build/xcor/place.log,$(FLOW_BUILD)/place.log)
+# Included by the top Makefile after flow/flow.mk, flow/release.mk and
+# tools/synth.mk, whose FLOW_BUILD, release layout and kit paths these rules
+# use. The checks of a release run on its layout and its synthesis; release
+# 1.1's placement and scan chains stand for every release.
+CHECKS_BUILD ?= build/checks/$(RELEASE)
+SCAN_REPORT ?= $(FLOW_BUILD)/place.log
 CHECKS_PHYSICAL_CELLS ?= $(TAP_CELL) $(ENDCAP_CELL)
 
 # NETLISTS
@@ -10,23 +12,30 @@ CHECKS_PHYSICAL_CELLS ?= $(TAP_CELL) $(ENDCAP_CELL)
 # placed and final netlists are otherwise written here from their DEF without
 # taps, endcaps and fill, which have no logic.
 PLACED_NETLIST = $(if $(wildcard $(FLOW_BUILD)/place.v),$(FLOW_BUILD)/place.v,$(CHECKS_BUILD)/place.v)
-FINAL_NETLIST = $(CHECKS_BUILD)/$(LAYOUT_STAGE).v
+FINAL_NETLIST = $(CHECKS_BUILD)/final.v
 CHECKS_NETLIST_CELLS = $(CHECKS_PHYSICAL_CELLS) $(FILL_CELLS)
 
-$(CHECKS_BUILD)/%.v: $(FLOW_BUILD)/%.odb scripts/checks.mk
+define write_netlist
 	@mkdir -p $(CHECKS_BUILD)
 	{ echo 'read_lef $(TECH_LEF)'; echo 'read_lef $(SC_LEF)'; \
 	  for macro in $(SRAM_MASTERS); do echo "read_lef $(SRAM_DIR)/lef/$$macro.lef"; done; \
-	  echo 'read_def $(FLOW_BUILD)/$*.def'; \
+	  echo 'read_def $(1)'; \
 	  echo 'write_verilog -remove_cells {$(CHECKS_NETLIST_CELLS)} $@.tmp'; \
-	} >$(CHECKS_BUILD)/write_$*_netlist.tcl
-	openroad -threads 2 -no_splash -exit $(CHECKS_BUILD)/write_$*_netlist.tcl \
-	  >$(CHECKS_BUILD)/write_$*_netlist.log 2>&1 || { tail -n 20 $(CHECKS_BUILD)/write_$*_netlist.log; exit 1; }
+	} >$(basename $@)_netlist.tcl
+	openroad -threads 2 -no_splash -exit $(basename $@)_netlist.tcl \
+	  >$(basename $@)_netlist.log 2>&1 || { tail -n 20 $(basename $@)_netlist.log; exit 1; }
 	mv $@.tmp $@
+endef
 
-# The checks run on the released layout's netlist once it is written, and on
-# the placed one before that.
-CHECKED_NETLIST = $(if $(wildcard $(FLOW_BUILD)/$(LAYOUT_STAGE).odb),$(FINAL_NETLIST),$(PLACED_NETLIST))
+$(CHECKS_BUILD)/place.v: $(FLOW_BUILD)/place.odb scripts/checks.mk
+	$(call write_netlist,$(FLOW_BUILD)/place.def)
+
+$(FINAL_NETLIST): $(LAYOUT_ODB) scripts/checks.mk
+	$(call write_netlist,$(LAYOUT_DEF))
+
+# The checks run on the release's final netlist once its layout exists, and
+# on the placed one before that.
+CHECKED_NETLIST = $(if $(wildcard $(LAYOUT_ODB)),$(FINAL_NETLIST),$(PLACED_NETLIST))
 
 # CHECKS
 .PHONY: scan-shift reset-xcheck deskew
@@ -35,16 +44,16 @@ scan-shift: $(CHECKED_NETLIST)
 	scripts/scan_shift.sh $(CHECKED_NETLIST) $(SCAN_REPORT) $(CHECKS_BUILD)/scan_shift
 
 # The laid-out netlist joins the synthesized one once a placement or the
-# released layout exists; the patch has no placement stage of its own.
-RESET_XCHECK_NETLISTS = $(SYNTH_DIR)/xcor.v \
-  $(if $(wildcard $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/$(LAYOUT_STAGE).odb),$(CHECKED_NETLIST))
+# release's layout exists.
+RESET_XCHECK_NETLISTS = $(SYNTH_NETLIST) \
+  $(if $(wildcard $(FLOW_BUILD)/place.odb $(LAYOUT_ODB)),$(CHECKED_NETLIST))
 
 reset-xcheck: $(RESET_XCHECK_NETLISTS)
 	WORK_DIR=$(CHECKS_BUILD)/reset_xcheck scripts/reset_xcheck.sh $(RESET_XCHECK_NETLISTS)
 
-# Lane deskew with every Gray-bus bit delayed on its own
-deskew:
-	WORK_DIR=$(CHECKS_BUILD)/deskew scripts/deskew.sh
+# Lane deskew with every Gray-bus bit delayed on its own, on the release's RTL
+deskew: $(RELEASE_DESIGN)
+	WORK_DIR=$(CHECKS_BUILD)/deskew SOURCE_TREE=$(RELEASE_TREE) scripts/deskew.sh
 
 # npc.2 pairs of the cell GDS against NPC_PAIRS, in any order
 .PHONY: check-npc-pairs

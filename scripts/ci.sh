@@ -21,11 +21,13 @@ step() {
     fi
 }
 
-CONFIG=signoff/xcor.toml
 FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 
 # FUNCTION
-step function signoff run "$CONFIG" --only "$FUNCTION_CHECKS" -j 8 --out build/ci/signoff-function
+# On the released configuration: the RTL and bench with every ECO's patches.
+RELEASED_CONFIG=$(make -s print-SIGNOFF_CONFIG)
+step release-tree make release-tree
+step function signoff run "$RELEASED_CONFIG" --only "$FUNCTION_CHECKS" -j 8 --out build/ci/signoff-function
 
 # LANE DESKEW WITH DELAYED GRAY BUSES
 step deskew make deskew
@@ -39,12 +41,11 @@ step placement make place
 step equivalence make equivalence-place
 
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
-step early signoff run "$CONFIG" --early build/xcor/place.def -j 8 --out build/ci/signoff-early
+# Release 1.1's placement, which every release keeps
+step early signoff run signoff/xcor.toml --early build/xcor/place.def -j 8 --out build/ci/signoff-early
 
 # FLOORPLAN AND SCAN TARGETS
-# On the full flow's placement of the present RTL; the released patch keeps
-# release 1.1's floorplan, which the release run checks.
-step floorplan-targets make check-floorplan LAYOUT_STAGE=eco
+step floorplan-targets make check-floorplan
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -4,25 +4,27 @@ set -u
 cd "$(dirname "$0")/.."
 
 work=${WORK_DIR:-build/checks/deskew}
+tree=$(realpath "${SOURCE_TREE:-.}")
 seed=${SIM_SEED:-1}
 log=$work/sim.log
 mkdir -p "$work"
 rm -f "$log"
 
 # FILES
-# The bench model of gray_sync stands in for the wrapper and delays every bit.
+# From SOURCE_TREE, a release's copy of rtl/ and tb/. The bench model of
+# gray_sync stands in for the wrapper and delays every bit.
 cat >"$work/files.f" <<EOF
-$PWD/rtl/xcor_pkg.sv
-$PWD/rtl/clock_gate.sv
-$PWD/rtl/sync_bit.sv
-$PWD/tb/models/gray_sync_delayed.sv
-$PWD/rtl/reset_sync.sv
-$PWD/rtl/timebase.sv
-$PWD/rtl/lane_write_side.sv
-$PWD/rtl/lane_read_side.sv
-$PWD/rtl/lane_frontend.sv
-$PWD/tb/models/sky130_fd_sc_hd__sdlclkp_1.sv
-$PWD/tb/lane_deskew_tb.sv
+$tree/rtl/xcor_pkg.sv
+$tree/rtl/clock_gate.sv
+$tree/rtl/sync_bit.sv
+$tree/tb/models/gray_sync_delayed.sv
+$tree/rtl/reset_sync.sv
+$tree/rtl/timebase.sv
+$tree/rtl/lane_write_side.sv
+$tree/rtl/lane_read_side.sv
+$tree/rtl/lane_frontend.sv
+$tree/tb/models/sky130_fd_sc_hd__sdlclkp_1.sv
+$tree/tb/lane_deskew_tb.sv
 EOF
 
 # RUN

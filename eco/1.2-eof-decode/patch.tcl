@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set design_db $::env(BASE_DB)
+set design_db $::env(START_DB)
 source flow/setup.tcl
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
   source $::env(LAYOUT_SETTINGS)
@@ -8,8 +8,9 @@ set_thread_count $::env(BACKEND_THREADS)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set reports $build/reports
-set edit_dir $build/patch
+set out $::env(ECO_OUT)
+set reports $out/reports
+set edit_dir $out/edit
 file mkdir $reports $edit_dir
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
@@ -405,8 +406,8 @@ global_connect
 check_placement
 
 # DATABASE
-write_db $build/patch.odb
-write_def $build/patch.def
+write_db $out/xcor.odb
+write_def $out/xcor.def
 
 extract_corners after
 puts "after: setup [worst max] ns, hold [worst min] ns"
@@ -417,10 +418,10 @@ set lefs [list $::env(TECH_LEF) $::env(SC_LEF)]
 foreach sram $::env(SRAM_MASTERS) {
   lappend lefs [file normalize $build/kit/$sram.lef]
 }
-exec klayout -zz -r $::env(BASE_MERGE_SCRIPT) \
-  -rd def_file=[file normalize $build/patch.def] \
+exec klayout -zz -r $::env(MERGE_SCRIPT) \
+  -rd def_file=[file normalize $out/xcor.def] \
   -rd tech_file=$::env(KLAYOUT_TECH) \
   -rd lef_files=[join $lefs " "] \
   -rd gds_files=[join [concat [list $::env(CELL_GDS)] $::env(SRAM_GDS)] " "] \
-  -rd gds_out=[file normalize $edit_dir/xcor.gds] >@ stdout 2>@ stderr
-puts "GDS: [file size $edit_dir/xcor.gds] bytes"
+  -rd gds_out=[file normalize $out/xcor.gds] >@ stdout 2>@ stderr
+puts "GDS: [file size $out/xcor.gds] bytes"
