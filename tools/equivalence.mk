@@ -29,10 +29,10 @@ equivalence: $(EQ_NETLIST)
 equivalence-place: $(FLOW_BUILD)/place.v
 	$(MAKE) equivalence EQ_NETLIST=$(FLOW_BUILD)/place.v EQ_DIR=$(FLOW_BUILD)/eqcheck-place
 
-# The released patch is release 1.1's routed netlist with the EOF decode fix
-# and the spare cells; it is compared with the present RTL, guided by the
-# stages of release 1.1's synthesis, from which its gates come.
-.PHONY: equivalence-patch
-equivalence-patch: $(BUILD)/checks/patch.v
-	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/checks/patch.v \
-	  EQ_HINTS=$(BASE_SOURCE)/build/xcor/synth/stages EQ_DIR=$(FLOW_BUILD)/eqcheck-patch
+# The final netlist of an ECO release (RELEASE) is compared with that
+# release's RTL, guided by the stages of release 1.1's synthesis, from which
+# its gates come.
+.PHONY: equivalence-release
+equivalence-release: $(FINAL_NETLIST) $(RELEASE_DESIGN)
+	$(MAKE) equivalence EQ_NETLIST=$(FINAL_NETLIST) EQ_RTL="$$(jq -r '.files | join(" ")' $(RELEASE_DESIGN))" \
+	  EQ_HINTS=$(FLOW_BUILD)/synth/stages EQ_DIR=$(RELEASE_BUILD)/eqcheck
