@@ -436,4 +436,46 @@ runs, and the results are those of run RL4 (runs/release_1_2.rst).
        clock is lost. A fix (the merger holding a lane with an open frame,
        or the cut record taking the reset's time) is more than an ECO of a
        few gates and is left for the next full-layer release.
-     - Open. No bench run, since the stop breaks the stated rule
+     - Open in release 1.2. Fixed in release 1.3 (item C1 below)
+
+Release 1.3
+-----------
+
+Release 1.3 fixes review item O4 of release 1.2 and with it restates the
+ruling of item O1. The fix is a metal-only ECO on release 1.2's layout
+(runs/release_1_3.rst), and the results are those of run RL5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or ruling
+     - Covered by
+   * - C1
+     - Item O4: ``rclk1`` stops inside a frame while lanes 0, 2 and 3 carry
+       traffic, and ``rst_rclk1_n`` is asserted later. Release 1.2's cut
+       record carries the last word's time and leaves 25 cycles out of
+       order after a stop of 30 rclk periods, and 1,075 cycles after a
+       stop of 1,100 core cycles.
+     - medium
+     - A cut frame ends at the core time of the cycle before the cut, 2 or
+       3 cycles after ``rst_rclkN_n`` is asserted, whether or not ``rclkN``
+       runs, and takes its place in the order by that time (interface,
+       Trace records). Replaces the ruling of O1. Made on release 1.2's
+       layout in the metal layers, with the free outputs of four spare tie
+       cells and one spare buffer.
+     - Bench run ``test=reset_lane``, the two clock-stop cases, and the
+       cut-time windows of every lane reset and disable cut in the
+       ``reset_lane``, ``order``, ``errors`` and ``reset_pclk`` runs (fail on
+       release 1.2's RTL, pass on 1.3's)
+   * - W1
+     - Seed 5 of the ``reset_pclk`` run gives a record with ``sof_delta``
+       1023 after an offset was lowered while its lane carried traffic, on
+       release 1.2's RTL and on 1.3's alike.
+     - low
+     - Not fixed, and the cause has not been examined. Sign-off runs
+       seed 1, which passes.
+     - Open, listed in the release bench's tb/README.rst

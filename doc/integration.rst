@@ -11,10 +11,11 @@ doc/interface.rst and the floorplan in doc/floorplan.rst.
 Views
 -----
 
-The released configuration is the last ECO release, signoff/xcor-1.2.toml,
-whose layout is release 1.1's routed database with the ECO of
-eco/1.2-eof-decode. ``make views`` rebuilds the chain of releases and writes
-every view into build/release-1.2/views/ from the released layout, and
+The released configuration is the last ECO release, signoff/xcor-1.3.toml,
+whose layout is release 1.1's routed database with the ECOs of
+eco/1.2-eof-decode and eco/1.3-cut-time. ``make views`` rebuilds the chain
+of releases and writes every view into build/release-1.3/views/ from the
+released layout, and
 ``make check-views`` and ``make check-model`` check them. ``RELEASE=1.1``
 takes release 1.1's own layout (build/xcor/views/). The views are build
 products and are not committed.

@@ -201,16 +201,19 @@ corrected EOF time, ties by lower lane number first. A frame's corrected time
 is the time at which it crossed its tap point, in core cycles, after the
 lane's offset is added (specification, section Lane front end).
 
-A frame cut by a lane reset has no EOF word. Its record carries the
-corrected time of the last word of the frame that reached the parser. Words
-that were still in the lane buffer when the core saw the reset are lost, so
-this time lies at most ``RELEASE_LATENCY`` + 8 cycles before the corrected
-time at which ``rst_rclkN_n`` was asserted, and never after it. The record
-takes its place in the order of corrected EOF times like any other record.
-This holds while ``rclkN`` runs up to the reset. If ``rclkN`` stops inside a
-frame, the last word can be much older than the reset, and the cut record
-can then leave after records of other lanes with later times, so the reset
-must be asserted before the recovered clock is lost.
+A frame cut by a lane reset, by its lane being disabled or by the core
+leaving the ready state has no EOF word. Its record carries as
+``eof_time`` the core time of the cycle before the one in which the core
+cuts the frame, whether or not ``rclkN`` still runs, and ``sof_delta``
+counts to that time. The core cuts a frame 2 or 3 cycles after
+``rst_rclkN_n`` is asserted, counted in core time from the assertion. A
+disabled lane or a core that is no longer ready still releases the words
+it has accepted, and the frame is cut once the last of them has reached
+the parser, so its time is ``RELEASE_LATENCY`` after the corrected time of
+that word. Words that were still in the lane buffer when the core saw a
+lane reset are lost. The cut time is never earlier than any record already
+sent, so the cut record takes its place in the order of ``eof_time`` like
+any other record, also when ``rclkN`` stopped long before the reset.
 
 .. list-table::
    :header-rows: 1

@@ -101,6 +101,20 @@ proc check_abutments {} {
   }
 }
 
+# The wires of the given nets are removed and the nets routed again, inside
+# an incremental global route that the caller has started.
+proc route_nets {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "nets routed again: [llength $nets]"
+  global_route -end_incremental
+  detailed_route -output_drc $::edit_dir/drc.rpt -verbose 1
+}
+
 proc route_edit {changed} {
   set touched [dict create]
   foreach inst $changed {
@@ -111,15 +125,7 @@ proc route_edit {changed} {
       }
     }
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "nets routed again: [dict size $touched]"
-  global_route -end_incremental
-  detailed_route -output_drc $::edit_dir/drc.rpt -verbose 1
+  route_nets [dict values $touched]
 
   # Rerouted long nets can break an antenna rule again.
   set antenna_nets [check_antennas -report_file $::edit_dir/antenna.rpt]

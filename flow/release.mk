@@ -6,10 +6,12 @@
 # folder, and its script on the previous release's database.
 # Included after flow/flow.mk and before flow/backend.mk, whose views and
 # checks take the layout that RELEASE names.
-RELEASE ?= 1.2
-ECO_RELEASES = 1.2
+RELEASE ?= 1.3
+ECO_RELEASES = 1.2 1.3
 ECO_FOLDER.1.2 = eco/1.2-eof-decode
+ECO_FOLDER.1.3 = eco/1.3-cut-time
 PREVIOUS.1.2 = 1.1
+PREVIOUS.1.3 = 1.2
 
 # Release 1.1 is the flow's own eco stage.
 RELEASE_BUILD.1.1 = $(FLOW_BUILD)
