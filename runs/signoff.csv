@@ -8,11 +8,11 @@ xcor,core_area_um2,6.97045e+06
 xcor,die_area_um2,7.08494e+06
 xcor,excepted_endpoints,3152
 xcor,exceptions,70
-xcor,hold_slack_ns,0.026331
+xcor,hold_slack_ns,0.026584
 xcor,max_delays_ns,8
 xcor,period_ns,12.549
-xcor,power_mw,156.113
-xcor,setup_slack_ns,1.55146
-xcor,synth_cells,39044
-xcor,timed_endpoints,73011
-xcor,wire_length_um,4.39719e+06
+xcor,power_mw,156.083
+xcor,setup_slack_ns,1.53575
+xcor,synth_cells,39031
+xcor,timed_endpoints,72755
+xcor,wire_length_um,4.41055e+06
