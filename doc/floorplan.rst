@@ -10,65 +10,16 @@ trace stream pass between the engine groups. The flow scripts are in
 ``flow/``, their settings in ``flow/config.mk``, and
 ``scripts/check_floorplan.tcl`` holds a placed design to everything below.
 
-Runs
-----
-
-Every figure in this note comes from one of these runs. All of them used
-the netlist of the synthesis script on the RTL of 21 December (sha256
-``e03a5ac00a21``, 35,867 cells, 15,095 registers) and
-``constraints/xcor_func.sdc`` (``a2be3236f4a0``). The RTL was still moving,
-so the figures have to be renewed on the frozen netlist (see Open points).
-P6 to P9 used the synthesis netlist ``build/xcor/synth/xcor.v`` (sha256
-``5f12ec814cd1``, 35,998 cells) and the SDC ``87ed0fe0066c``, and
-``runs/route_overflow.rst`` records them. Figures not marked P6 to P9 are
-from P5.
-``make picture`` draws the placed design with its cell density
-(``flow/picture.tcl``). The routed layout is ``runs/xcor_layout.png`` and the
-wire-demand map of the routed design ``runs/route_congestion.png``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 52 40
-
-   * - Run
-     - Change
-     - Result
-   * - P1
-     - Die 3174.46 x 2116.16 um
-     - Utilization 50.50 %, which set the die of P2
-   * - P2
-     - Die 3260.02 x 2173.28 um, read channels 115 um, south channel
-       70 um, street open to the placer
-     - Global route overflow 1,487 tracks
-   * - P2b
-     - P2 at a placement density of 0.4
-     - Overflow 6,134 tracks
-   * - P3
-     - P2 with a soft blockage over the street
-     - Overflow 247 tracks
-   * - P4
-     - Read channels 130 um, south channel 62 um
-     - Overflow 53 tracks, worst setup slack +0.350 ns
-   * - P4b
-     - P4 with lane regions 400 um wide
-     - Overflow 52 tracks, worst setup slack -0.311 ns (dropped)
-   * - P5
-     - P4 with the core_clk pin over the sink centroid of P4
-     - Overflow 27 tracks, worst setup slack +0.152 ns
-   * - P6
-     - P5 on the synthesis netlist
-     - Overflow 33 tracks, worst setup slack +0.018 ns
-   * - P7
-     - Lane gates in the lane groups, channel mouth and correlator corner
-       blockages
-     - Overflow 25 tracks, worst setup slack +1.062 ns
-   * - P8
-     - Macro sides on the 6.9 um grid, placement density 0.45
-     - Overflow 15 tracks, worst setup slack +0.459 ns
-   * - P9
-     - P8 at a placement density of 0.40
-     - The state in ``flow/config.mk``: overflow 5 tracks, worst setup
-       slack +0.661 ns
+Release 1.1 was laid out and signed off in runs RL3 and RL3R. Release 1.2
+put its ECO cells and spare groups into free sites of that routed database
+without moving a cell, and release 1.3 changed only metal on release 1.2,
+so every release has release 1.1's placed floorplan. The figures in this
+note come from the logs of release 1.1's build of this tree, equal to RL3's
+(its eco.def is byte-equal to the one RL3 signed off), unless another run
+is named. ``make picture`` draws the placed design with its cell density.
+``runs/xcor_layout.png`` is the released routed layout, and
+``runs/route_congestion.png`` a wire-demand map last drawn with run RL1
+(release 1.0).
 
 Die and core
 ------------
@@ -76,23 +27,25 @@ Die and core
 Utilization is the area of the standard cells, taps, endcaps and macros
 over the core area, taken on the scan-inserted netlist at the floorplan,
 before any repair. The target is 48 %, so the block has room for the clock
-tree, repair and hold buffers. The floorplan step prints the die that meets
-the target. Taps grow with the core, so their share of the free rows is
-held constant in that sum, and the die is solved for a width of 1.5 times
-its height with the core margins fixed.
+tree, repair and hold buffers. The outline was fixed at RTL freeze, and
+``scripts/check_floorplan.tcl`` fails if the utilization moves more than a
+point from the target. The floorplan step also prints the die that would
+meet the target exactly. Taps grow with the core, so their share of the
+free rows is held constant in that sum, and the die is solved for a width
+of 1.5 times its height with the core margins fixed.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Item (run P5)
+   * - Item (floorplan.log)
      - Value
      - Unit
    * - Standard cells, scan flops included
-     - 596,715
+     - 623,468
      - um2
    * - Taps and endcaps
-     - 87,642
+     - 87,453
      - um2
    * - Macros, 8 x 512x32 and 2 x 256x32
      - 2,657,733
@@ -104,24 +57,28 @@ its height with the core margins fixed.
      - 3260.02 x 2173.28
      - um
    * - Utilization
-     - 47.95
+     - 48.33
      - %
+
+For exactly 48 % the step gives 3271.98 x 2181.44 um (794 rows of 7,069
+sites), 12 um wider and 8 um taller than the frozen die.
 
 The core margins are 10.12 um (22 sites) at the sides and 10.88 um (four
 rows) at the top and bottom, so no area is lost to snapping. The die ratio
-is 1.50001. The cell area is a third above the 0.45 mm2 first estimated,
-because 42 % of the cells are registers and the scan twins add about
-6.3 um2 to each, and the die grew from the estimated 3.12 x 2.08 mm
-accordingly.
+is 1.50005. The cell area is about 40 % above the 0.45 mm2 first
+estimated. Two cells in five are registers (15,270 of 39,013), and each
+scan twin adds about 6.3 um2. The die grew from the estimated
+3.12 x 2.08 mm accordingly.
 
 Bands and macros
 ----------------
 
-Distances are from the die origin (run P9). The lower pair of each engine is R0 and
-the upper pair MX, so the read port (``dout1``, top edge) of all four banks
-faces the engine's middle channel, where stages E1 to E3 are placed. The
-correlator banks are stacked the same way. Write ports (left and bottom
-edges) are reached round the outer edges of the macros.
+Distances are from the die origin, as floorplan.log places the macros. The
+lower pair of each engine is R0 and the upper pair MX, so the read port
+(``dout1``, top edge) of all four banks faces the engine's middle channel,
+where stages E1 to E3 are placed. The correlator banks are stacked the same
+way. Write ports (left and bottom edges) are reached round the outer edges
+of the macros.
 
 .. list-table::
    :header-rows: 1
@@ -158,15 +115,15 @@ edges) are reached round the outer edges of the macros.
 
 The bands are:
 
-- West band, 650 um. The registers of each rclk domain are held in a
-  region of the western 300 um of their quarter of the core height, lane 0
-  to the north, beside their pins. The gates that read two or more signals
-  of a region's group, or drive nothing but the group, join it (620 to 622
-  a lane in P9): the write-side logic and the read mux of the sixteen
-  slots. The placer keeps every other cell out of a region, so with the
-  registers alone the slot bits (864 wires a lane) all crossed the region's
-  east edge. Now only the mux outputs do. The rest of the lanes' core sides
-  and the parsers settle east of the regions.
+- West band, 650 um. The registers of each rclk domain (979 a lane) are
+  held in a region of the western 300 um of their quarter of the core
+  height, lane 0 to the north, beside their pins. The gates that read two
+  or more signals of a region's group, or drive nothing but the group, join
+  it (616 to 649 a lane): the write-side logic and the read mux of the
+  sixteen slots. The placer keeps every other cell out of a region, so with
+  the registers alone the slot bits (864 wires a lane) all crossed the
+  region's east edge. Now only the mux outputs do. The rest of the lanes'
+  core sides and the parsers settle east of the regions.
 - Centre-west band, from 660 um to the engines. The correlator stands
   about 157 um east of the west band. The merger, the record queue and the
   register block fill the 414 um between it and the engines, and the
@@ -185,8 +142,8 @@ Rules from earlier layouts of this SRAM that the placement keeps:
 - Macros lie on the site grid in x and on the 5 nm grid. The engine
   columns' sides and the correlator's east edge lie on a multiple of
   6.9 um, the global router's tile. A tile cut by a macro side kept only
-  part of its tracks, and the correlator's corner tile (capacity 9) and
-  the tiles beside the engines' west edge overflowed in P6.
+  part of its tracks, and before RTL freeze the correlator's corner tile
+  (capacity 9) and the tiles beside the engines' west edge overflowed.
 - Rows keep 6 um clear of every macro (the tapcell halo), so no cell sits
   on the macro pins.
 
@@ -202,7 +159,7 @@ groups.
    :header-rows: 1
    :widths: 24 12 64
 
-   * - Channel (run P9)
+   * - Channel
      - Width (um)
      - Contents
    * - South edge
@@ -235,68 +192,29 @@ groups.
 Left free, the placer filled the street and the column channels with
 engine logic, and the mouths of these channels overflowed in global
 routing. Soft placement blockages over them keep them for wires, while the
-read channels keep their logic. Three more soft blockages were added in P7:
+read channels keep their logic. Five more soft blockages keep room for
+wires where they enter the channels or turn, ten in all:
 
-- the west mouths of the street and of both read channels, 30 um deep on
-  each side of the engines' west edge, because the centre band's logic and
-  the read stages crowded the wires entering there,
+- the west mouths of both read channels, 30 um deep on each side of the
+  engines' west edge, and of the street on its west side, because the
+  centre band's logic and the read stages crowded the wires entering there,
 - a band 24 um wide along the east edge of the upper correlator bank and
   the east 96 um of its top edge, where the compare results turn north.
 
-A trial global route of each placed run
-(met1 to met4 with capacity cut by 0.45 on met1, 0.35 on met2 and 0.1 on
-met3 and met4) judged the channels:
+The route stage global-routes met1 to met4 with capacity cut by 0.20 on met1
+and 0.10 on met2 (``flow/backend.mk``). In route.log it ends with no
+overflow, before and after the repair on global routes, and the detailed
+route with no violation:
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - Run
-     - Overflow (tracks)
-     - Share of die over capacity
-     - Tightest spot
-   * - P2
-     - 1,487
-     - 0.3 %
-     - 114 %, west mouth of the street
-   * - P3
-     - 247
-     - 0.0 %
-     - 99 %, west mouth of engine A's read channel
-   * - P4
-     - 53
-     - 0.0 %
-     - 98 %, lane region edges and channel mouths
-   * - P5
-     - 27
-     - 0.0 %
-     - 99 %, west mouth of the street
-   * - P6
-     - 33
-     - 0.0 %
-     - 97 %, west mouth of the street
-   * - P7
-     - 25
-     - 0.0 %
-     - 104 %, centre band
-   * - P8
-     - 15
-     - 0.0 %
-     - 94 %, north-east corner of the correlator
-   * - P9
-     - 5
-     - 0.0 %
-     - 95 %, centre band west of the correlator
+   [INFO GRT-9011] Tightest area (1683.6, 607.2) (1711.2, 634.8) um: 113% of what detailed routing can fill; 0.3% of the die is above 100%.
+   global route overflow: 0 tracks
+   global route overflow after repair: 0 tracks
+   router violations: 0
 
-A lower placement density made it worse in P2b (6,134 tracks), because the
-logic then spread into the open street. With the street and the mouths
-blocked, the density of 0.40 in P9 took the overflow from 15 to 5 tracks.
-The trial is ``make -f tools/pnr.mk -f flow/flow.mk groute-trial``
-(``flow/groute_trial.tcl``). The overflow left in P9 is one track in each
-of five tiles: three in engine A's read channel (x = 1752 and 1835 um,
-beside met4 straps, whose via stacks to the rails take tracks) and two at
-the north-east corner of the upper correlator bank. Wider read channels
-(137 um, P9b) cleared engine A's channel but left a north channel of 36 um
-and 6 tracks at the correlator corner, so they were dropped.
+The tightest tile is the west mouth of engine B's read channel, beside the
+south-west corner of its bank 2.
 
 Pins
 ----
@@ -323,14 +241,18 @@ edges).
      - Over the centre-west band
    * - North
      - ``core_clk``
-     - x = 1267 um, over the centroid of its 11,168 sinks
+     - x = 1267.07 um
    * - South
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - Scan pins at the ends of their chains
 
-The first global placement of each run measures the centroid of the
-registers, clock gates and SRAMs on core_clk. P4 put it at 1266.8 um and
-P5, with the pin moved there, at 1268.7 um.
+The first global placement measures the centroid of the registers, clock
+gates and SRAMs on core_clk, and before RTL freeze the pin was put over it
+(P5, History). On release 1.1's netlist place.log reads ``core_clk sinks:
+11339, centroid x 1229.2 um``, so the pin now stands 38 um east of the
+centroid. We left it there, because the core tree closed with the pin in
+place (RL3, 2.849 to 3.248 ns and a skew of 0.399 ns at ss) and the ECO
+releases keep every pin.
 
 Power grid
 ----------
@@ -361,13 +283,14 @@ Signals keep to met1 to met4.
 
 The pitch is that of one VDD and one VSS strap. met4 is a signal layer, so
 its straps are sparse: the pair takes about 6 of the 59 met4 tracks in a
-pitch. met5 carries no signals and is wide and dense. Every SRAM has its
-vccd1 and vssd1 on two met4 columns (4.76 to 6.50 um and 676.60 to
-678.34 um in the 512x32 macro). The met5 straps run over the macros, and a
-macro grid puts met4 to met5 vias wherever a strap crosses a column of its
-own net, so each 512x32 bank is reached by about five straps of each net,
-each at both columns. The check of the power grid finds every shape of VDD
-and VSS connected.
+pitch. met5 carries no signals and is wide and dense. Every SRAM has vccd1
+and vssd1 each on two met4 columns near its sides (in the 512x32 macro
+vccd1 at 4.76 to 6.50 um and 676.60 to 678.34 um, vssd1 at 1.36 to 3.10 um
+and 680.00 to 681.74 um). The met5 straps run over the macros, and a macro
+grid puts met4 to met5 vias wherever a strap crosses a column of its own
+net, so each bank is reached by nine or ten straps of each net, each at
+both of its columns. The check of the power grid in place.log finds every
+shape of VDD and VSS connected.
 
 met5 is the top metal, so the chip feeds the block only where its own met5
 straps or ring meet the block's straps, and those run east to west over the
@@ -393,89 +316,77 @@ the end of the strap:
      - 24.48
      - 106
 
-The static drop is judged by sign-off at the workload's power (155.7 mW
-at tt_025C_1v80, 97.5 mW of it in the SRAMs) against a limit of 2.5 % per
-rail. On the SO4 layout, whose grid the committed flow still builds:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Feed
-     - VDD
-     - VSS
-   * - Whole length of every met5 strap
-     - 1.03 mV (0.06 %)
-     - 1.03 mV (0.06 %)
-   * - Both ends of every met5 strap
-     - 6.41 mV (0.36 %)
-     - 6.37 mV (0.35 %)
-
-The worst point is under engine B's bank 2 (2052.75, 827.93 um), near the
-middle of the core width and so farthest along met5 from both feeds. The
-grid keeps about seven times the margin, so the straps are left as they
-are. Current density is not judged by sign-off. From its current files, we
-read at most 3.9 mA in a met5 strap (limit 10.17 mA/um, so 32 mA for
-3.2 um), 4.5 mA in a met4 strap (10.9 mA for 1.6 um) and 3.7 mA through
-the two-cut via4 array on the vccd1 column of engine A's bank 1 at
-(3154.57, 1350.48 um), 1.84 mA a cut against 2.49 mA.
+Sign-off judges the static drop at the workload's power against a limit of
+2.5 % per rail. In RL3 the block drew 156.1 mW at tt_025C_1v80, 97.5 mW of
+it in the SRAMs, and the drop was 6.13 mV (0.341 %) on VDD and 6.09 mV
+(0.339 %) on VSS. The worst point is under engine B's bank 2 (Integration
+notes, Power), near the middle of the core width and so farthest along met5
+from both feeds. The grid keeps about seven times the margin, so the straps
+are left as they are.
 
 Taps
 ----
 
-Taps are placed at a distance of 14 um: in P5 a
-sky130_fd_sc_hd__tapvpwrvgnd_1 stands every 27.6 um along each row, and the
-rows alternate by 13.8 um, so every cell lies within 14 um of a tap along
-both of its wells. A sky130_fd_sc_hd__decap_3 ends every row and every row
-piece cut by a macro (55,874 taps and their endcaps take 87,642 um2).
+Taps are placed at a distance of 14 um: a sky130_fd_sc_hd__tapvpwrvgnd_1
+stands every 27.6 um along each row, and the rows alternate by 13.8 um, so
+every cell lies within 14 um of a tap along both of its wells. A
+sky130_fd_sc_hd__decap_3 ends every row and every row piece cut by a macro.
+The 791 rows are cut into 2,362 pieces, and floorplan.def holds 55,723 taps
+and 4,724 endcaps, which take 87,453 um2.
 
 Scan
 ----
 
 Every flop is swapped for the mux-D scan flop of the same function and
 drive (sdfrtp for dfrtp, sedfxtp for edfxtp and so on) after the floorplan,
-and its scan enable joins ``scan_en``. After the first global placement the
-chains are stitched by place:
+and its scan enable joins ``scan_en``. The floorplan swaps 15,270 flops.
+After the first global placement the chains are stitched by place:
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops (run P5)
+     - Flops
    * - 0 to 7
      - core_clk
-     - 1,389 or 1,390 each
+     - 1,411 or 1,412 each
    * - 8 to 11
      - rclk0 to rclk3
      - 963 each
    * - 12
      - pclk
-     - 124
+     - 125
 
 The core_clk registers are cut into eight stripes of equal count from west
 to east. Each chain runs up the western half of its region and down the
 eastern half in bands of 20 um, so it starts and ends at the south edge,
-and its scan pins move to its two ends. The tie that holds each
-``scan_out`` low in the RTL is cut and the chain end drives the port
-through the port's buffer. A register that takes its data from another
-clock or from a tie (a synchronizer's first stage), or that sits under an
-instance named ``*sync*``, never opens or ends a chain; such runs are moved
-to the middle of their chain. ``scan_en`` gets a buffer tree in design
-repair (815 nets, fanout at most 58 in P5).
+and its scan pins move to its two ends. A register that takes its data
+from another clock or from a tie (a synchronizer's first stage), has
+another clock's register within a few cells of its D pin, or sits under an
+instance named ``*sync*``, never opens or ends a chain. Such runs are moved
+to the middle of their chain, and the last flop of a chain is one with a
+reset. The tie that holds each ``scan_out`` low in the RTL is cut, and the
+chain end drives the port through an AND with ``scan_en`` and the port's
+buffer, so the port stays low outside shift. ``scan_en`` gets a buffer
+tree in design repair (903 nets, fanout at most 64).
+``scripts/check_floorplan.tcl`` passes 18 of 18 on release 1.1's place.def,
+the chains and the scan coverage included.
 
 Placement
 ---------
 
 The placement is a first global placement at a density of 0.40, the clock
 centroid and the stitching, a timing-driven incremental global placement,
-design repair and legalization. Run times in P5 on 8 threads were 5 s,
-15 s, 2 s and 1 s, about 40 s for the floorplan and placement together.
-Repair resized 176 cells and added 438 buffers.
+a buffer on every switching port, design repair and legalization. On 8
+threads the two global placements took 4 s and 8 s, and repair and
+legalization a second together. Besides the 359 port buffers, repair
+resized 155 cells and added 232 buffers.
 
 At ss_100C_1v60 with ideal clocks, the SDC's derates and uncertainty, and
-the scan flops and clock gates in, the worst setup slack of P5 is
-+0.152 ns and the total negative slack 0. The worst paths end in the
-parsers' CRC terms and the record queue count:
+the scan flops and clock gates in, the worst setup slack after placement is
++0.823 ns and the total negative slack 0. The worst paths run inside the
+correlator:
 
 .. list-table::
    :header-rows: 1
@@ -484,25 +395,22 @@ parsers' CRC terms and the record queue count:
    * - Startpoint
      - Endpoint
      - Slack (ns)
-   * - ``u_lane0.u_read.word[65]``
-     - ``u_parser0.held_term[18]``
-     - +0.152
-   * - ``u_lane0.u_read.word[65]``
-     - ``u_parser0.held_term[7]``
-     - +0.168
-   * - ``u_merge.gen_lane[3].u_queue.read_pointer[1]``
-     - ``u_merge.u_records.count[2]``
-     - +0.213
-   * - ``u_lane0.u_read.cut``
-     - ``u_parser0.desc_fields[83]``
-     - +0.448
+   * - ``u_corr.c1_lane[0]``
+     - ``u_corr.peer_b[5]``
+     - +0.823
+   * - ``u_corr.c1_lane[0]``
+     - ``u_corr.peer_a[18]``
+     - +0.823
+   * - ``u_corr.c1_lane[0]``
+     - ``u_corr.peer_a[10]``
+     - +0.880
+   * - ``u_corr.u_bank1.u_macro``
+     - ``u_corr.copy[256]``
+     - +0.937
 
-The CRC path has 14 levels of XOR after the lane's release register. It
-will lose slack to the clock tree.
-
-On the synthesis netlist the worst setup slack after placement is +0.018 ns
-in P6 and +0.661 ns in P9 (+0.602 ns on the trial's global routes). Repair
-added 347 buffers in P9.
+The first paths pass 53 cells between the registers. The last leaves the
+upper bank's read port on the falling edge and so has half a cycle. After
+the clock tree and the route, sign-off found +1.552 ns at ss in RL3.
 
 Spare cells
 -----------
@@ -622,13 +530,93 @@ None lies over a macro or its halo, since free sites exist only in rows.
 The merger's count follows its record queue and its per-lane descriptor
 queues, which hold a fifth of the registers.
 
+Release 1.3 is a metal-only ECO on release 1.2. It takes the enables of
+the parsers' ``last_time`` registers from the free high outputs of four
+spare groups' tie cells (``u_parser0``, ``u_lane0``, ``u_time`` and
+``u_merge`` groups) and uses the buf_4 of a ``u_parser0`` group as a
+repeater on ``now[25]``. It adds, removes, resizes or moves no cell, so the
+groups keep the places above (eco/1.3-cut-time, runs/release_1_3.rst).
+
 Open points
 -----------
 
-- All figures are from an RTL that was still changing. The die, the
-  core_clk pin and the engine rows must be renewed on the frozen netlist,
-  and ``scripts/check_floorplan.tcl`` fails when the utilization has moved
-  by more than a point.
-- Global routing still overflows by 5 tracks in P9, in engine A's read
-  channel and at the correlator's north-east corner. Overflow must be zero
-  before the engine groups are accepted.
+Closed since the runs before RTL freeze:
+
+- Renewal on the frozen netlist. The outline stayed as frozen, and on
+  release 1.1's netlist it gives 48.33 % at the floorplan (floorplan.log).
+  The engine rows are built at 74.56, 619.66, 1144.06 and 1689.16 um with a
+  north channel of 56.70 um, and the core_clk pin stays at 1267.07 um
+  (Pins). ``scripts/check_floorplan.tcl`` passes 18 of 18 on release 1.1's
+  place.def, as it did in RL3 and RL4.
+- Global-route overflow. Release 1.1's route stage ends with 0 tracks of
+  overflow before and after repair and no router violation (route.log),
+  and RL3's DRC was clean.
+
+Still open:
+
+- Current density is not judged by sign-off, and it was last read on run
+  SO4's layout, before the change of review case S1 (at most 3.9 mA in a
+  met5 strap against 32 mA, 4.5 mA in a met4 strap against 10.9 mA, and
+  1.84 mA a cut against 2.49 mA in a via4 array of engine A's bank 1). It
+  has not been read on release 1.1.
+- Release 1.3 used four tie outputs and one buf_4. No spare logic gate
+  has been wired into a fix yet, so the wiring room round a group's gates
+  is still not known.
+
+History
+-------
+
+Runs P1 to P9 set the floorplan before RTL freeze, on earlier netlists of
+the block. P5 used a stand-in netlist of the RTL of 21 December (35,867
+cells, 15,095 registers), and P6 to P9 the synthesis netlist of that time
+(35,998 cells). A trial global route of each placed run (``make -f
+tools/pnr.mk -f flow/flow.mk groute-trial``, with capacity cut by 0.45 on
+met1, 0.35 on met2 and 0.1 on met3 and met4) judged the channels, and
+runs/route_overflow.rst records P6 to P9. The slacks are at ss after
+placement with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Run
+     - Change
+     - Result
+   * - P1
+     - Die 3174.46 x 2116.16 um
+     - Utilization 50.50 %, which set the die of P2
+   * - P2
+     - Die 3260.02 x 2173.28 um, read channels 115 um, south channel
+       70 um, street open to the placer
+     - Overflow 1,487 tracks, 6,134 at a density of 0.4 (P2b)
+   * - P3
+     - Soft blockage over the street
+     - Overflow 247 tracks
+   * - P4
+     - Read channels 130 um, south channel 62 um
+     - Overflow 53 tracks, slack +0.350 ns. Lane regions 400 um wide
+       (P4b) gave -0.311 ns and were dropped
+   * - P5
+     - core_clk pin over P4's sink centroid (1266.8 um)
+     - Overflow 27 tracks, slack +0.152 ns
+   * - P6
+     - P5 on the synthesis netlist
+     - Overflow 33 tracks, slack +0.018 ns
+   * - P7
+     - Lane gates in the lane groups, mouth and correlator corner
+       blockages
+     - Overflow 25 tracks, slack +1.062 ns
+   * - P8
+     - Macro sides on the 6.9 um grid, density 0.45
+     - Overflow 15 tracks, slack +0.459 ns
+   * - P9
+     - Density 0.40, the floorplan settings release 1.1 still uses
+     - Overflow 5 tracks, slack +0.661 ns. Read channels of 137 um (P9b)
+       gave 6 tracks and were dropped
+
+P2b overflowed because the logic spread into the open street, and 0.40
+helped only once the street and the mouths were blocked. P9's five tracks
+lay one to a tile in engine A's read channel and at the correlator's
+north-east corner. The first detailed route (R1), with cuts of 0.20, 0.10
+and 0.05, had no overflow, so they came from the trial's stricter cuts.
+The trial was not run on release 1.1.

@@ -66,7 +66,7 @@ Liberty files of the kit. On the layout of run SO4, timed so in the
 functional mode, they gave a worst setup and hold slack of +1.761 and
 +0.428 ns at ss and +4.934 and +0.089 ns at ff, where sign-off found +1.760,
 +0.428, +4.934 and +0.089 ns. That comparison was not repeated for release
-run RL4 (sign-off: +1.551 and +0.394 ns at ss, +4.273 and +0.026 ns at ff).
+run RL5 (sign-off: +1.536 and +0.394 ns at ss, +4.273 and +0.027 ns at ff).
 
 Pins
 ----
@@ -130,8 +130,8 @@ tree inside the block. All six are asynchronous to each other.
    * - ``core_clk``
      - 12.549
      - 2.849 to 3.248
-     - 0.991 to 1.208
-     - 2.967
+     - 0.990 to 1.208
+     - 2.968
      - 1.068
    * - ``rclk0``
      - 18.821
@@ -141,7 +141,7 @@ tree inside the block. All six are asynchronous to each other.
      - 0.645
    * - ``rclk1``
      - 18.821
-     - 1.591 to 1.820
+     - 1.592 to 1.820
      - 0.560 to 0.677
      - 1.670
      - 0.618
@@ -161,10 +161,10 @@ tree inside the block. All six are asynchronous to each other.
      - 20.0
      - 0.814 to 0.821
      - 0.317 to 0.321
-     - 0.779
+     - 0.778
      - 0.304
 
-The insertion delays come from release run RL4 on the released layout, as the
+The insertion delays come from release run RL5 on the released layout, as the
 late arrival with the 5 % derate from the clock pin to the earliest and
 latest sink, on sign-off's parasitics. The mean arrival is
 taken without derate over the registers, as the port budgets use it.
@@ -273,7 +273,7 @@ They must meet the block's straps at their ends on the west and east edges,
 at the same height and width, and every strap should be fed at both ends.
 
 At sign-off's power corner (typical, 1.8 V) the block draws 156.1 mW in
-run RL4, of which 97.5 mW is in the SRAMs, so each rail carries about
+run RL5, of which 97.5 mW is in the SRAMs, so each rail carries about
 87 mA. The
 largest current in any one segment of the grid in run SO4 (fed along the
 straps) was 2.23 mA on VDD and
@@ -281,13 +281,12 @@ straps) was 2.23 mA on VDD and
 
 Sign-off judges the static drop with the grid fed at both ends of every
 met5 strap, at the west and east edges, where the chip's straps join it. In
-release run RL4 the drop was 6.13 mV (0.341 %) on VDD and 6.09 mV (0.339 %)
+release run RL5 the drop was 6.13 mV (0.340 %) on VDD and 6.09 mV (0.339 %)
 on VSS, worst under engine B's bank 2 in the middle of the core, against
 2.5 %. That leaves about 2.16 % of the supply to the chip's own grid up to
 the strap ends. Run SO4's 0.06 % was taken with every strap fed along its
-whole length and said nothing about the ends. doc/floorplan.rst estimates
-29 mV (1.8 %) along a strap fed at one end alone, so both ends must be
-fed.
+whole length and said nothing about the ends. A strap fed at one end
+alone was not analysed, so both ends must be fed.
 
 Keep-outs and routing
 ---------------------
@@ -320,7 +319,7 @@ Timing model against sign-off
 
 Each model was instantiated alone under the port lines of its view
 constraints and the design-wide derates, and its worst port slack compared
-with sign-off's flat timing of release run RL4 (``make check-model``, which
+with sign-off's flat timing of release run RL5 (``make check-model``, which
 fails at a difference over 0.02 ns). The table gives the sign-off slack and,
 in brackets, the model's difference from it, in ns.
 
@@ -342,7 +341,7 @@ in brackets, the model's difference from it, in ns.
      - 9.639 (+0.000)
      - 0.658 (-0.001)
      - 10.516 (-0.000)
-     - 0.741 (+0.000)
+     - 0.740 (+0.000)
    * - Lane 2 in
      - 9.624 (-0.009)
      - 0.644 (+0.002)
@@ -354,13 +353,13 @@ in brackets, the model's difference from it, in ns.
      - 10.622 (-0.000)
      - 0.696 (+0.002)
    * - Trace in
-     - 2.174 (+0.001)
-     - 1.724 (-0.003)
-     - 5.018 (+0.000)
+     - 2.173 (+0.001)
+     - 1.725 (-0.003)
+     - 5.017 (+0.000)
      - 0.542 (-0.000)
    * - Trace out
-     - 2.893 (-0.007)
-     - 0.916 (+0.003)
+     - 2.894 (-0.007)
+     - 0.915 (+0.003)
      - 5.374 (-0.003)
      - 0.294 (+0.000)
    * - APB in
@@ -380,10 +379,12 @@ typical tables with a 10 % derate and is an estimate at ss and ff.
 Known limits and open items
 ---------------------------
 
-- The figures above are those of release 1.2 (run RL4), whose patch left
-  every timing figure of release 1.1 (run RL3) within 1 ps. Release 1.2
-  holds 54 groups of spare cells with open outputs (doc/floorplan.rst,
-  Spare cells), which the views carry as ordinary cells. Release 1.0 had
+- The figures above are those of release 1.3 (run RL5). Its metal-only
+  ECO left every timing figure of release 1.2 (run RL4) within 1 ps but
+  the worst setup slack, 15 ps lower at ss. Release 1.2 placed 54 groups
+  of spare cells (doc/floorplan.rst, Spare cells), which the views carry
+  as ordinary cells; release 1.3 uses the free outputs of four of their
+  tie cells and one of their buffers. Release 1.0 had
   a scan chain ending on a synchronizer's first stage, two scan outputs
   unknown after reset and a core clock skew of 0.636 ns at ss; all three
   are fixed in release 1.1.

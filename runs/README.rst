@@ -222,6 +222,26 @@ column give the cause, the fix and the report lines.
      - 0
      - 7.085
      - release_1_2.rst
+   * - RL5
+     - 98ea6d0
+     - metal-only ECO, full sign-off, clean checkout
+     - +1.536
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 7.085
+     - release_1_3.rst
+   * - RL5R
+     - f37a89b
+     - release bars, RL5's build
+     - +1.536
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 7.085
+     - release_1_3.rst
 
 S1 times with synthesis's own estimate. P5 used a stand-in netlist of the
 same RTL, P6 onwards the synthesis netlist. R1 is the first route, with the
@@ -247,5 +267,89 @@ at the parser loads), judged by the sign-off command in the working build:
 the word registers. RL4 is release 1.2: ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean clone of 3a63562, which rebuilds
 release 1.1 and patches it, and RL4R is ``signoff run --release`` on RL4's
-build. runs/signoff.csv holds the figures of the last run made with
-``--record``, which is RL4.
+build. RL5 is release 1.3: ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean clone of 98ea6d0 with the specification's lock folder beside it,
+which rebuilds releases 1.1 and 1.2 from the tree and makes the metal-only
+ECO of 1.3, and RL5R is ``signoff run signoff/xcor-1.3.toml --release`` on
+RL5's build once its record was committed (f37a89b). runs/signoff.csv
+holds the figures of the last run made with ``--record``, which is RL5.
+
+Release notes
+-------------
+
+Release 1.3, commit ``8c23a00`` (tools notes ``98ea6d0``), runs RL5
+(``--record``) and RL5R (``--release``), from a clean clone on 2026-12-22
+(release_1_3.rst):
+
+- A frame cut by a lane reset, a disable or the core leaving the ready
+  state ends at the core time of the cycle before the cut, so its record
+  keeps its place in the order also when the lane's recovered clock stopped
+  long before the reset (design review, Release 1.3, C1).
+- Two clock-stop cases close the ``reset_lane`` run, and every cut record's
+  time is checked against its window. On release 1.2's RTL four runs fail.
+- The fix is a metal-only ECO on release 1.2's routed database: 128 D pins
+  moved to the timebase nets, 128 enable pins to four spare tie outputs,
+  one spare buf_4 as a repeater, and no cell added, removed, resized or
+  moved.
+- The tree holds release 1.1 with the ECOs of 1.2 and 1.3 as folders in
+  eco/, and each release has its own sign-off configuration.
+
+Release 1.2, commit ``3a63562``, runs RL4 (``--record``) and RL4R
+(``--release``), from a clean clone on 2026-12-22 (runs/release_1_2.rst):
+
+- The frame parser's EOF decode requires ``k == 4'b1000``, as the interface
+  defines an ordered set, so an EOF-shaped word with other K flags is a data
+  word with a K flag. The bench cases that show the fault close the
+  ``errors`` run and fail on release 1.1's RTL.
+- The fix is a functional ECO on release 1.1's routed database (two gates a
+  lane), with 54 groups of spare cells (432 cells) in free sites for later
+  metal-only fixes (doc/floorplan.rst, Spare cells). The base, release
+  1.1, is rebuilt from this tree and is byte-equal to RL3's.
+- Three order rules in the interface document: the time of a record cut by
+  a lane reset, offsets written only while a lane is disabled, and
+  ``COUNTER_CLEAR`` winning over an event in the same cycle, each checked
+  by a case of the ``order`` run (doc/design_review.rst, Release 1.2).
+
+Release 1.1, commit ``ff40f08``, runs RL3 (``--record``) and RL3R
+(``--release``), from a clean clone on 2026-12-21 and 22:
+
+- Core clock tree closed by design F (runs/clock_tree.rst): loads split
+  under 0.25 pF, two feed chains to six arms, an express feed for the
+  latest clock gates, late subtrees moved to nearer drivers, delay cells in
+  the balance, and a closed loop in the ECO stage that balances the routed
+  trees on an extraction equal to sign-off's and repairs hold on the same.
+  It passes the clock check on the current placement and on release 1.0's.
+- Scan outputs gated with ``scan_en`` and no chain ending on a
+  synchronizer (``ad3993c``), the floorplan check following chains through
+  that gate, the npc.2 pair list generated from the cell GDS
+  (``make check-npc-pairs``), and each clock sink counted once in the clock
+  check.
+
+Release 1.0, commit ``6ea635e``, run RL1 (runs/release.rst), from a clean
+clone on 2026-12-21. It carried the bucketed pending-command table (review
+case S1, runs/function_change.rst), the own core and lane clock trees of
+design E, wire RC fitted to sign-off's extraction
+(runs/rc_calibration.rst), npc.2 and antennas fixed at their cause
+(runs/drc_antenna.rst), IR judged at the strap ends, hand-off views with
+their checks, and the scan-shift and reset checks on the final netlist. It
+also carried the scan-chain end fault and the core clock skew of the table
+above; ``signoff run --release`` was not run on it.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``17e0f53``: 36,443 cells after synthesis, ten
+SRAMs, and a die of 3260.02 x 2173.28 um (7.085 mm2, core 3239.78 x
+2151.52 um) from the 48% starting utilization at 3:2. The one change since,
+the bucketed pending-command table for review case S1, added 2,580 cells and
+kept the outline.
+
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit ``17e0f53``: 36,443 cells after synthesis, ten
+SRAMs, and a die of 3260.02 x 2173.28 um (7.085 mm2, core 3239.78 x
+2151.52 um) from the 48% starting utilization at 3:2. The one change since,
+the bucketed pending-command table for review case S1, added 2,580 cells and
+kept the outline.

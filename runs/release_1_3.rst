@@ -79,7 +79,146 @@ eco/1.3-cut-time/patch.tcl works on release 1.2's database:
 Four of the 54 spare groups gave their tie's free output and one its buf_4,
 so 49 groups are untouched. The tie nets carry 0.21 to 0.25 pF with 32
 loads each, and the repeater took ``now[25]`` from 1.481 to 0.821 ns.
-The script's layout has sha256 ``c59f5de748a7...`` in each of the two
-builds made, the working build and a scratch copy.
+The script's layout has sha256 ``c59f5de748a7...`` in each of the three
+builds made (the working build, a scratch copy and RL5's clean clone). The
+new ``now`` to ``last_time`` paths have about 8.3 ns of setup slack.
 
-Sign-off of the release is run RL5.
+The frozen check
+----------------
+
+signoff/xcor-1.3.toml keeps ``base_layers`` (every cell of release 1.2,
+fill and taps included, with its master and place), the clock trees,
+ports, pins, pin order and outline against release 1.2's DEF, and compares
+the layers via4 and met5 as well. Sign-off's ``layers`` key names layers
+that must stay unchanged, not those that may change: a first trial that
+listed met1 to met4 with their vias failed on every one of them (42 to 175
+changes a layer), and one that added li1 failed with 43 changes, all of
+them the li1 pads of the new mcon vias at pin accesses. The drawn li1 of
+the cells is unchanged. The ECO therefore changes li1 pads, mcon, met1 to
+met4 and via to via3, and nothing else. A copy of the layout with one fill
+cell removed failed the check (``base_layers: FILLER_0_1045 ... gone``),
+and release 1.2's layout failed ``equiv`` against the 1.3 synthesis on
+exactly the 128 ``last_time`` registers.
+
+Run RL5
+-------
+
+A clean clone of ``98ea6d0``, with the specification's lock folder beside
+it and an empty build folder, ran ``make signoff SIGNOFF_FLAGS=--record``
+in 59 minutes: release 1.1 from the tree, the ECOs of 1.2 and 1.3, the
+synthesis of each release's RTL, the views, the sign-off command on 10
+cores (31 minutes, DRC the longest) and the project's own checks. The
+three layouts had the hashes above (release 1.1 ``23c72bd9f118...``, 1.2
+``670bccc47bf6...``, 1.3 ``c59f5de748a7...``).
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       8 of 8 items passed, 569 s
+   PASS  equiv        6 of 6 items passed, 77 s
+   PASS  rtl          6 of 6 items passed, 889 s
+   PASS  bench        20 of 20 items passed, 712 s
+   PASS  slack        45 of 45 items passed, 960 s
+   PASS  drc          3 of 3 items passed, 1891 s
+   SIGNOFF PASS xcor: 30 passed; not applicable: rebuilt, levels, faults, record
+   sign-off exit 0
+   own checks exit 0
+
+The frozen check gave 0 changes on each of its eight items, 0 cells added,
+removed, resized or moved, and 178 nets rerouted: the 173 of the script,
+the 4 removed nets, and one scan-enable net of ``u_parser2`` that the router
+moved as a neighbour without a change of its connections.
+
+Every project check passed on the released layout: floorplan 18 of 18 (on
+release 1.1's placement), scan shift 13 of 13 chains, the reset check 2 of 2
+(the 1.3 synthesis and the final netlist), clocks and Gray buses at ss and
+ff, deskew 17 of 17 on the release's RTL copy, the views, the timing models
+against sign-off (largest difference 9 ps) and the bench figures 3 of 3.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RL4 (release 1.2)
+     - RL5 (release 1.3)
+   * - Setup slack, func, ss / tt / ff (ns)
+     - +1.551 / +3.565 / +4.273
+     - +1.536 / +3.567 / +4.273
+   * - Hold slack, func, ff / tt / ss (ns)
+     - +0.026 / - / +0.394
+     - +0.0266 / +0.100 / +0.394
+   * - Setup / hold slack, shift, ss (ns)
+     - +1.819 / +0.394
+     - +1.819 / +0.394
+   * - core_clk insertion and skew, ss (ns)
+     - 2.849 to 3.248, 0.399
+     - 2.849 to 3.248, 0.399
+   * - core_clk insertion and skew, ff (ns)
+     - 0.991 to 1.208, 0.217
+     - 0.990 to 1.208, 0.218
+   * - Static IR drop, VDD / VSS
+     - 0.341 % / 0.339 %
+     - 0.340 % / 0.339 %
+   * - Power (mW), of it clock and SRAM
+     - 156.1, 21.7, 97.5
+     - 156.1, 21.7, 97.5
+   * - Cells placed, cell area (um2), utilization
+     - 53,819, 762,051, 50.1 %
+     - 53,819, 762,051, 50.1 %
+   * - Wire length (m), vias
+     - 4.397, 518,724
+     - 4.411, 519,189
+   * - Timed endpoints
+     - 73,011
+     - 72,755
+   * - Cells after synthesis (reference for equiv)
+     - 39,044
+     - 39,031
+   * - DRC, LVS, antennas, router violations
+     - clean
+     - clean
+   * - Mutants caught, line and branch coverage
+     - 96.7 %, 98.8 %, 98.4 %
+     - 96.7 %, 98.8 %, 98.4 %
+
+Hold at ff stays on the same path (a merge-queue entry to
+``u_parser2.desc_fields[32]``), which the ECO does not touch, and rose by
+0.3 ps. Setup at ss fell by 15 ps. RL5's worst path runs from
+``u_time.now[2]`` to ``u_merge.release_mark[30]``, and the ``now`` nets now
+also carry the ``last_time`` loads; RL4's worst path was not kept, so that
+this is the path that lost the 15 ps is an inference. Of the 256 fewer
+timed endpoints, 128 are the ``last_time`` enable pins, now tied high; the
+rest were not traced.
+
+Run RL5R
+--------
+
+Once RL5's record was committed (``f37a89b``) and pulled into the clone,
+``signoff run signoff/xcor-1.3.toml --release -j 10 --out
+build/signoff-release`` ran on RL5's build in 37 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS xcor: 31 passed; not applicable: rebuilt, levels, faults
+
+Not checked
+-----------
+
+- A lane disabled or the core leaving ready inside a frame is checked
+  against a window, not an exact time: the bench does not know which word
+  was the last one accepted. With offsets of 9 and 13 the window also
+  admits release 1.2's time, so there only the lane reset cases tell the
+  releases apart.
+- No case clears ``core_ready`` without a core reset, which gives no
+  record, so that cause of a cut has no window.
+- Seed 5 of the ``reset_pclk`` run fails on release 1.2's RTL and on 1.3's
+  alike (design review, Release 1.3, W1). Sign-off runs seed 1.
+- ``make signoff-1.1`` and ``signoff-1.2`` were not run in this session.
+  Their layouts equal RL3's and a rebuild of RL4's commit byte for byte.
+- The typical corner of the project's clock and Gray-bus checks was not
+  run, as in RL3 and RL4.
