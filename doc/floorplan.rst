@@ -17,9 +17,10 @@ so every release has release 1.1's placed floorplan. The figures in this
 note come from the logs of release 1.1's build of this tree, equal to RL3's
 (its eco.def is byte-equal to the one RL3 signed off), unless another run
 is named. ``make picture`` draws the placed design with its cell density.
-``runs/xcor_layout.png`` is the released routed layout, and
-``runs/route_congestion.png`` a wire-demand map last drawn with run RL1
-(release 1.0).
+``runs/xcor_layout.png`` is the released routed layout and
+``runs/route_congestion.png`` its estimated wire demand (RUDY), both drawn
+by ``make layout-picture`` from RL5's build. The target writes the second
+into the build's reports folder, and it was copied from there.
 
 Die and core
 ------------

@@ -12,7 +12,9 @@ All runs P6 to P9b used the synthesis netlist ``build/xcor/synth/xcor.v``
 ``make -f tools/pnr.mk -f flow/flow.mk groute-trial`` (``flow/groute_trial.tcl``):
 met1 to met4, with capacity cut by 0.45 on met1, 0.35 on met2 and 0.1 on
 met3 and met4 in that stage only. P9 was run again into ``build/xcor``
-and gave the same figures, so ``build/xcor/place.odb`` is P9.
+and gave the same figures, so the working build's place.odb of that day
+was P9. The netlist has changed since, and today's build/xcor/place.odb is
+release 1.1's placement (doc/floorplan.rst).
 
 Cause
 -----
