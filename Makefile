@@ -42,7 +42,10 @@ ci:
 # judges RELEASE's configuration, and the project's own checks run on the
 # same layout with sign-off's parasitics. The synthesized netlist of the
 # release's RTL is sign-off's reference for equivalence.
-# SIGNOFF_FLAGS takes --release and --record for a release run.
+# SIGNOFF_FLAGS takes --release and --record for a release run. The checks
+# get the release's layout on the command line, since the CHECK_DEF of a
+# calling make (signoff-1.1 run from the released tree) reaches them
+# through the environment.
 SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)-$(RELEASE)
 SIGNOFF_STATUS = $(BUILD)/signoff-$(RELEASE).status
 SIGNOFF_FLAGS ?=
@@ -53,7 +56,7 @@ signoff: $(SYNTH_NETLIST) $(LAYOUT_ODB) views
 	signoff run $(SIGNOFF_CONFIG) -j 10 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
 	  echo "sign-off exit $$?" >$(SIGNOFF_STATUS)
 	$(MAKE) -k $(OWN_CHECKS) SLOW_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
-	  FAST_SPEF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef; \
+	  FAST_SPEF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef CHECK_DEF=$(LAYOUT_DEF); \
 	  echo "own checks exit $$?" >>$(SIGNOFF_STATUS)
 	@cat $(SIGNOFF_STATUS)
 	@! grep -q 'exit [^0]' $(SIGNOFF_STATUS)
