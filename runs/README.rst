@@ -242,6 +242,26 @@ column give the cause, the fix and the report lines.
      - 0
      - 7.085
      - release_1_3.rst
+   * - SO12
+     - f37a89b
+     - release 1.2 configuration, RL5's build
+     - +1.551
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7.085
+     - release_1_3.rst
+   * - SO11
+     - f37a89b
+     - release 1.1 configuration, RL5's build
+     - +1.552
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7.085
+     - release_1_3.rst
 
 S1 times with synthesis's own estimate. P5 used a stand-in netlist of the
 same RTL, P6 onwards the synthesis netlist. R1 is the first route, with the
@@ -271,7 +291,9 @@ build. RL5 is release 1.3: ``make signoff SIGNOFF_FLAGS=--record`` from a
 clean clone of 98ea6d0 with the specification's lock folder beside it,
 which rebuilds releases 1.1 and 1.2 from the tree and makes the metal-only
 ECO of 1.3, and RL5R is ``signoff run signoff/xcor-1.3.toml --release`` on
-RL5's build once its record was committed (f37a89b). runs/signoff.csv
+RL5's build once its record was committed (f37a89b). SO12 and SO11 are
+``make signoff-1.2`` and ``make signoff-1.1`` on RL5's build, each against
+its own configuration. runs/signoff.csv
 holds the figures of the last run made with ``--record``, which is RL5.
 
 Release notes

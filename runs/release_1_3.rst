@@ -206,6 +206,27 @@ build/signoff-release`` ran on RL5's build in 37 minutes:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS xcor: 31 passed; not applicable: rebuilt, levels, faults
 
+Earlier configurations
+----------------------
+
+On RL5's build, ``make signoff-1.2`` and ``make signoff-1.1`` (runs SO12
+and SO11) judged releases 1.2 and 1.1 against their own configurations:
+
+.. code-block:: text
+
+   SO12: SIGNOFF PASS xcor: 31 passed; not applicable: rebuilt, levels, faults
+         frozen 6 of 6, goals 6 of 6; cells_added 440, removed, resized, moved 0, nets_rerouted 108
+   SO11: SIGNOFF PASS xcor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Both gave RL3's and RL4's slacks (setup +1.552 and +1.551 ns, hold +0.026
+ns), and their ``record`` item passed against RL5's record, within its 2 %.
+Their project checks passed too, but the clock and Gray-bus checks in
+those two runs read the released layout's DEF, which the calling make
+exported as ``CHECK_DEF``, with the earlier release's parasitics. The
+Makefile now passes each release's layout to its checks (commit after the
+release), and run alone on the right DEFs both checks pass for releases
+1.1 and 1.2, core_clk 2.849 to 3.248 ns at ss and 0.991 to 1.208 ns at ff.
+
 Not checked
 -----------
 
@@ -218,7 +239,5 @@ Not checked
   record, so that cause of a cut has no window.
 - Seed 5 of the ``reset_pclk`` run fails on release 1.2's RTL and on 1.3's
   alike (design review, Release 1.3, W1). Sign-off runs seed 1.
-- ``make signoff-1.1`` and ``signoff-1.2`` were not run in this session.
-  Their layouts equal RL3's and a rebuild of RL4's commit byte for byte.
 - The typical corner of the project's clock and Gray-bus checks was not
   run, as in RL3 and RL4.
