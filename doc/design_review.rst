@@ -472,10 +472,23 @@ ruling of item O1. The fix is a metal-only ECO on release 1.2's layout
        ``reset_lane``, ``order``, ``errors`` and ``reset_pclk`` runs (fail on
        release 1.2's RTL, pass on 1.3's)
    * - W1
-     - Seed 5 of the ``reset_pclk`` run gives a record with ``sof_delta``
-       1023 after an offset was lowered while its lane carried traffic, on
-       release 1.2's RTL and on 1.3's alike.
-     - low
-     - Not fixed, and the cause has not been examined. Sign-off runs
-       seed 1, which passes.
-     - Open, listed in the release bench's tb/README.rst
+     - Of seeds 1 to 100 of the ``reset_pclk`` run in four states, seeds 5,
+       62 and 84 give a lane 3 record with ``sof_delta`` 1023, and seed 95
+       a lane 3 record out of order (``eof_time`` 1842 after lane 1's
+       1846), on release 1.2's RTL and on 1.3's alike. The run writes
+       ``CONTROL`` = 4'hF in the first pclk cycle after ``rst_pclk_n``. The
+       enables reach the core through their synchronizers at once, while
+       the reset offsets reach it through the handshake one register at a
+       time, until about 40 core cycles after the release, so lane 3's offset
+       falls from 13 to 0 inside a frame (seed 5: SOF corrected to 1828,
+       EOF to 1827). STATUS ``core_ready`` reads 1 before the reload ends.
+     - medium
+     - Not fixed. The interface allows a wrong ``sof_delta`` and a break
+       in order when an offset changes while its lane carries frames, but
+       says neither when the reload after ``rst_pclk_n`` lands nor how
+       software can see that it has. A fix needs the RTL, for instance
+       holding a lane's enable low in the core until its offset has been
+       reloaded; none was tried. Sign-off runs seed 1, which passes.
+     - Open. Bench run ``test=reset_pclk``, seeds 5, 62, 84 and 95 (fail
+       on release 1.2's and 1.3's RTL), listed in the release bench's
+       tb/README.rst

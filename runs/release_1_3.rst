@@ -227,6 +227,39 @@ Makefile now passes each release's layout to its checks (commit after the
 release), and run alone on the right DEFs both checks pass for releases
 1.1 and 1.2, core_clk 2.849 to 3.248 ns at ss and 0.991 to 1.208 ns at ff.
 
+Seeds of the pclk reset run
+---------------------------
+
+The bench's ``reset_pclk`` run was taken with seeds 1 to 100 in four states
+(``poppy sim -nospecify``, ``+test=reset_pclk``) on the released bench and
+RTL (build/release-1.3/tree), after the release. Four seeds fail:
+
+.. code-block:: text
+
+   seed 5   ERROR lane 3 frame 20 (7 words, ...): sof_delta 1023, expected 12 +/- 15
+   seed 62  ERROR lane 3 frame 20 (7 words, ...): sof_delta 1023, expected 12 +/- 15
+   seed 84  ERROR lane 3 frame 19 (7 words, ...): sof_delta 1023, expected 12 +/- 15
+   seed 95  ERROR record order: eof_time 1842 lane 3 after eof_time 1846 lane 1, taken in core cycle 1865
+
+The same four seeds on release 1.2's RTL give the same lines, besides the
+cut-time errors of review item C1. The run writes ``CONTROL`` = 4'hF in the
+first pclk cycle after ``rst_pclk_n``. The enables reach the core through
+their synchronizers within a few cycles, but the reset offsets and window
+reach it through the handshake, one register at a time: in seed 5
+``LANE_OFFSET0`` was loaded in core cycle 1814 and ``LANE_OFFSET3`` in 1838,
+with the window after it. Lane 3 was enabled at 1815 and its offset fell
+from 13 to 0 at 1839, inside frame 20: its SOF was corrected to 1828 and its EOF
+to 1827, and ``frame_parser`` saturates the negative difference to 1023.
+In seed 95 the same drop sends a lane 3 record behind one of lane 1. STATUS
+``core_ready`` read 1 at about cycle 1827, before the reload ended. The
+cycle numbers come from ``$display`` probes in a scratch copy of the bench.
+
+The interface allows a wrong ``sof_delta`` and a break in order for an
+offset changed while its lane carries frames, but it says neither when the
+reload after a pclk reset lands nor how software can tell. The item stays
+open as review item W1: a fix needs the RTL, and none was tried. The
+bench's sequence was not changed, so these seeds still fail.
+
 Not checked
 -----------
 
@@ -237,7 +270,8 @@ Not checked
   releases apart.
 - No case clears ``core_ready`` without a core reset, which gives no
   record, so that cause of a cut has no window.
-- Seed 5 of the ``reset_pclk`` run fails on release 1.2's RTL and on 1.3's
-  alike (design review, Release 1.3, W1). Sign-off runs seed 1.
+- Seeds 5, 62, 84 and 95 of the ``reset_pclk`` run fail on release 1.2's
+  RTL and on 1.3's alike (section Seeds of the pclk reset run, and design
+  review, Release 1.3, W1). Sign-off runs seed 1.
 - The typical corner of the project's clock and Gray-bus checks was not
   run, as in RL3 and RL4.
