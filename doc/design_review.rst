@@ -486,9 +486,13 @@ ruling of item O1. The fix is a metal-only ECO on release 1.2's layout
      - Not fixed. The interface allows a wrong ``sof_delta`` and a break
        in order when an offset changes while its lane carries frames, but
        says neither when the reload after ``rst_pclk_n`` lands nor how
-       software can see that it has. A fix needs the RTL, for instance
-       holding a lane's enable low in the core until its offset has been
-       reloaded; none was tried. Sign-off runs seed 1, which passes.
+       software can see that it has. A fix needs the RTL. One candidate
+       was simulated outside this tree only: a flop in ``regs_core`` that
+       holds the core's lane enables low from the pclk reset until the
+       reload's last transfer (1 flop and 5 gates), with which seeds 1 to
+       100 and every other run at seed 1 passed. It needs a flop, so the
+       spare groups alone cannot make it. Sign-off runs seed 1, which
+       passes.
      - Open. Bench run ``test=reset_pclk``, seeds 5, 62, 84 and 95 (fail
        on release 1.2's and 1.3's RTL), listed in the release bench's
        tb/README.rst

@@ -257,8 +257,16 @@ cycle numbers come from ``$display`` probes in a scratch copy of the bench.
 The interface allows a wrong ``sof_delta`` and a break in order for an
 offset changed while its lane carries frames, but it says neither when the
 reload after a pclk reset lands nor how software can tell. The item stays
-open as review item W1: a fix needs the RTL, and none was tried. The
-bench's sequence was not changed, so these seeds still fail.
+open as review item W1, because a fix needs the RTL. One candidate was
+simulated in a scratch copy outside this tree: a core-clock flop in
+``regs_core``, set while the core sees the pclk reset and cleared when the
+reload's WINDOW transfer is accepted, holds the four synchronized lane
+enables low. With it, seeds 1 to 100 of the run passed, each with a worst
+release-to-record time of 8 cycles, and the other runs passed at seed 1.
+It adds one flop and five gates, so the spare groups, which hold no flops,
+cannot make it. Verilator, the netlist benches and the crossing check were
+not run on it. The bench's sequence was not changed, so the four seeds
+still fail.
 
 Not checked
 -----------
