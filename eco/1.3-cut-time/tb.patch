@@ -174,14 +174,14 @@ index b0b287d..e8154a4 100644
    65,535 events, far beyond the length of a run.
  
 -Misses that the bench shows are listed in ``signoff/pending``.
-+Misses that the bench shows are listed in ``signoff/pending``. Of seeds 1
-+to 100 of the ``reset_pclk`` run in four states, seeds 5, 62 and 84 give a
-+record with ``sof_delta`` 1023 and seed 95 two records out of order, on
-+release 1.2's RTL and on 1.3's alike. The run enables the lanes in the first
-+pclk cycle after ``rst_pclk_n``, and the reset offsets are loaded into the
-+core over about 40 core cycles, so an offset can be lowered while its lane
-+carries frames. Sign-off runs seed 1, which passes (doc/design_review.rst,
-+Release 1.3, W1).
++Misses that sign-off's bench shows are listed in ``signoff/pending``. Other
++seeds show one more. Of seeds 1 to 100 of the ``reset_pclk`` run in four
++states, seeds 5, 62 and 84 give a record with ``sof_delta`` 1023 and seed
++95 two records out of order, on release 1.2's RTL and on 1.3's alike. The
++run enables the lanes in the first pclk cycle after ``rst_pclk_n``, and the
++reset offsets are loaded into the core over about 40 core cycles, so an
++offset can be lowered while its lane carries frames. Sign-off runs seed 1,
++which passes (doc/design_review.rst, Release 1.3, W1).
 diff --git a/tb/xcor_ref_model.sv b/tb/xcor_ref_model.sv
 index 2ed8abb..8ff858b 100644
 --- a/tb/xcor_ref_model.sv
