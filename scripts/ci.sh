@@ -22,12 +22,18 @@ step() {
 }
 
 FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
+FUNCTION_JOBS=${FUNCTION_JOBS:-6}
 
 # FUNCTION
 # On the released configuration: the RTL and bench with every ECO's patches.
+# The simulations need none of the flow's results, so they run beside the
+# flow steps below, and their output is printed once they end.
 RELEASED_CONFIG=$(make -s print-SIGNOFF_CONFIG)
 step release-tree make release-tree
-step function signoff run "$RELEASED_CONFIG" --only "$FUNCTION_CHECKS" -j 8 --out build/ci/signoff-function
+mkdir -p build/ci
+signoff run "$RELEASED_CONFIG" --only "$FUNCTION_CHECKS" -j "$FUNCTION_JOBS" \
+    --out build/ci/signoff-function >build/ci/function.log 2>&1 &
+function_pid=$!
 
 # LANE DESKEW WITH DELAYED GRAY BUSES
 step deskew make deskew
@@ -46,6 +52,15 @@ step early signoff run signoff/xcor.toml --early build/xcor/place.def -j 8 --out
 
 # FLOORPLAN AND SCAN TARGETS
 step floorplan-targets make check-floorplan
+
+# FUNCTION, WHEN DONE
+function_result() {
+    local status=0
+    wait "$function_pid" || status=$?
+    cat build/ci/function.log
+    return "$status"
+}
+step function function_result
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
