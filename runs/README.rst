@@ -262,6 +262,36 @@ column give the cause, the fix and the report lines.
      - 0
      - 7.085
      - release_1_3.rst
+   * - TR1
+     - 7394610
+     - full sign-off, tarball on a replacement machine
+     - +1.536
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 7.085
+     - release_1_3.rst
+   * - TR12
+     - 7394610
+     - release 1.2 configuration, TR1's build
+     - +1.551
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7.085
+     - release_1_3.rst
+   * - TR11
+     - 7394610
+     - release 1.1 configuration, TR1's build
+     - +1.552
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7.085
+     - release_1_3.rst
 
 S1 times with synthesis's own estimate. P5 used a stand-in netlist of the
 same RTL, P6 onwards the synthesis netlist. R1 is the first route, with the
@@ -293,8 +323,11 @@ which rebuilds releases 1.1 and 1.2 from the tree and makes the metal-only
 ECO of 1.3, and RL5R is ``signoff run signoff/xcor-1.3.toml --release`` on
 RL5's build once its record was committed (f37a89b). SO12 and SO11 are
 ``make signoff-1.2`` and ``make signoff-1.1`` on RL5's build, each against
-its own configuration. runs/signoff.csv
-holds the figures of the last run made with ``--record``, which is RL5.
+its own configuration. TR1 is ``make signoff`` from a tarball of commit
+7394610 (no git history) with an empty build folder on the machine that
+replaced RL5's, and TR12 and TR11 are ``make signoff-1.2`` and ``make
+signoff-1.1`` on TR1's build. runs/signoff.csv holds the figures of the
+last run made with ``--record``, which is RL5.
 
 Release notes
 -------------

@@ -227,6 +227,31 @@ Makefile now passes each release's layout to its checks (commit after the
 release), and run alone on the right DEFs both checks pass for releases
 1.1 and 1.2, core_clk 2.849 to 3.248 ns at ss and 0.991 to 1.208 ns at ff.
 
+Rebuilt from a tarball
+----------------------
+
+After the release the build machine was replaced. Run TR1 took a tarball
+of commit ``7394610`` (``git archive``, no history) with an empty build
+folder and ran ``make signoff`` in 100 minutes, with CI beside it for the
+first 25. It rebuilt the three releases with the same bytes as before and
+gave SIGNOFF PASS with RL5's figures:
+
+.. code-block:: text
+
+   build/xcor/eco.def           sha256 23c72bd9...  release 1.1, as RL3
+   build/release-1.2/xcor.def   sha256 670bccc4...  release 1.2, as the build of RL4's commit
+   build/release-1.3/xcor.def   sha256 c59f5de7...  release 1.3, as RL5
+   SIGNOFF PASS xcor: 31 passed; not applicable: rebuilt, levels, faults
+   figures: synth_cells=39031 power_mw=156.08 setup_slack_ns=1.5357 hold_slack_ns=0.026584
+
+Its ``record`` item passed against RL5's record (19 of 19), and every
+project check passed. On the same build ``make signoff-1.2`` (run TR12)
+gave SIGNOFF PASS, 31 of 31, with cells_added 440, nets_rerouted 108 and
+RL4's slacks (+1.551 ns, +0.026 ns), and ``make signoff-1.1`` (run TR11)
+gave SIGNOFF PASS, 30 of 30, with RL3's slacks (+1.552 ns, +0.026 ns).
+Every project check passed in both runs, and the clock and Gray-bus checks
+read their own release's DEF.
+
 Seeds of the pclk reset run
 ---------------------------
 
