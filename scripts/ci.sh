@@ -22,7 +22,7 @@ step() {
 }
 
 FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
-FUNCTION_JOBS=${FUNCTION_JOBS:-6}
+FUNCTION_JOBS=${FUNCTION_JOBS:-10}
 
 # FUNCTION
 # On the released configuration: the RTL and bench with every ECO's patches.
