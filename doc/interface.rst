@@ -227,7 +227,8 @@ any other record, also when ``rclkN`` stopped long before the reset.
      - Corrected time of the EOF word, core cycles since the end of core reset
    * - 95:86
      - ``sof_delta``
-     - ``eof_time`` less the corrected SOF time, saturating at 1023
+     - ``eof_time`` less the corrected SOF time, saturating at 1023. A
+       negative difference also reads 1023
    * - 85:84
      - ``lane``
      - Lane number
@@ -331,7 +332,8 @@ read 0 and ignore writes. An address not listed completes with
      - RO
      - pclk
      - Bit 0 ``core_ready``: the core is out of reset, its sweeps are done
-       and its configuration is loaded. Bit 1 ``core_in_reset``
+       and its configuration is loaded since the last core or pclk reset.
+       Bit 1 ``core_in_reset``
    * - 0x00C
      - ``COUNTER_CLEAR``
      - WO
@@ -400,9 +402,9 @@ in that cycle does not include the event either, so no read ever shows it.
 
 The offsets and the window are kept in pclk registers, which read back
 what was written, and a copy is loaded into the core through the handshake.
-The core uses its copy. After every core reset the pclk side loads all five
-values again, before ``core_ready`` rises. An offset above
-``OFFSET_MAX`` (18 at a lane buffer depth of 16) is accepted, but words can
+The core uses its copy. After every core reset and every pclk reset the
+pclk side loads all five values again, before ``core_ready`` rises. An
+offset above ``OFFSET_MAX`` (18 at a lane buffer depth of 16) is accepted, but words can
 then overflow the lane buffer and are counted as drops.
 
 The offset is added to each word as it leaves the lane buffer, so a new
@@ -444,15 +446,39 @@ edge.
        done and the pclk side has loaded the configuration again.
        ``trace_tvalid`` is low during reset.
    * - ``rst_pclk_n``
-     - APB registers return to their reset values: lane enables go to 0, so
-       lanes stop being accepted at the next word, offsets and window to
-       their reset values, which are then loaded into the core. An access in
-       progress is abandoned.
+     - APB registers return to their reset values and an access in progress
+       is abandoned. Lane enables go to 0, so lanes stop being accepted at
+       the next word and a frame in progress is cut. The core's copies of
+       the offsets and window keep their old values until the reload
+       writes the reset values into them (see below). Counters keep
+       counting.
+
+A pclk reset alone reaches the core through a synchronizer, 2 or 3 core
+cycles after ``rst_pclk_n`` is asserted. From the next cycle on the core
+holds every lane disabled and ``core_ready`` low, whatever ``CONTROL`` says,
+until it
+accepts the WINDOW transfer of the reload that follows the reset. The
+reload sends ``LANE_OFFSET0`` to ``3`` and then ``WINDOW``, one handshake
+transfer each, and starts in the first pclk cycle after the reset ends.
+It ends about 40 core cycles after ``rst_pclk_n`` rises at the nominal
+clocks. In the next core cycle the lane enables written to ``CONTROL``
+after the reset take effect and ``core_ready`` rises, both at once, so
+every lane starts with its reset offset. STATUS ``core_ready`` reads 0
+from the reset until 2 or 3 pclk cycles after the reload has ended, for a
+reset held low for at least one pclk cycle.
+Words that arrive on a lane before its enable takes effect are discarded
+as on a disabled lane and are not counted in ``LANE_DROPSn``. A frame
+whose SOF was discarded gives no record, and the lane starts at the next
+SOF.
 
 APB accesses and resets:
 
 - An access to a *core* register while the core is in reset, or before
-  ``core_ready``, completes with ``apb_pslverr`` and writes nothing.
+  ``core_ready`` after a core reset, completes with ``apb_pslverr`` and
+  writes nothing.
+- An access to a *core* register during the reload after a pclk reset
+  waits (``apb_pready`` low) until the reload has ended, and then
+  completes as usual.
 - An access to a *core* register that a core reset cuts completes with
   ``apb_pslverr``. A write so cut may or may not have taken effect before the
   reset, and the reset clears it in either case.

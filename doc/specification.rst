@@ -841,10 +841,20 @@ in pclk. Core registers are written and counters read through a toggle
 handshake: a request toggle and an acknowledge toggle, each crossing by a
 two-flop synchronizer, with address and data held stable while the toggles
 differ (a qualified crossing). Lane enables reach the core through a
-``sync_bit`` each. After a core reset the pclk side loads the four offsets
-and the window again through the handshake. ``core_ready`` in pclk is the
-core's ready flag through a synchronizer: set when the sweeps and that load
-are done.
+``sync_bit`` each. After a core reset or a pclk reset the pclk side loads the
+four offsets and the window again through the handshake. ``core_ready`` in
+pclk is the core's ready flag through a synchronizer: set when the sweeps and
+that load are done.
+
+A pclk reset leaves the core's copies in place until the reload overwrites
+them, one transfer at a time, while the lane enables written after the reset
+cross in two cycles. The core therefore keeps a flag, ``reload_pending``,
+set from the cycle after it sees the pclk reset until the WINDOW transfer of
+the reload is accepted. While it is set the synchronized enables are masked
+and the ready flag is low. The ready flag is registered from the flag's next
+state, so both return at the same clock edge and a lane is never enabled
+while the core is not ready, which would count its words as drops. A core reset clears the
+flag, since the ready flag then waits for its own load.
 
 Resets
 ------
