@@ -15,15 +15,24 @@ include scripts/checks.mk
 include tools/equivalence.mk
 include model/model.mk
 
-.PHONY: help bench early ci signoff signoff-1.1 signoff-1.2 check-floorplan figures
+.PHONY: help bench reset-seeds early ci signoff signoff-1.1 signoff-1.2 signoff-1.3 check-floorplan figures
 
 help:
-	@echo "make synth | floorplan | place | bench | early | ci | model | signoff | signoff-1.1 | signoff-1.2"
+	@echo "make synth | floorplan | place | bench | reset-seeds | early | ci | model | signoff | signoff-1.1 | signoff-1.2 | signoff-1.3"
 
 # FUNCTION CHECKS
 # On the RTL and bench of RELEASE, the released one unless set
 bench: $(RELEASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# SEED RUNS
+# One run of RELEASE's bench at seeds 1 to 100, reset_pclk unless SEED_TEST
+# names another, on the RTL of SEEDS_RTL (RELEASE unless set). Not part of CI.
+SEEDS_RTL ?= $(RELEASE)
+SEED_TEST ?= reset_pclk
+reset-seeds: $(RELEASE_DESIGN) $(RELEASE_TREE.$(SEEDS_RTL))/design.json
+	WORK_DIR=$(BUILD)/checks/seeds/$(SEED_TEST)-bench-$(RELEASE)-rtl-$(SEEDS_RTL) SEED_TEST=$(SEED_TEST) \
+	  scripts/reset_seeds.sh $(RELEASE_DESIGN) $(RELEASE_TREE.$(SEEDS_RTL))/design.json
 
 # CONSTRAINTS ON THE PLACED DESIGN
 # Every release keeps release 1.1's floorplan and placement.
@@ -67,6 +76,9 @@ signoff-1.1:
 
 signoff-1.2:
 	$(MAKE) signoff RELEASE=1.2
+
+signoff-1.3:
+	$(MAKE) signoff RELEASE=1.3
 
 # BENCH FIGURES
 # The deskew spread, EOF-to-record latency and line rate come from the
