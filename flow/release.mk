@@ -6,12 +6,17 @@
 # folder, and its script on the previous release's database.
 # Included after flow/flow.mk and before flow/backend.mk, whose views and
 # checks take the layout that RELEASE names.
-RELEASE ?= 1.3
-ECO_RELEASES = 1.2 1.3
+RELEASE ?= 1.4
+ECO_RELEASES = 1.2 1.3 1.4
 ECO_FOLDER.1.2 = eco/1.2-eof-decode
 ECO_FOLDER.1.3 = eco/1.3-cut-time
+ECO_FOLDER.1.4 = eco/1.4-reload-hold
 PREVIOUS.1.2 = 1.1
 PREVIOUS.1.3 = 1.2
+PREVIOUS.1.4 = 1.3
+
+# Release 1.4's ECO route takes its options from the layout tool's settings.
+ECO_INPUTS.1.4 = $(LAYOUT_SETTINGS)
 
 # Release 1.1 is the flow's own eco stage.
 RELEASE_BUILD.1.1 = $(FLOW_BUILD)
@@ -72,7 +77,7 @@ endif
 
 # The ECO script on the previous release's database
 release-$(1)_INPUTS = $(BACKEND_SCRIPTS) $(2)/patch.tcl flow/edit.tcl flow/extract.tcl \
-  $$(LAYOUT_ODB.$(3)) $(SDC_FILE)
+  $$(LAYOUT_ODB.$(3)) $(SDC_FILE) $$(ECO_INPUTS.$(1))
 
 $(BUILD)/release-$(1)/layout.inputs: $$(LAYOUT_ODB.$(3)) FORCE
 	@mkdir -p $(BUILD)/release-$(1)
