@@ -353,8 +353,8 @@ read 0 and ignore writes. An address not listed completes with
      - ``LANE_DROPS0`` .. ``3``
      - RO
      - core
-     - Bits 15:0 lane buffer overflows and words discarded while the core
-       was not ready
+     - Bits 15:0 lane buffer overflows and words discarded on an enabled
+       lane while the core was not ready after a core reset
    * - 0x050 .. 0x05C
      - ``FRAMES0`` .. ``3``
      - RO
@@ -404,8 +404,8 @@ The offsets and the window are kept in pclk registers, which read back
 what was written, and a copy is loaded into the core through the handshake.
 The core uses its copy. After every core reset and every pclk reset the
 pclk side loads all five values again, before ``core_ready`` rises. An
-offset above ``OFFSET_MAX`` (18 at a lane buffer depth of 16) is accepted, but words can
-then overflow the lane buffer and are counted as drops.
+offset above ``OFFSET_MAX`` (18 at a lane buffer depth of 16) is accepted,
+but words can then overflow the lane buffer and are counted as drops.
 
 The offset is added to each word as it leaves the lane buffer, so a new
 value applies from some word of the traffic in flight. To keep the records
@@ -456,20 +456,18 @@ edge.
 A pclk reset alone reaches the core through a synchronizer, 2 or 3 core
 cycles after ``rst_pclk_n`` is asserted. From the next cycle on the core
 holds every lane disabled and ``core_ready`` low, whatever ``CONTROL`` says,
-until it
-accepts the WINDOW transfer of the reload that follows the reset. The
-reload sends ``LANE_OFFSET0`` to ``3`` and then ``WINDOW``, one handshake
-transfer each, and starts in the first pclk cycle after the reset ends.
-It ends about 40 core cycles after ``rst_pclk_n`` rises at the nominal
-clocks. In the next core cycle the lane enables written to ``CONTROL``
-after the reset take effect and ``core_ready`` rises, both at once, so
-every lane starts with its reset offset. STATUS ``core_ready`` reads 0
-from the reset until 2 or 3 pclk cycles after the reload has ended, for a
-reset held low for at least one pclk cycle.
-Words that arrive on a lane before its enable takes effect are discarded
-as on a disabled lane and are not counted in ``LANE_DROPSn``. A frame
-whose SOF was discarded gives no record, and the lane starts at the next
-SOF.
+until it accepts the WINDOW transfer of the reload that follows the reset.
+The reload sends ``LANE_OFFSET0`` to ``3`` and then ``WINDOW``, one
+handshake transfer each, and starts in the first pclk cycle after the reset
+ends. It ends about 40 core cycles after ``rst_pclk_n`` rises at the nominal
+clocks. In the next core cycle the lane enables written to ``CONTROL`` after
+the reset take effect and ``core_ready`` rises, both at once, so every lane
+starts with its reset offset. STATUS ``core_ready`` reads 0 from the reset
+until 2 or 3 pclk cycles after the reload has ended, for a reset held low
+for at least one pclk cycle. Words that arrive on a lane before its enable
+takes effect are discarded as on a disabled lane and are not counted in
+``LANE_DROPSn``. A frame whose SOF was discarded gives no record, and the
+lane starts at the next SOF.
 
 APB accesses and resets:
 
