@@ -493,6 +493,85 @@ ruling of item O1. The fix is a metal-only ECO on release 1.2's layout
        100 and every other run at seed 1 passed. It needs a flop, so the
        spare groups alone cannot make it. Sign-off runs seed 1, which
        passes.
-     - Open. Bench run ``test=reset_pclk``, seeds 5, 62, 84 and 95 (fail
-       on release 1.2's and 1.3's RTL), listed in the release bench's
-       tb/README.rst
+     - Closed in release 1.4 (below). Bench run ``test=reset_pclk``,
+       seeds 5, 62, 84 and 95 (fail on release 1.2's and 1.3's RTL)
+
+Release 1.4
+-----------
+
+Release 1.4 closes item W1 with a change of the RTL, made on release 1.3's
+layout as a functional ECO with one new flop (runs/release_1_4.rst). The
+three reset runs were taken at seeds 1 to 100 on release 1.3's RTL and on
+1.4's (``make reset-seeds``), which gave item W2. Items W3 to W5 are
+weaknesses of the ruling that the bench work for W1 brought up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or ruling
+     - Covered by
+   * - W1
+     - As in release 1.3. The bench's ``pclk_reload`` cases make it
+       deterministic: lane 3 at offset 13 inside a frame at
+       ``rst_pclk_n``, ``CONTROL`` written in the first pclk cycle after
+       it, traffic on every lane. On release 1.3's RTL STATUS reads
+       ``core_ready`` 7.2 core cycles after the release and lane 3's
+       first frame gets ``sof_delta`` 21 for 35 cycles, at every seed.
+     - medium
+     - The core holds every lane disabled and ``core_ready`` low from the
+       pclk reset until the reload's WINDOW transfer is accepted, and
+       both return at the same edge. Words during the hold are discarded
+       as on a disabled lane and not counted. A register access during the
+       reload waits for it. A negative ``sof_delta`` reads 1023
+       (interface, Resets and Trace records). One flop in ``regs_core``
+       and ten spare gates.
+     - Closed. Bench run ``test=reset_pclk`` with the ``pclk_reload``
+       cases, seeds 1 to 100 (fail on release 1.3's RTL, pass on 1.4's),
+       both simulators at seed 1; run RL6
+   * - W2
+     - Of seeds 1 to 100 of the ``reset_lane`` run, seeds 31, 32, 96 and
+       97 fail on release 1.3's RTL and on 1.4's, with the bench of
+       either release. Each step finds its lane at least 200 ns into a
+       frame, waits 3 to 4 ns and then asserts the reset. In these seeds
+       the frame's EOF is captured in that gap, so the bench closes the
+       frame as ended, while the EOF is still in the lane buffer and the
+       core cuts the frame 2 cycles after the assertion (seed 31: lane 0,
+       assertion at core cycle 2866, cut record at 2868). Release 1.4's
+       bench names seed 32's record as mistimed by an offset change,
+       which is its message's guess. The record is the cut.
+     - low
+     - A fault of the bench, not of the design: the interface cuts a frame
+       whose words are still in the buffer at a lane reset. The bench
+       should check the frame again after its wait, or treat a frame
+       whose EOF may still be buffered as possibly cut, as the
+       ``reset_pclk`` run does. Not changed in this release.
+     - Open. Bench run ``test=reset_lane``, seeds 31, 32, 96 and 97.
+       Sign-off runs seed 1, which passes
+   * - W3
+     - Words and frames that arrive during the hold after a pclk reset,
+       or on a disabled lane, are counted nowhere, so software cannot
+       tell what a pclk reset lost.
+     - low
+     - Accepted as specified: a disabled lane counts nothing, and the
+       hold is a disable.
+     - Open (no counter)
+   * - W4
+     - A core-register access started during the reload stalls APB for
+       about 31 wait states (measured in the ``pclk_reload`` case), which
+       a bus with a shorter time-out would fault.
+     - low
+     - Accepted. Software can wait for STATUS ``core_ready`` after a pclk
+       reset before it accesses a core register.
+     - Bench run ``test=reset_pclk`` (the wait is checked, not bounded)
+   * - W5
+     - A negative ``sof_delta`` reads 1023, the same as a frame longer
+       than 1023 cycles, so a record cannot show that an offset was
+       lowered under its frame.
+     - low
+     - Accepted. The programming rule for offsets keeps it from happening
+       (interface, Registers).
+     - Open (no flag)

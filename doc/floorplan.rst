@@ -458,6 +458,14 @@ would either join a tree or have its clock pin tied, which leaves an
 unclocked register in every timing check. A tied-off flop was not tried
 against sign-off's checks.
 
+Release 1.4 needed one flop (eco/1.4-reload-hold). Leaving flops out of the
+groups cost little there: a run of fill cells 8 um from the logic held the
+new flop, and it joined a core_clk leaf whose driver was 12 um away, with
+core_clk skew and insertion unchanged at ss and ff (0.399 ns and 0.218 ns).
+A spare flop would have changed the clock tree in the same way, by joining
+a leaf, or would have stayed unclocked. The gates came from six groups,
+among them the group beside ``regs_core`` for five of its seven gates.
+
 The 54 groups hold 432 cells, about 0.8% of the placed cells and 3,040 um2
 (0.4% of the cell area). Their places, in um, from the patch stage's log
 of run RL4:

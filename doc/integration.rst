@@ -11,10 +11,11 @@ doc/interface.rst and the floorplan in doc/floorplan.rst.
 Views
 -----
 
-The released configuration is the last ECO release, signoff/xcor-1.3.toml,
+The released configuration is the last ECO release, signoff/xcor-1.4.toml,
 whose layout is release 1.1's routed database with the ECOs of
-eco/1.2-eof-decode and eco/1.3-cut-time. ``make views`` rebuilds the chain
-of releases and writes every view into build/release-1.3/views/ from the
+eco/1.2-eof-decode, eco/1.3-cut-time and eco/1.4-reload-hold. ``make views``
+rebuilds the chain of releases and writes every view into
+build/release-1.4/views/ from the
 released layout, and
 ``make check-views`` and ``make check-model`` check them. ``RELEASE=1.1``
 takes release 1.1's own layout (build/xcor/views/). The views are build
@@ -379,12 +380,13 @@ typical tables with a 10 % derate and is an estimate at ss and ff.
 Known limits and open items
 ---------------------------
 
-- The figures above are those of release 1.3 (run RL5). Its metal-only
-  ECO left every timing figure of release 1.2 (run RL4) within 1 ps but
-  the worst setup slack, 15 ps lower at ss. Release 1.2 placed 54 groups
-  of spare cells (doc/floorplan.rst, Spare cells), which the views carry
-  as ordinary cells; release 1.3 uses the free outputs of four of their
-  tie cells and one of their buffers. Release 1.0 had
+- The figures above are those of release 1.3 (run RL5). Release 1.4's ECO
+  (run RL6) left the worst setup and hold slacks within 0.1 ps of them;
+  its timing views were not compared figure by figure with this table.
+  Release 1.2 placed 54 groups of spare cells (doc/floorplan.rst, Spare
+  cells), which the views carry as ordinary cells; release 1.3 uses the
+  free outputs of four of their tie cells and one of their buffers, and
+  release 1.4 ten of their gates and adds one flop. Release 1.0 had
   a scan chain ending on a synchronizer's first stage, two scan outputs
   unknown after reset and a core clock skew of 0.636 ns at ss; all three
   are fixed in release 1.1.

@@ -292,6 +292,16 @@ column give the cause, the fix and the report lines.
      - 0
      - 7.085
      - release_1_3.rst
+   * - RL6
+     - b233435
+     - full sign-off, release 1.4
+     - +1.536
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 7.085
+     - release_1_4.rst
 
 S1 times with synthesis's own estimate. P5 used a stand-in netlist of the
 same RTL, P6 onwards the synthesis netlist. R1 is the first route, with the
@@ -326,11 +336,29 @@ RL5's build once its record was committed (f37a89b). SO12 and SO11 are
 its own configuration. TR1 is ``make signoff`` from a tarball of commit
 7394610 (no git history) with an empty build folder on the machine that
 replaced RL5's, and TR12 and TR11 are ``make signoff-1.2`` and ``make
-signoff-1.1`` on TR1's build. runs/signoff.csv holds the figures of the
-last run made with ``--record``, which is RL5.
+signoff-1.1`` on TR1's build. RL6 is release 1.4: ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean clone of b233435, which rebuilds
+releases 1.1 to 1.3 from the tree and makes the functional ECO of 1.4.
+runs/signoff.csv holds the figures of the last run made with ``--record``,
+which is RL6.
 
 Release notes
 -------------
+
+Release 1.4, commit ``b233435``, run RL6 (``--record``), from a clean
+clone on 2026-12-23 (release_1_4.rst):
+
+- After ``rst_pclk_n`` the core holds every lane disabled and
+  ``core_ready`` low until the reload has brought the reset offsets and
+  window across, so no lane takes its reset offset inside a frame and
+  STATUS no longer shows ``core_ready`` during the reload (design review,
+  Release 1.4, W1). A negative ``sof_delta`` reads 1023.
+- The ``pclk_reload`` cases close the ``reset_pclk`` run and fail on
+  release 1.3's RTL at every seed. ``make reset-seeds`` runs a bench run at
+  seeds 1 to 100 outside CI.
+- The fix is a functional ECO on release 1.3's routed database: one new
+  flop and ten spare gates of six groups, no cell of release 1.3 moved,
+  removed or resized.
 
 Release 1.3, commit ``8c23a00`` (tools notes ``98ea6d0``), runs RL5
 (``--record``) and RL5R (``--release``), from a clean clone on 2026-12-22
@@ -392,16 +420,6 @@ above; ``signoff run --release`` was not run on it.
 
 RTL freeze
 ----------
-
-The RTL was frozen at commit ``17e0f53``: 36,443 cells after synthesis, ten
-SRAMs, and a die of 3260.02 x 2173.28 um (7.085 mm2, core 3239.78 x
-2151.52 um) from the 48% starting utilization at 3:2. The one change since,
-the bucketed pending-command table for review case S1, added 2,580 cells and
-kept the outline.
-
-
-RTL freeze
-~~~~~~~~~~
 
 The RTL was frozen at commit ``17e0f53``: 36,443 cells after synthesis, ten
 SRAMs, and a die of 3260.02 x 2173.28 um (7.085 mm2, core 3239.78 x
