@@ -531,7 +531,7 @@ weaknesses of the ruling that the bench work for W1 brought up.
        and ten spare gates.
      - Closed. Bench run ``test=reset_pclk`` with the ``pclk_reload``
        cases, seeds 1 to 100 (fail on release 1.3's RTL, pass on 1.4's),
-       both simulators at seed 1; run RL6
+       both simulators at seed 1; runs RL6 and RL6R
    * - W2
      - Of seeds 1 to 100 of the ``reset_lane`` run, seeds 31, 32, 96 and
        97 fail on release 1.3's RTL and on 1.4's, with the bench of

@@ -302,6 +302,16 @@ column give the cause, the fix and the report lines.
      - 0
      - 7.085
      - release_1_4.rst
+   * - RL6R
+     - 77a42a7
+     - release bars on RL6's build
+     - +1.536
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 7.085
+     - release_1_4.rst
 
 S1 times with synthesis's own estimate. P5 used a stand-in netlist of the
 same RTL, P6 onwards the synthesis netlist. R1 is the first route, with the
@@ -340,13 +350,14 @@ signoff-1.1`` on TR1's build. RL6 is release 1.4: ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean clone of b233435, which rebuilds
 releases 1.1 to 1.3 from the tree and makes the functional ECO of 1.4.
 runs/signoff.csv holds the figures of the last run made with ``--record``,
-which is RL6.
+which is RL6, and RL6R is ``signoff run signoff/xcor-1.4.toml --release``
+on RL6's build once that record was committed (77a42a7).
 
 Release notes
 -------------
 
-Release 1.4, commit ``b233435``, run RL6 (``--record``), from a clean
-clone on 2026-12-23 (release_1_4.rst):
+Release 1.4, commit ``b233435``, runs RL6 (``--record``) and RL6R
+(``--release``), from a clean clone on 2026-12-23 (release_1_4.rst):
 
 - After ``rst_pclk_n`` the core holds every lane disabled and
   ``core_ready`` low until the reload has brought the reset offsets and

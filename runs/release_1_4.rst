@@ -205,6 +205,21 @@ domain is ``pclk_in_reset``, the output of the existing synchronizer. The
 mutants check kept its score, 96.7 % (29 of 30), with the same survivor
 (frame_parser.sv line 345).
 
+Run RL6R
+--------
+
+Once RL6's record was committed (``77a42a7``) and pulled into the clone,
+``signoff run signoff/xcor-1.4.toml --release -j 10 --out
+build/signoff-release`` ran on RL6's build in 54 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 3211 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS xcor: 31 passed; not applicable: rebuilt, levels, faults
+
 Before and after
 ----------------
 

@@ -28,7 +28,7 @@ during the reload (design review W1).
   nand2 of the spare group beside it. One mux2 of a spare group beside each
   enable synchronizer and one beside the ready flag give 0 while the flag
   is set, their A1 left on the group's tie-low net. The flag reaches the
-  enable muxes through the group's buf_4, and lane 3's mux, 1.2 mm further
+  enable muxes through the group's buf_4, and lane 3's mux, 1.4 mm further
   south, through a second spare buf_4. No cell of release 1.3 moves or
   changes. Only the touched nets are routed again, with antenna cures made
   of metal alone.
