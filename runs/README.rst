@@ -312,6 +312,16 @@ column give the cause, the fix and the report lines.
      - 0
      - 7.085
      - release_1_4.rst
+   * - SO13
+     - fb6998d
+     - release 1.3 configuration, RL6's build (record item fails against 1.4's record)
+     - +1.536
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 7.085
+     - release_1_4.rst
 
 S1 times with synthesis's own estimate. P5 used a stand-in netlist of the
 same RTL, P6 onwards the synthesis netlist. R1 is the first route, with the
@@ -351,7 +361,8 @@ SIGNOFF_FLAGS=--record`` from a clean clone of b233435, which rebuilds
 releases 1.1 to 1.3 from the tree and makes the functional ECO of 1.4.
 runs/signoff.csv holds the figures of the last run made with ``--record``,
 which is RL6, and RL6R is ``signoff run signoff/xcor-1.4.toml --release``
-on RL6's build once that record was committed (77a42a7).
+on RL6's build once that record was committed (77a42a7). SO13 is ``make
+signoff-1.3`` on RL6's build.
 
 Release notes
 -------------

@@ -220,6 +220,32 @@ build/signoff-release`` ran on RL6's build in 54 minutes:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS xcor: 31 passed; not applicable: rebuilt, levels, faults
 
+Release 1.3 on RL6's build
+--------------------------
+
+``make signoff-1.3`` (run SO13) judged release 1.3 on RL6's build against
+signoff/xcor-1.3.toml. Every check but one passed, frozen 8 of 8 against
+release 1.2 among them. The ``record`` item compares with runs/signoff.csv,
+which now holds release 1.4's figures, and failed on one of its 19 items:
+
+.. code-block:: text
+
+   FAIL  record       18 of 19 items passed, 0 s
+         excepted_endpoints: 3152, recorded as 3160 (within 0.02)
+   SIGNOFF FAIL xcor (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+The eight more excepted endpoints are release 1.4's; release 1.3's own
+verdict stands on RL5 and RL5R, whose layout is byte-equal to this one.
+The project's checks of that run had not ended when this record was
+written.
+
+CI
+--
+
+CI (``.ci/run`` with an empty HOME) passed 9 of 9 steps on ``9e947cc`` in
+13.6 minutes, beside RL6's own checks, and on ``fb6998d`` in 14.2 minutes
+alone, the mutants (848 s) the longest part.
+
 Before and after
 ----------------
 
