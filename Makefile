@@ -15,10 +15,11 @@ include scripts/checks.mk
 include tools/equivalence.mk
 include model/model.mk
 
-.PHONY: help bench reset-seeds early ci signoff signoff-1.1 signoff-1.2 signoff-1.3 check-floorplan figures
+.PHONY: help bench reset-seeds seed-runs early ci signoff signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 \
+  check-floorplan check-floorplan-place figures
 
 help:
-	@echo "make synth | floorplan | place | bench | reset-seeds | early | ci | model | signoff | signoff-1.1 | signoff-1.2 | signoff-1.3"
+	@echo "make synth | floorplan | place | bench | reset-seeds | seed-runs | early | ci | model | signoff | signoff-1.1 ... signoff-1.4"
 
 # FUNCTION CHECKS
 # On the RTL and bench of RELEASE, the released one unless set
@@ -34,13 +35,33 @@ reset-seeds: $(RELEASE_DESIGN) $(RELEASE_TREE.$(SEEDS_RTL))/design.json
 	WORK_DIR=$(BUILD)/checks/seeds/$(SEED_TEST)-bench-$(RELEASE)-rtl-$(SEEDS_RTL) SEED_TEST=$(SEED_TEST) \
 	  scripts/reset_seeds.sh $(RELEASE_DESIGN) $(RELEASE_TREE.$(SEEDS_RTL))/design.json
 
+# The three reset runs at seeds 1 to 100 on RELEASE's RTL and bench, ten at
+# a time, as one of sign-off's own checks. Every run is tried, and any
+# failing seed fails the target.
+SEED_RUNS = reset_lane reset_core reset_pclk
+seed-runs: $(RELEASE_DESIGN)
+	status=0; \
+	for test in $(SEED_RUNS); do \
+	  WORK_DIR=$(BUILD)/checks/$(RELEASE)/seeds/$$test SEED_TEST=$$test SEED_JOBS=10 \
+	    scripts/reset_seeds.sh $(RELEASE_DESIGN) $(RELEASE_DESIGN) || status=1; \
+	done; \
+	exit $$status
+
 # CONSTRAINTS ON THE PLACED DESIGN
 # Every release keeps release 1.1's floorplan and placement.
 early: place
 	signoff run $(SIGNOFF_CONFIG.1.1) --early $(BUILD)/xcor/place.def --out $(BUILD)/signoff-early
 
-check-floorplan: place
-	tclsh scripts/check_floorplan.tcl $(BUILD)/xcor/place.def flow/config.mk
+# FLOORPLAN AND SCAN PLAN
+# On the layout of RELEASE, with the registers that it may hold without
+# scan, and on release 1.1's placement before any layout is routed.
+check-floorplan: $(LAYOUT_ODB)
+	tclsh scripts/check_floorplan.tcl $(LAYOUT_DEF) flow/config.mk $(FLOW_BUILD)/floorplan.def \
+	  flow/scan_exceptions.tcl $(RELEASE)
+
+check-floorplan-place: place
+	tclsh scripts/check_floorplan.tcl $(BUILD)/xcor/place.def flow/config.mk $(FLOW_BUILD)/floorplan.def \
+	  flow/scan_exceptions.tcl 1.1
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -59,7 +80,7 @@ SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)-$(RELEASE)
 SIGNOFF_STATUS = $(BUILD)/signoff-$(RELEASE).status
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan scan-shift reset-xcheck check-clocks check-gray deskew \
-  check-views check-model figures
+  check-views check-model figures seed-runs
 
 signoff: $(SYNTH_NETLIST) $(LAYOUT_ODB) views
 	signoff run $(SIGNOFF_CONFIG) -j 10 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
@@ -79,6 +100,9 @@ signoff-1.2:
 
 signoff-1.3:
 	$(MAKE) signoff RELEASE=1.3
+
+signoff-1.4:
+	$(MAKE) signoff RELEASE=1.4
 
 # BENCH FIGURES
 # The deskew spread, EOF-to-record latency and line rate come from the

@@ -371,8 +371,16 @@ reset. The tie that holds each ``scan_out`` low in the RTL is cut, and the
 chain end drives the port through an AND with ``scan_en`` and the port's
 buffer, so the port stays low outside shift. ``scan_en`` gets a buffer
 tree in design repair (903 nets, fanout at most 64).
-``scripts/check_floorplan.tcl`` passes 18 of 18 on release 1.1's place.def,
-the chains and the scan coverage included.
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the routed
+layout of the release in hand, and ``make check-floorplan-place`` on
+release 1.1's placement. A register without scan fails the check unless
+flow/scan_exceptions.tcl lists it, with its reason, for that release.
+Release 1.4's ``reload_pending`` flop is the one such register: it joined
+no chain, so that release 1.1's chains stay as they are, and it takes its
+next state from scan flops in shift and capture. The check prints an
+estimate of the stuck-at faults that single-capture patterns then leave
+untested at the lane enable masks (36 on release 1.4's layout).
 
 Placement
 ---------

@@ -1,8 +1,9 @@
 #!/usr/bin/env tclsh
-# tclsh scripts/check_floorplan.tcl PLACED_DEF CONFIG_MK [FLOORPLAN_DEF]
-# Holds the placed design and the flow settings to the floorplan and scan
-# plan of doc/floorplan.rst. The floorplan DEF defaults to the one beside
-# the placed DEF, and gives the utilization.
+# tclsh scripts/check_floorplan.tcl LAYOUT_DEF CONFIG_MK [FLOORPLAN_DEF [SCAN_EXCEPTIONS RELEASE]]
+# Holds a placed or routed layout and the flow settings to the floorplan and
+# scan plan of doc/floorplan.rst. The floorplan DEF defaults to the one
+# beside the layout's DEF, and gives the utilization. The scan exceptions
+# file lists the registers that may stand without scan from a release on.
 
 set passed 0
 set failed 0
@@ -30,16 +31,20 @@ proc read_text {path} {
   return $text
 }
 
-if {[llength $argv] < 2} {
-  puts "usage: tclsh scripts/check_floorplan.tcl PLACED_DEF CONFIG_MK \[FLOORPLAN_DEF\]"
+if {[llength $argv] < 2 || [llength $argv] == 4 || [llength $argv] > 5} {
+  puts "usage: tclsh scripts/check_floorplan.tcl LAYOUT_DEF CONFIG_MK \[FLOORPLAN_DEF \[SCAN_EXCEPTIONS RELEASE\]\]"
   set failed 1
   finish
 }
-lassign $argv placed_def config_file floorplan_def
+lassign $argv placed_def config_file floorplan_def exceptions_file release
 if {$floorplan_def eq ""} {
   set floorplan_def [file join [file dirname $placed_def] floorplan.def]
 }
-foreach path [list $placed_def $config_file $floorplan_def] {
+set inputs [list $placed_def $config_file $floorplan_def]
+if {$exceptions_file ne ""} {
+  lappend inputs $exceptions_file
+}
+foreach path $inputs {
   if {![file readable $path]} {
     verdict inputs 0 "$path cannot be read"
     finish
@@ -172,7 +177,8 @@ proc read_def {path} {
         regexp {^- (\S+)} $item -> net
         set net [string map {\\ ""} $net]
         set members {}
-        foreach {all instance pin} [regexp -all -inline {\( (\S+) (\S+) \)} $item] {
+        set connections [lindex [split [string map {" + " \x01} $item] \x01] 0]
+        foreach {all instance pin} [regexp -all -inline {\( (\S+) (\S+) \)} $connections] {
           lappend members [list [string map {\\ ""} $instance] [string map {\\ ""} $pin]]
         }
         dict set nets $net $members
@@ -725,16 +731,86 @@ foreach {name record} $components {
     incr missing
   }
 }
-set plain 0
-foreach {name record} $components {
-  if {[is_register $name] && ![is_scan_register $name]} {
-    incr plain
-  }
-}
 verdict scan_chains [expr {[llength $chain_faults] == 0}] \
   "$chain_count chains of $chain_lengths flops, one clock each; faults: [lrange $chain_faults 0 4]"
-verdict scan_coverage [expr {$missing == 0 && $plain == 0 && [dict size $on_chain] > 0}] \
-  "[dict size $on_chain] scan flops on chains, $missing off every chain, $plain registers without scan"
+
+# REGISTERS WITHOUT SCAN
+# Each must be listed for this release. A listed register that the release
+# should hold and does not is a fault too, since the list then no longer
+# describes the layout.
+set scan_exceptions {}
+if {$exceptions_file ne ""} {
+  source $exceptions_file
+}
+set listed [dict create]
+foreach {pattern first reason} $scan_exceptions {
+  if {$release ne "" && [package vcompare $release $first] >= 0} {
+    dict set listed $pattern 0
+  }
+}
+set plain {}
+set unlisted {}
+foreach {name record} $components {
+  if {[is_register $name] && ![is_scan_register $name]} {
+    lappend plain $name
+    set match ""
+    foreach pattern [dict keys $listed] {
+      if {[string match $pattern $name]} {
+        set match $pattern
+      }
+    }
+    if {$match eq ""} {
+      lappend unlisted $name
+    } else {
+      dict incr listed $match
+    }
+  }
+}
+set absent {}
+dict for {pattern count} $listed {
+  if {$count == 0} {
+    lappend absent $pattern
+  }
+}
+verdict scan_coverage [expr {$missing == 0 && [llength $unlisted] == 0 && [llength $absent] == 0 && [dict size $on_chain] > 0}] \
+  "[dict size $on_chain] scan flops on chains, $missing off every chain, [llength $plain] registers without scan ([dict size $listed] listed for release $release); not listed: [lrange $unlisted 0 4]; listed but absent: $absent"
+
+# Faults that single-capture patterns cannot test around each listed
+# register, as an estimate: its own pins, the repeaters on its output, and
+# the input pin that its value reaches and the output pin of each first
+# logic cell behind them, two stuck-at faults a pin.
+proc exception_faults {register} {
+  global nets
+  set pins 4
+  set pending [list [net_of $register Q]]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach member [dict get $nets $net] {
+      lassign $member instance pin
+      if {$instance eq "PIN" || [is_output $instance $pin]} {
+        continue
+      }
+      if {[is_repeater $instance]} {
+        incr pins 2
+        lappend pending {*}[output_nets $instance]
+      } else {
+        incr pins 2
+      }
+    }
+  }
+  expr {2 * $pins}
+}
+foreach name $plain {
+  if {$name ni $unlisted} {
+    puts "NOTE scan exception $name: about [exception_faults $name] stuck-at faults untestable by single-capture patterns (estimate)"
+  }
+}
 
 # LAYERS
 set layer_faults {}

@@ -51,7 +51,7 @@ step equivalence make equivalence-place
 step early signoff run signoff/xcor.toml --early build/xcor/place.def -j 8 --out build/ci/signoff-early
 
 # FLOORPLAN AND SCAN TARGETS
-step floorplan-targets make check-floorplan
+step floorplan-targets make check-floorplan-place
 
 # FUNCTION, WHEN DONE
 function_result() {
