@@ -154,9 +154,19 @@ signoff/xcor-1.4.toml keeps placement (no cell of release 1.3 moved or
 removed), ports, pins, pin order and outline against release 1.3's DEF and
 compares via4 and met5. The clock tree is not kept, because the new flop
 is a sink of a core_clk leaf. The check passed 7 of 7 items with
-cells_added 1, cells_removed, resized and moved 0, and 29 nets rerouted
-(the script's 27 and two more, which were not traced). The four
-fill cells under the flop are not counted as removed. The project's clock
+cells_added 1, cells_removed, resized and moved 0, and 29 nets rerouted.
+The four fill cells under the flop are not counted as removed.
+
+A comparison of the NETS sections of release 1.3's and 1.4's DEF (each
+net's connections and wiring) finds the 29: the script's 27, whose
+connections changed, and ``u_regs.u_core.counter_265_`` and
+``u_regs.u_core.counter_266_``, whose connections did not. Each had a met1
+segment at y = 1942.9 and 1943.3 um across x = 978.7 to 991.5 um, over the
+row where the flop now stands (980.3 to 989.5 um). The router moved those
+segments into short met1 and met2 detours at y = 1942.6 to 1943.9 um, since
+they crossed the flop's pins. Both are outputs of ``regs_core`` counter
+registers beside the flop, which also feed the next flop of a scan chain,
+and their timing is part of the run's sign-off timing. The project's clock
 check gives core_clk the same figures as release 1.3 with 11,314 sinks:
 insertion 2.849 to 3.248 ns and skew 0.399 ns at ss, 0.990 to 1.208 ns and
 0.218 ns at ff.
