@@ -3,17 +3,20 @@
 # eco stage. Each later release is an ECO on the database of the one before
 # it. Its folder in eco/ holds its RTL and bench changes as patches, which
 # are applied in release order to a copy of rtl/ and tb/ in its build
-# folder, and its script on the previous release's database.
+# folder, and its script on the previous release's database. A release
+# without a script changes only the bench and keeps the previous layout.
 # Included after flow/flow.mk and before flow/backend.mk, whose views and
 # checks take the layout that RELEASE names.
-RELEASE ?= 1.4
-ECO_RELEASES = 1.2 1.3 1.4
+RELEASE ?= 1.5
+ECO_RELEASES = 1.2 1.3 1.4 1.5
 ECO_FOLDER.1.2 = eco/1.2-eof-decode
 ECO_FOLDER.1.3 = eco/1.3-cut-time
 ECO_FOLDER.1.4 = eco/1.4-reload-hold
+ECO_FOLDER.1.5 = eco/1.5-bench-checks
 PREVIOUS.1.2 = 1.1
 PREVIOUS.1.3 = 1.2
 PREVIOUS.1.4 = 1.3
+PREVIOUS.1.5 = 1.4
 
 # Release 1.4's ECO route takes its options from the layout tool's settings.
 ECO_INPUTS.1.4 = $(LAYOUT_SETTINGS)
@@ -75,18 +78,30 @@ $(BUILD)/release-$(1)/synth/$(DESIGN_NAME).v: $(BUILD)/release-$(1)/tree/design.
 	  SYNTH_RTL="$$$$(jq -r '.files | join(" ")' $(BUILD)/release-$(1)/tree/design.json)"
 endif
 
-# The ECO script on the previous release's database
+# The ECO script on the previous release's database, or a copy of that
+# release's layout where the folder has no script
+ifneq ($(wildcard $(2)/patch.tcl),)
 release-$(1)_INPUTS = $(BACKEND_SCRIPTS) $(2)/patch.tcl flow/edit.tcl flow/extract.tcl \
   $$(LAYOUT_ODB.$(3)) $(SDC_FILE) $$(ECO_INPUTS.$(1))
+else
+release-$(1)_INPUTS = $$(LAYOUT_ODB.$(3)) $$(LAYOUT_DEF.$(3)) $$(LAYOUT_GDS.$(3))
+endif
 
 $(BUILD)/release-$(1)/layout.inputs: $$(LAYOUT_ODB.$(3)) FORCE
 	@mkdir -p $(BUILD)/release-$(1)
 	@sha256sum $$(release-$(1)_INPUTS) >$$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
+ifneq ($(wildcard $(2)/patch.tcl),)
 $(BUILD)/release-$(1)/$(DESIGN_NAME).odb: $(BUILD)/release-$(1)/layout.inputs
 	START_DB=$$(LAYOUT_ODB.$(3)) ECO_OUT=$(BUILD)/release-$(1) \
 	  $(LAYOUT) -log $(BUILD)/release-$(1)/layout.log $(2)/patch.tcl >/dev/null || { rm -f $$@; exit 1; }
+else
+$(BUILD)/release-$(1)/$(DESIGN_NAME).odb: $(BUILD)/release-$(1)/layout.inputs
+	cp $$(LAYOUT_DEF.$(3)) $(BUILD)/release-$(1)/$(DESIGN_NAME).def
+	cp $$(LAYOUT_GDS.$(3)) $(BUILD)/release-$(1)/$(DESIGN_NAME).gds
+	cp $$(LAYOUT_ODB.$(3)) $$@
+endif
 
 $(BUILD)/release-$(1)/$(DESIGN_NAME).def $(BUILD)/release-$(1)/$(DESIGN_NAME).gds: \
   $(BUILD)/release-$(1)/$(DESIGN_NAME).odb
