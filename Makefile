@@ -15,7 +15,7 @@ include scripts/checks.mk
 include tools/equivalence.mk
 include model/model.mk
 
-.PHONY: help bench reset-seeds seed-runs early ci signoff signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 \
+.PHONY: help bench reset-seeds seed-runs prove-slot check-layouts early ci signoff signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 \
   check-floorplan check-floorplan-place figures
 
 help:
@@ -63,6 +63,32 @@ check-floorplan-place: place
 	tclsh scripts/check_floorplan.tcl $(BUILD)/xcor/place.def flow/config.mk $(FLOW_BUILD)/floorplan.def \
 	  flow/scan_exceptions.tcl 1.1
 
+# CONTEXT RESULT SLOTS
+# A proof on RELEASE's RTL that no parser fills its second slot of
+# outstanding context results, and that it finds a planted late result.
+prove-slot: $(RELEASE_DESIGN)
+	scripts/prove_slot.sh $(RELEASE_TREE) $(BUILD)/checks/$(RELEASE)/prove_slot
+
+# LAYOUTS
+# The DEF of RELEASE and of every release before it against the hash
+# recorded in runs/layouts.sha256. A rebuilt release must keep its layout,
+# and release 1.5 keeps release 1.4's.
+LAYOUT_HASHES ?= runs/layouts.sha256
+check-layouts: $(LAYOUT_ODB)
+	@status=0; \
+	for entry in $(foreach release,1.1 $(ECO_RELEASES),$(release):$(LAYOUT_DEF.$(release))); do \
+	  release=$${entry%%:*}; def=$${entry#*:}; \
+	  [ "$$(printf '%s\n' $$release $(RELEASE) | sort -V | tail -n 1)" = "$(RELEASE)" ] || continue; \
+	  expected=$$(awk -v def=$$def '$$2 == def { print $$1 }' $(LAYOUT_HASHES)); \
+	  actual=$$(sha256sum $$def 2>/dev/null | cut -d ' ' -f 1); \
+	  if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then \
+	    echo "PASS release $$release: $$def $$actual"; \
+	  else \
+	    echo "FAIL release $$release: $$def $${actual:-missing}, recorded $${expected:-none}"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
@@ -79,8 +105,8 @@ ci:
 SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)-$(RELEASE)
 SIGNOFF_STATUS = $(BUILD)/signoff-$(RELEASE).status
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan scan-shift reset-xcheck check-clocks check-gray deskew \
-  check-views check-model figures seed-runs
+OWN_CHECKS := check-layouts check-floorplan scan-shift reset-xcheck check-clocks check-gray deskew \
+  check-views check-model figures seed-runs prove-slot
 
 signoff: $(SYNTH_NETLIST) $(LAYOUT_ODB) views
 	signoff run $(SIGNOFF_CONFIG) -j 10 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \

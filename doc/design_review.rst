@@ -575,3 +575,62 @@ weaknesses of the ruling that the bench work for W1 brought up.
      - Accepted. The programming rule for offsets keeps it from happening
        (interface, Registers).
      - Open (no flag)
+
+Release 1.5
+-----------
+
+Release 1.5 changes the bench and the project's checks, and keeps release
+1.4's RTL and layout (eco/1.5-bench-checks, runs/release_1_5.rst). It
+closes W2 and adds two items: the parser slot that no input fills, and the
+one register without scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or ruling
+     - Covered by
+   * - W2
+     - As in release 1.4: seeds 31, 32, 96 and 97 of the ``reset_lane``
+       run fail on release 1.3's and 1.4's RTL.
+     - low
+     - The bench treats every frame whose EOF may still be in the lane
+       buffer at a lane reset as possibly cut: its record must be the clean
+       one or the cut record in the reset's window, and it must not go
+       missing once its SOF has reached the parser.
+     - Closed. ``make seed-runs``: the three reset runs at seeds 1 to 100
+       pass on release 1.4's RTL, and the changed run still fails on
+       release 1.2's cut time; runs RL7 and RL7R
+   * - W6
+     - The second slot of a parser's outstanding context results is never
+       filled, so the mutant that writes the first slot's command flag
+       when it is (``frame_parser.sv`` line 345) survives every draw. It
+       costs 8 flops and 23 gates of their next-state logic over the four
+       parsers (``pending[1]`` and ``pending_command[1]``, from the fanin
+       that feeds only them in release 1.4's synthesis), with the
+       multiplexing of the first slot not counted.
+     - low
+     - No input at the ports fills it: a result returns 4 to 6 cycles
+       after its clean EOF and the lane's next clean EOF comes 9 or more
+       cycles later. ``make prove-slot`` proves it for both engines
+       without a depth bound, and finds a counterexample once results come
+       4 cycles late. Removing the slot is an RTL change for the next
+       full-layer release, which also lets the mutant go.
+     - Accepted until then. ``make prove-slot``; the ``errors`` run's
+       back-to-back trains (9 cycles between clean EOFs)
+   * - W7
+     - ``reload_pending``, added by release 1.4's ECO, is the block's one
+       register without scan. It loads its next state from scan flops in
+       shift and capture, so single-capture stuck-at patterns leave about
+       36 faults at the lane enable masks untested (an estimate from the
+       layout's netlist).
+     - low
+     - Listed with its reason in flow/scan_exceptions.tcl.
+       ``make check-floorplan`` reads the layout of the release in hand and
+       fails on any other register without scan, and on a listed one that
+       is missing. A pattern set with one more capture cycle would reach
+       the faults. No ATPG was run.
+     - Accepted. ``make check-floorplan`` on releases 1.1 to 1.5
