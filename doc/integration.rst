@@ -11,12 +11,12 @@ doc/interface.rst and the floorplan in doc/floorplan.rst.
 Views
 -----
 
-The released configuration is the last ECO release, signoff/xcor-1.4.toml,
-whose layout is release 1.1's routed database with the ECOs of
-eco/1.2-eof-decode, eco/1.3-cut-time and eco/1.4-reload-hold. ``make views``
+The released configuration is release 1.5, signoff/xcor-1.5.toml. Its
+layout is release 1.4's, which is release 1.1's routed database with the
+ECOs of eco/1.2-eof-decode, eco/1.3-cut-time and eco/1.4-reload-hold;
+release 1.5 changes only the bench (eco/1.5-bench-checks). ``make views``
 rebuilds the chain of releases and writes every view into
-build/release-1.4/views/ from the
-released layout, and
+build/release-1.5/views/ from the released layout, and
 ``make check-views`` and ``make check-model`` check them. ``RELEASE=1.1``
 takes release 1.1's own layout (build/xcor/views/). The views are build
 products and are not committed.
@@ -26,7 +26,8 @@ constraints/ and flow/ build up to the flow's eco stage (build/xcor/eco.def).
 Each later release has a folder in eco/ with its RTL and bench changes as
 patches and its script, which make applies to a copy of rtl/ and tb/ in
 build/release-N/tree and runs on the previous release's database
-(build/release-N/xcor.def and xcor.gds).
+(build/release-N/xcor.def and xcor.gds). A release without a script, such
+as 1.5, copies the previous layout.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +321,7 @@ Timing model against sign-off
 
 Each model was instantiated alone under the port lines of its view
 constraints and the design-wide derates, and its worst port slack compared
-with sign-off's flat timing of release run RL5 (``make check-model``, which
+with sign-off's flat timing of release run RL7 (``make check-model``, which
 fails at a difference over 0.02 ns). The table gives the sign-off slack and,
 in brackets, the model's difference from it, in ns.
 
@@ -355,7 +356,7 @@ in brackets, the model's difference from it, in ns.
      - 0.696 (+0.002)
    * - Trace in
      - 2.173 (+0.001)
-     - 1.725 (-0.003)
+     - 1.726 (-0.003)
      - 5.017 (+0.000)
      - 0.542 (-0.000)
    * - Trace out
@@ -369,9 +370,9 @@ in brackets, the model's difference from it, in ns.
      - 7.957 (+0.000)
      - 0.160 (-0.000)
    * - APB out
-     - 8.150 (-0.003)
+     - 8.149 (-0.003)
      - 0.769 (+0.001)
-     - 9.003 (-0.001)
+     - 9.002 (-0.001)
      - 0.214 (+0.000)
 
 The SRAMs have typical views only, so every arc through them rests on the
@@ -380,9 +381,11 @@ typical tables with a 10 % derate and is an estimate at ss and ff.
 Known limits and open items
 ---------------------------
 
-- The figures above are those of release 1.3 (run RL5). Release 1.4's ECO
-  (run RL6) left the worst setup and hold slacks within 0.1 ps of them;
-  its timing views were not compared figure by figure with this table.
+- The model figures above are those of release 1.5 (run RL7), whose layout
+  is release 1.4's. The clock table and the constraint comparison under
+  Views come from the earlier runs named there. RL7's sign-off gave
+  +1.536 and +0.394 ns at ss and +4.274 and +0.027 ns at ff, against
+  +1.536, +0.394, +4.273 and +0.027 ns in RL5.
   Release 1.2 placed 54 groups of spare cells (doc/floorplan.rst, Spare
   cells), which the views carry as ordinary cells; release 1.3 uses the
   free outputs of four of their tie cells and one of their buffers, and

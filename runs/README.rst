@@ -322,6 +322,26 @@ column give the cause, the fix and the report lines.
      - 0
      - 7.085
      - release_1_4.rst
+   * - RL7
+     - 8c6ec6d
+     - full sign-off, release 1.5
+     - +1.536
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 7.085
+     - release_1_5.rst
+   * - RL7R
+     - 8c6ec6d
+     - release bars on RL7's build
+     - +1.536
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 7.085
+     - release_1_5.rst
 
 S1 times with synthesis's own estimate. P5 used a stand-in netlist of the
 same RTL, P6 onwards the synthesis netlist. R1 is the first route, with the
@@ -362,10 +382,28 @@ releases 1.1 to 1.3 from the tree and makes the functional ECO of 1.4.
 runs/signoff.csv holds the figures of the last run made with ``--record``,
 which is RL6, and RL6R is ``signoff run signoff/xcor-1.4.toml --release``
 on RL6's build once that record was committed (77a42a7). SO13 is ``make
-signoff-1.3`` on RL6's build.
+signoff-1.3`` on RL6's build. RL7 is release 1.5: ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean clone of 8c6ec6d, which rebuilds
+releases 1.1 to 1.4 and copies release 1.4's layout. It wrote
+runs/signoff.csv with the same bytes as RL6, so RL7R, ``signoff run
+signoff/xcor-1.5.toml --release`` on RL7's build, ran against the record
+already committed.
 
 Release notes
 -------------
+
+Release 1.5, commit ``8c6ec6d``, runs RL7 (``--record``) and RL7R
+(``--release``), from a clean clone on 2026-12-23 (release_1_5.rst):
+
+- The bench's ``reset_lane`` run checks a frame whose EOF may still be in
+  the lane buffer at a lane reset as possibly cut, clean or in the reset's
+  window, and passes seeds 1 to 100 (design review W2). ``make seed-runs``
+  runs the three reset runs at seeds 1 to 100 in ``make signoff``.
+- ``make prove-slot`` proves that no frame parser fills its second context
+  result slot, which the one surviving mutant needs (W6).
+- The floorplan check reads the released layout and lists
+  ``reload_pending`` as the one register without scan (W7).
+- The RTL and the layout are release 1.4's.
 
 Release 1.4, commit ``b233435``, runs RL6 (``--record``) and RL6R
 (``--release``), from a clean clone on 2026-12-23 (release_1_4.rst):
