@@ -158,7 +158,7 @@ set_false_path -hold -from [get_cells u_regs.req_toggle*] -to [get_cells {u_regs
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_regs.pclk_reset_flag*] -to [get_cells {u_regs.u_core.u_pclk_reset_sync.stage[0]*}]
 set_false_path -hold -from [get_cells u_regs.pclk_reset_flag*] -to [get_cells {u_regs.u_core.u_pclk_reset_sync.stage[0]*}] ;# level into a synchronizer
 
-# Address, data and kind of a request, held while the toggles differ.
+# Address, data and kind of a request, changed only while no request is open.
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_regs.req_addr* u_regs.req_wdata* u_regs.req_write* u_regs.req_load*}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells {u_regs.req_addr* u_regs.req_wdata* u_regs.req_write* u_regs.req_load*}] -to [get_clocks core_clk] ;# held request bus
 
@@ -175,6 +175,6 @@ set_false_path -hold -from [get_cells u_regs.u_core.core_reset_flag*] -to [get_c
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_regs.u_core.core_ready*] -to [get_cells {u_regs.u_core_ready_sync.stage[0]*}]
 set_false_path -hold -from [get_cells u_regs.u_core.core_ready*] -to [get_cells {u_regs.u_core_ready_sync.stage[0]*}] ;# level into a synchronizer
 
-# Response data and status, held while the toggles are equal.
-set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_regs.u_core.resp_data* u_regs.u_core.resp_ok*}] -to [get_clocks pclk]
-set_false_path -hold -from [get_cells {u_regs.u_core.resp_data* u_regs.u_core.resp_ok*}] -to [get_clocks pclk] ;# held response bus
+# Response data, status and tag, changed only when a request is served.
+set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_regs.u_core.resp_data* u_regs.u_core.resp_ok* u_regs.u_core.resp_tag*}] -to [get_clocks pclk]
+set_false_path -hold -from [get_cells {u_regs.u_core.resp_data* u_regs.u_core.resp_ok* u_regs.u_core.resp_tag*}] -to [get_clocks pclk] ;# held response bus

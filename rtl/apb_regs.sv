@@ -24,7 +24,7 @@ module apb_regs
   input  logic [1:0]                        peer_drop_count,
   input  logic                              pair_count,
   input  logic                              overwrite_count,
-  input  logic                              record_drop_count,
+  input  logic [2:0]                        record_drop_count,
   output logic [3:0]                        lane_enable,
   output logic [LANES-1:0][OFFSET_BITS-1:0] lane_offset,
   output logic [WINDOW_BITS-1:0]            window,
@@ -89,6 +89,8 @@ module apb_regs
   logic        req_load;
   logic        ack_toggle;
   logic        ack_seen;
+  logic        resp_tag;
+  logic        answered;
   logic [15:0] resp_data;
   logic        resp_ok;
   logic        pclk_reset_flag;
@@ -160,9 +162,12 @@ module apb_regs
   logic        apb_done;
   logic [31:0] config_rdata;
   logic [14:0] load_wdata;
+  logic        launch_load;
+  logic        launch_access;
 
   assign done = waiting && (ack_seen == req_toggle);
   assign apb_done = done && !req_load;
+  assign answered = resp_ok && (resp_tag == req_toggle);
 
   always_comb begin
     config_rdata = '0;
@@ -183,16 +188,44 @@ module apb_regs
     end
   end
 
-  // Address and data have no reset, so a request in flight at a pclk reset
-  // still reaches the core intact. The write flag resets, so a request seen
-  // by the core while both ends clear can only be a read.
+  // LAUNCH HOLD
+  // After a pclk reset the first request waits four pclk cycles beyond the
+  // release of pclk_reset_flag. By then the acknowledge that the core may
+  // still have changed before it saw the reset, up to three core cycles
+  // after rst_pclk_n fell, has crossed, and so has the core's own reset
+  // state, so the first request starts in phase.
+  logic [3:0] launch_hold;
+
+  always_ff @(posedge pclk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
+      launch_hold <= '1;
+    end else begin
+      launch_hold <= {launch_hold[2:0], pclk_reset_flag};
+    end
+  end
+
+  // The request fields have no reset and change only while the core cannot
+  // be loading them, because a pclk reset can arrive while it does. They are
+  // set when a request is launched and left as a read once the core has
+  // answered it, so a request that a pclk reset makes of the toggle repeats
+  // the request in flight or reads.
+  assign launch_load = !waiting && load_needed && !core_in_reset && !launch_hold[3];
+  assign launch_access = !waiting && !load_needed && apb_pending && !core_in_reset && !launch_hold[3];
+
   always_ff @(posedge pclk) begin
-    if (!waiting && load_needed && !core_in_reset) begin
+    if (launch_load) begin
       req_addr <= ADDR_LANE_OFFSET0[5:0] + {3'd0, load_index};
       req_wdata <= load_wdata;
-    end else if (!waiting && apb_pending && !core_in_reset) begin
+      req_write <= 1'b1;
+      req_load <= 1'b1;
+    end else if (launch_access) begin
       req_addr <= word[5:0];
       req_wdata <= apb_pwdata[14:0];
+      req_write <= apb_pwrite;
+      req_load <= 1'b0;
+    end else if (done && resp_tag == req_toggle) begin
+      req_write <= 1'b0;
+      req_load <= 1'b0;
     end
   end
 
@@ -201,16 +234,12 @@ module apb_regs
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
       req_toggle <= 1'b0;
-      req_write <= 1'b0;
-      req_load <= 1'b0;
       waiting <= 1'b0;
       apb_pending <= 1'b0;
       load_needed <= 1'b1;
       load_index <= '0;
     end else if (core_in_reset) begin
       req_toggle <= 1'b0;
-      req_write <= 1'b0;
-      req_load <= 1'b0;
       waiting <= 1'b0;
       apb_pending <= 1'b0;
       load_needed <= 1'b1;
@@ -222,7 +251,7 @@ module apb_regs
 
       if (done) begin
         waiting <= 1'b0;
-        if (req_load && !resp_ok) begin
+        if (req_load && !answered) begin
           load_index <= '0;
         end else if (req_load && load_index[2]) begin
           load_needed <= 1'b0;
@@ -230,15 +259,11 @@ module apb_regs
         end else if (req_load) begin
           load_index <= load_index + 3'd1;
         end
-      end else if (!waiting && load_needed) begin
+      end else if (launch_load) begin
         req_toggle <= !req_toggle;
-        req_write <= 1'b1;
-        req_load <= 1'b1;
         waiting <= 1'b1;
-      end else if (!waiting && apb_pending) begin
+      end else if (launch_access) begin
         req_toggle <= !req_toggle;
-        req_write <= apb_pwrite;
-        req_load <= 1'b0;
         waiting <= 1'b1;
         apb_pending <= 1'b0;
       end
@@ -251,7 +276,7 @@ module apb_regs
     if (!pclk_rst_n) begin
       offset_copy <= '0;
       window_copy <= WINDOW_RESET;
-    end else if (apb_done && resp_ok && req_write && !core_in_reset) begin
+    end else if (apb_done && answered && req_write && !core_in_reset) begin
       if (req_addr == ADDR_WINDOW[5:0]) begin
         window_copy <= req_wdata;
       end else if (req_addr[5:2] == 4'd1) begin
@@ -284,8 +309,8 @@ module apb_regs
         apb_pslverr <= 1'b1;
       end else if (apb_done) begin
         apb_pready <= 1'b1;
-        apb_pslverr <= !resp_ok;
-        if (resp_ok && !req_write) begin
+        apb_pslverr <= !answered;
+        if (answered && !req_write) begin
           apb_prdata <= config_rdata;
         end
       end
@@ -306,6 +331,7 @@ module apb_regs
     .ack_toggle        (ack_toggle),
     .resp_data         (resp_data),
     .resp_ok           (resp_ok),
+    .resp_tag          (resp_tag),
     .core_reset_flag   (core_reset_flag),
     .sweeps_done       (sweeps_done),
     .lane_drop_count   (lane_drop_count),

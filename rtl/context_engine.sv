@@ -30,6 +30,8 @@ module context_engine
     logic [7:0]  seq_id;
     logic [15:0] seq_cnt;
     logic [15:0] rx_id;
+    logic        command;
+    logic [CTX_STAMP_BITS-1:0] stamp;
   } frame_fields_t;
 
   typedef struct packed {
@@ -39,24 +41,26 @@ module context_engine
     logic [7:0]                seq_id;
     logic [15:0]               seq_cnt;
     logic [15:0]               rx_id;
+    logic                      command;
     logic [CTX_GEN_BITS-1:0]   generation;
+    logic [CTX_STAMP_BITS-1:0] stamp;
     logic [CTX_INDEX_BITS-1:0] peer_index;
     logic [CTX_GEN_BITS-1:0]   peer_generation;
   } access_t;
 
-  // Bank 0 holds bits 127:96, bank 3 bits 31:0.
+  // Bank 0 holds bits 127:96, bank 3 bits 31:0. Key bits 8:0 are not
+  // stored, since they follow from the index and the other key bits.
   typedef struct packed {
-    logic [63:0]               key;
+    logic [63:9]               key_high;
     logic                      valid;
     logic [CTX_GEN_BITS-1:0]   generation;
+    logic [CTX_STAMP_BITS-1:0] stamp;
     logic [15:0]               rx_id;
     logic [7:0]                seq_id;
-    logic [2:0]                spare_status;
     logic [15:0]               expected;
     logic                      peer_valid;
     logic [CTX_INDEX_BITS-1:0] peer_index;
     logic [CTX_GEN_BITS-1:0]   peer_generation;
-    logic [1:0]                spare_peer;
   } context_t;
 
   localparam int CONTEXT_BITS = $bits(context_t);
@@ -75,8 +79,10 @@ module context_engine
   peer_req_t     peer_request;
   logic [2:0]    grant;
 
-  assign even_fields = '{key: req_even.key, seq_id: req_even.seq_id, seq_cnt: req_even.seq_cnt, rx_id: req_even.rx_id};
-  assign odd_fields = '{key: req_odd.key, seq_id: req_odd.seq_id, seq_cnt: req_odd.seq_cnt, rx_id: req_odd.rx_id};
+  assign even_fields = '{key: req_even.key, seq_id: req_even.seq_id, seq_cnt: req_even.seq_cnt, rx_id: req_even.rx_id,
+                         command: req_even.command, stamp: req_even.stamp};
+  assign odd_fields = '{key: req_odd.key, seq_id: req_odd.seq_id, seq_cnt: req_odd.seq_cnt, rx_id: req_odd.rx_id,
+                        command: req_odd.command, stamp: req_odd.stamp};
 
   ctx_hold #(.WIDTH($bits(frame_fields_t))) u_hold_even (
     .clk       (clk),
@@ -151,6 +157,8 @@ module context_engine
     even_access.seq_id = even_request.seq_id;
     even_access.seq_cnt = even_request.seq_cnt;
     even_access.rx_id = even_request.rx_id;
+    even_access.command = even_request.command;
+    even_access.stamp = even_request.stamp;
   end
 
   always_comb begin
@@ -161,12 +169,15 @@ module context_engine
     odd_access.seq_id = odd_request.seq_id;
     odd_access.seq_cnt = odd_request.seq_cnt;
     odd_access.rx_id = odd_request.rx_id;
+    odd_access.command = odd_request.command;
+    odd_access.stamp = odd_request.stamp;
   end
 
   always_comb begin
     peer_access = '0;
     peer_access.kind = peer_request.unlink ? ACCESS_UNLINK : ACCESS_PEER;
     peer_access.generation = peer_request.generation;
+    peer_access.stamp = peer_request.stamp;
     peer_access.peer_index = peer_request.peer_index;
     peer_access.peer_generation = peer_request.peer_generation;
   end
@@ -287,6 +298,7 @@ module context_engine
   logic        opened;
   logic        evicted;
   logic        generation_match;
+  logic        stamp_match;
   logic        link_match;
   logic        peer_set;
   logic        peer_dropped;
@@ -296,7 +308,7 @@ module context_engine
   assign peer = e2_valid && (e2_access.kind == ACCESS_PEER);
   assign unlink = e2_valid && (e2_access.kind == ACCESS_UNLINK);
 
-  assign tag_match = stored.valid && (stored.key == e2_access.key);
+  assign tag_match = stored.valid && (stored.key_high == e2_access.key[63:9]);
   assign same_sequence = stored.seq_id == e2_access.seq_id;
   assign distance = e2_access.seq_cnt - stored.expected;
   assign behind = distance[15];
@@ -307,8 +319,9 @@ module context_engine
 
   assign generation_match = stored.valid && (stored.generation == e2_access.generation);
   assign link_match = (stored.peer_index == e2_access.peer_index) && (stored.peer_generation == e2_access.peer_generation);
-  assign peer_set = peer && generation_match;
-  assign peer_dropped = peer && !generation_match;
+  assign stamp_match = stored.stamp == e2_access.stamp;
+  assign peer_set = peer && generation_match && stamp_match;
+  assign peer_dropped = peer && !(generation_match && stamp_match);
   assign peer_cleared = unlink && generation_match && link_match;
 
   // E2 UPDATE
@@ -318,9 +331,10 @@ module context_engine
     updated = stored;
     if (opened) begin
       updated = '0;
-      updated.key = e2_access.key;
+      updated.key_high = e2_access.key[63:9];
       updated.valid = 1'b1;
       updated.generation = stored.generation + 1'b1;
+      updated.stamp = e2_access.stamp;
       updated.rx_id = e2_access.rx_id;
       updated.seq_id = e2_access.seq_id;
       updated.expected = e2_seq_next;
@@ -332,6 +346,9 @@ module context_engine
       end
       if (e2_rx_known) begin
         updated.rx_id = e2_access.rx_id;
+      end
+      if (e2_access.command) begin
+        updated.stamp = e2_access.stamp;
       end
     end
     if (peer_set) begin

@@ -521,7 +521,7 @@ module correlator
 
   logic unused_partner;
 
-  assign unused_partner = ^{partner.valid, partner.stamp, partner.match};
+  assign unused_partner = ^{partner.valid, partner.stamp[1:0], partner.match};
 
   // C1 RESULTS
   // The copy's context lives in the engine of its own side (B for lane 3,
@@ -538,12 +538,14 @@ module correlator
       to_command.unlink = 1'b0;
       to_command.index = partner.ctx_index;
       to_command.generation = partner.ctx_generation;
+      to_command.stamp = partner.stamp[15:2];
       to_command.peer_index = c1_command.ctx_index;
       to_command.peer_generation = c1_command.ctx_generation;
       to_copy.valid = paired;
       to_copy.unlink = 1'b0;
       to_copy.index = c1_command.ctx_index;
       to_copy.generation = c1_command.ctx_generation;
+      to_copy.stamp = c1_command.time_low[15:2];
       to_copy.peer_index = partner.ctx_index;
       to_copy.peer_generation = partner.ctx_generation;
     end

@@ -11,6 +11,7 @@ module frame_parser
   /* verilator lint_on SYNCASYNCNET */
   input  lane_word_t  word,
   input  logic        cut,
+  input  logic [31:0] now,
   input  ctx_result_t ctx_result,
   output ctx_req_t    ctx_req,
   output corr_req_t   corr_req,
@@ -46,9 +47,9 @@ module frame_parser
   logic is_sof;
   logic is_eof;
 
-  assign ordered_set = word.k[3] && (word.data[31:24] == 8'hBC);
+  assign ordered_set = (word.k == 4'b1000) && (word.data[31:24] == 8'hBC);
   assign eof_code = (word.data[15:8] == 8'h75) || (word.data[15:8] == 8'hD5) || (word.data[15:8] == 8'hF5) || (word.data[15:8] == 8'h35);
-  assign is_sof = word.valid && ordered_set && (word.k[2:0] == 3'b000) && (word.data[23:16] == 8'hB5) && (word.data[15:8] == word.data[7:0]);
+  assign is_sof = word.valid && ordered_set && (word.data[23:16] == 8'hB5) && (word.data[15:8] == word.data[7:0]);
   assign is_eof = word.valid && ordered_set && ((word.data[23:16] == 8'h95) || (word.data[23:16] == 8'h8A)) && (word.data[15:8] == word.data[7:0]) && eof_code;
 
   // FRAME EVENTS
@@ -92,19 +93,25 @@ module frame_parser
   logic       code_seen;
   logic       gap_seen;
   logic [31:0] sof_time;
-  logic [31:0] last_time;
+  logic [31:0] last_time;     // core time one cycle back
 
   always_ff @(posedge clk) begin
     if (is_sof) begin
       code_seen <= word.err;
       gap_seen <= 1'b0;
       sof_time <= word.ctime;
-      last_time <= word.ctime;
     end else if (data_word) begin
       code_seen <= code_seen || word.err || (word.k != 4'b0000);
       gap_seen <= gap_seen || word.gap;
-      last_time <= word.ctime;
     end
+  end
+
+  // A cut frame ends at the core time of the cut, not at its last word. That
+  // time is later than every record already released, so the cut record
+  // keeps its place in the order even when the lane's clock stopped long
+  // before the reset.
+  always_ff @(posedge clk) begin
+    last_time <= now;
   end
 
   // CRC DELAY LINE
@@ -304,12 +311,24 @@ module frame_parser
   // CONTEXT REQUEST
   // The header registers cannot change in the cycle after an EOF, because
   // the next SOF clears them one edge later at the earliest.
+  logic                      request_command;
+  logic [CTX_STAMP_BITS-1:0] request_stamp;
+
+  always_ff @(posedge clk) begin
+    if (frame_end) begin
+      request_command <= command;
+      request_stamp <= end_time[15:2];
+    end
+  end
+
   assign ctx_req.valid = request;
   assign ctx_req.lane = LANE_ID;
   assign ctx_req.key = {originator, responder, ox_id};
   assign ctx_req.seq_id = seq_id;
   assign ctx_req.seq_cnt = seq_cnt;
   assign ctx_req.rx_id = rx_id;
+  assign ctx_req.command = request_command;
+  assign ctx_req.stamp = request_stamp;
 
   // OUTSTANDING CONTEXT RESULTS
   // Results come back in request order, one for every clean frame. A flag

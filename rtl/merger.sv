@@ -19,7 +19,7 @@ module merger
   output logic [127:0] trace_tdata,
   output logic         trace_tvalid,
   input  logic         trace_tready,
-  output logic         record_drop_count
+  output logic [2:0]   record_drop_count
 );
 
   localparam logic [31:0] RELEASE_AGE = 32'(RELEASE_LATENCY + 2);
@@ -128,6 +128,73 @@ module merger
 
   assign record_write = |leave;
 
+  // DROPPED DESCRIPTORS
+  // A descriptor dropped at a full lane queue keeps its time here until a
+  // record that follows it in (eof_time, lane) order is written, which then
+  // carries loss. A kept time with no record before it that is settled, or
+  // that every lane's head follows, passes its loss to the next record. The
+  // times are 16-bit, since a kept time lives only until the records before
+  // it have left.
+  localparam int KEPT = 4;
+
+  logic [LANES-1:0][KEPT-1:0]       kept_valid;
+  logic [LANES-1:0][KEPT-1:0][15:0] kept_time;
+  logic [LANES-1:0][KEPT-1:0]       kept_first;
+  logic [LANES-1:0][KEPT-1:0]       kept_done;
+  logic [LANES-1:0][KEPT-1:0]       kept_free;
+  logic [LANES-1:0][KEPT-1:0]       kept_take;
+  logic [LANES-1:0][KEPT-1:0][15:0] kept_ahead;
+  logic [LANES-1:0][KEPT-1:0][15:0] kept_age;
+  logic                             kept_loss;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < KEPT; slot++) begin
+        kept_ahead[lane][slot] = record.eof_time[15:0] - kept_time[lane][slot];
+        kept_age[lane][slot] = release_mark[15:0] - kept_time[lane][slot];
+        kept_first[lane][slot] = !(|head_valid) || (kept_ahead[lane][slot] != 16'd0 && !kept_ahead[lane][slot][15])
+                               || (kept_ahead[lane][slot] == 16'd0 && 2'(lane) < record.lane);
+        kept_done[lane][slot] = kept_valid[lane][slot] && kept_first[lane][slot]
+                              && (record_write || all_present || !kept_age[lane][slot][15]);
+      end
+    end
+  end
+
+  assign kept_loss = |kept_done;
+
+  // Each dropped descriptor takes the lowest slot of its lane that was free
+  // at the start of the cycle, which keeps the record compare off this path.
+  always_comb begin
+    kept_free = ~kept_valid;
+    kept_take = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = KEPT - 1; slot >= 0; slot--) begin
+        if (desc_drop[lane] && kept_free[lane][slot]) begin
+          kept_take[lane] = '0;
+          kept_take[lane][slot] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_valid <= '0;
+    end else begin
+      kept_valid <= (kept_valid & ~kept_done) | kept_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < KEPT; slot++) begin
+        if (kept_take[lane][slot]) begin
+          kept_time[lane][slot] <= desc[lane].eof_time[15:0];
+        end
+      end
+    end
+  end
+
   // RECORD QUEUE AND LOSS
   logic         loss_pending;
   logic         queue_full;
@@ -135,24 +202,25 @@ module merger
   logic         queue_valid;
   logic [127:0] queue_data;
   logic         record_accept;
-  logic         record_drop;
+  logic         record_refused;
   record_t      record_sent;
 
   assign record_accept = record_write && (!queue_full || queue_pop);
-  assign record_drop = (record_write && !record_accept) || (|desc_drop);
+  assign record_refused = record_write && !record_accept;
 
   always_comb begin
     record_sent = record;
-    record_sent.loss = loss_pending;
+    record_sent.loss = loss_pending || kept_loss;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loss_pending <= 1'b0;
-      record_drop_count <= 1'b0;
+      record_drop_count <= '0;
     end else begin
-      loss_pending <= (loss_pending && !record_accept) || record_drop;
-      record_drop_count <= record_drop;
+      loss_pending <= !record_accept && (loss_pending || kept_loss || record_write);
+      record_drop_count <= 3'(desc_drop[0]) + 3'(desc_drop[1]) + 3'(desc_drop[2]) + 3'(desc_drop[3])
+                         + 3'(record_refused);
     end
   end
 
@@ -204,5 +272,13 @@ module merger
       skid_data <= queue_data;
     end
   end
+
+  // CHECKS
+`ifndef SYNTHESIS
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_kept_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(desc_drop[lane] && !(|kept_free[lane])))
+      else $error("%m: lane %0d dropped a descriptor with every kept slot in use", lane);
+  end
+`endif
 
 endmodule

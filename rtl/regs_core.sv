@@ -14,6 +14,7 @@ module regs_core
   output logic                              ack_toggle,
   output logic [15:0]                       resp_data,
   output logic                              resp_ok,
+  output logic                              resp_tag,           // the toggle of the request served
   output logic                              core_reset_flag,
   input  logic                              sweeps_done,
   input  logic [3:0]                        lane_drop_count,
@@ -23,7 +24,7 @@ module regs_core
   input  logic [1:0]                        peer_drop_count,
   input  logic                              pair_count,
   input  logic                              overwrite_count,
-  input  logic                              record_drop_count,
+  input  logic [2:0]                        record_drop_count,
   output logic [3:0]                        lane_enable,
   output logic [LANES-1:0][OFFSET_BITS-1:0] lane_offset,
   output logic [WINDOW_BITS-1:0]            window,
@@ -40,6 +41,7 @@ module regs_core
   // SYNCHRONIZERS
   logic req_seen;
   logic pclk_in_reset;
+  logic [3:0] control_seen;
 
   sync_bit u_req_sync (
     .clk   (core_clk),
@@ -59,28 +61,28 @@ module regs_core
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .d     (control[0]),
-    .q     (lane_enable[0])
+    .q     (control_seen[0])
   );
 
   sync_bit u_enable_sync1 (
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .d     (control[1]),
-    .q     (lane_enable[1])
+    .q     (control_seen[1])
   );
 
   sync_bit u_enable_sync2 (
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .d     (control[2]),
-    .q     (lane_enable[2])
+    .q     (control_seen[2])
   );
 
   sync_bit u_enable_sync3 (
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .d     (control[3]),
-    .q     (lane_enable[3])
+    .q     (control_seen[3])
   );
 
   // Feed the pclk synchronizer from a flop rather than from the reset net.
@@ -97,6 +99,7 @@ module regs_core
   logic accept;
   logic write_config;
   logic clear_counters;
+  logic load_finished;
   logic is_counter;
   logic [4:0] counter_index;
 
@@ -104,6 +107,7 @@ module regs_core
   assign accept = serve && (req_load || core_ready);
   assign write_config = accept && req_write && req_addr[5:2] == 4'd1;
   assign clear_counters = accept && req_write && req_addr == ADDR_COUNTER_CLEAR;
+  assign load_finished = accept && req_load && req_addr == ADDR_WINDOW;
   assign is_counter = req_addr >= ADDR_COUNTER_FIRST && req_addr <= ADDR_COUNTER_LAST;
   assign counter_index = req_addr[4:0] - ADDR_COUNTER_FIRST[4:0];
 
@@ -130,26 +134,65 @@ module regs_core
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       config_loaded <= 1'b0;
-    end else if (accept && req_load && req_addr == ADDR_WINDOW) begin
+    end else if (load_finished) begin
       config_loaded <= 1'b1;
     end
   end
+
+  // RELOAD AFTER A PCLK RESET
+  // From the cycle in which the core sees a pclk reset until the WINDOW
+  // transfer of the reload that follows it is accepted, the core holds every
+  // lane disabled and core_ready low. WINDOW is the last of the five load
+  // transfers, so no lane runs while its offset changes. Lane enables and
+  // core_ready leave the hold in the same cycle, so a held lane counts no
+  // drop. A core reset clears the hold, since core_ready then waits for
+  // its own load.
+  logic reload_pending;
+  logic reload_pending_next;
+
+  assign reload_pending_next = pclk_in_reset || (reload_pending && !load_finished);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reload_pending <= 1'b0;
+    end else begin
+      reload_pending <= reload_pending_next;
+    end
+  end
+
+  assign lane_enable = control_seen & {4{!reload_pending}};
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_ready <= 1'b0;
     end else begin
-      core_ready <= sweeps_done && config_loaded;
+      core_ready <= sweeps_done && config_loaded && !reload_pending_next;
     end
   end
 
   // EVENT COUNTERS
-  logic [COUNTERS-1:0]      increment;
+  // RECORD_DROPS is the last counter and adds every record dropped in a
+  // cycle, up to five.
+  logic [COUNTERS-2:0]      increment;
   logic [COUNTERS-1:0][15:0] counter;
+  logic [16:0]              record_drop_sum;
 
-  assign increment = {record_drop_count, overwrite_count, pair_count, peer_drop_count, evict_count, error_count, frame_count, lane_drop_count};
+  assign increment = {overwrite_count, pair_count, peer_drop_count, evict_count, error_count, frame_count, lane_drop_count};
+  assign record_drop_sum = {1'b0, counter[COUNTERS-1]} + {14'd0, record_drop_count};
 
-  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      counter[COUNTERS-1] <= '0;
+    end else if (clear_counters) begin
+      counter[COUNTERS-1] <= '0;
+    end else if (record_drop_sum[16]) begin
+      counter[COUNTERS-1] <= 16'hFFFF;
+    end else begin
+      counter[COUNTERS-1] <= record_drop_sum[15:0];
+    end
+  end
+
+  for (genvar i = 0; i < COUNTERS - 1; i++) begin : g_counter
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         counter[i] <= '0;
@@ -176,18 +219,24 @@ module regs_core
 
   // HANDSHAKE RESPONDER
   // A pclk reset seen here holds the acknowledge at zero with the pclk side's
-  // own reset of the request, so the two ends restart in phase.
+  // own reset of the request, so the two ends restart in phase. The response
+  // has no reset and changes only when a request is served, because pclk can
+  // be loading it when a core reset arrives. Its tag names the request it
+  // answers, so pclk can tell it from an acknowledge that a core reset
+  // dropped.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ack_toggle <= 1'b0;
-      resp_ok <= 1'b0;
-      resp_data <= '0;
     end else if (pclk_in_reset) begin
       ack_toggle <= 1'b0;
-      resp_ok <= 1'b0;
-      resp_data <= '0;
     end else if (serve) begin
       ack_toggle <= req_seen;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (serve) begin
+      resp_tag <= req_seen;
       resp_ok <= accept;
       if (accept && is_counter && !req_write) begin
         resp_data <= counter_read;

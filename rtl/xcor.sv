@@ -188,6 +188,7 @@ module xcor
     .rst_n       (core_rst_n),
     .word        (lane_word[0]),
     .cut         (lane_cut[0]),
+    .now         (now[31:0]),
     .ctx_result  (ctx_result_a),
     .ctx_req     (ctx_req[0]),
     .corr_req    (corr_req[0]),
@@ -203,6 +204,7 @@ module xcor
     .rst_n       (core_rst_n),
     .word        (lane_word[1]),
     .cut         (lane_cut[1]),
+    .now         (now[31:0]),
     .ctx_result  (ctx_result_a),
     .ctx_req     (ctx_req[1]),
     .corr_req    (corr_req[1]),
@@ -218,6 +220,7 @@ module xcor
     .rst_n       (core_rst_n),
     .word        (lane_word[2]),
     .cut         (lane_cut[2]),
+    .now         (now[31:0]),
     .ctx_result  (ctx_result_b),
     .ctx_req     (ctx_req[2]),
     .corr_req    (corr_req[2]),
@@ -233,6 +236,7 @@ module xcor
     .rst_n       (core_rst_n),
     .word        (lane_word[3]),
     .cut         (lane_cut[3]),
+    .now         (now[31:0]),
     .ctx_result  (ctx_result_b),
     .ctx_req     (ctx_req[3]),
     .corr_req    (corr_req[3]),
@@ -312,7 +316,7 @@ module xcor
   assign sweeps_done = sweep_done_a & sweep_done_b & sweep_done_corr;
 
   // MERGER
-  logic record_drop_count;
+  logic [2:0] record_drop_count;
 
   merger u_merge (
     .clk               (core_clk),

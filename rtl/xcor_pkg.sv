@@ -8,6 +8,7 @@ package xcor_pkg;
   localparam int RELEASE_LATENCY = 10;
   localparam int CTX_INDEX_BITS = 9;
   localparam int CTX_GEN_BITS = 4;
+  localparam int CTX_STAMP_BITS = 14;      // EOF time bits 15:2
   localparam int PENDING_INDEX_BITS = 8;   // entry address, bucket and slot
   localparam int BUCKET_BITS = 6;
   localparam int SLOT_BITS = 2;
@@ -32,6 +33,8 @@ package xcor_pkg;
     logic [7:0]  seq_id;
     logic [15:0] seq_cnt;
     logic [15:0] rx_id;
+    logic        command;   // clean FCP_CMND
+    logic [CTX_STAMP_BITS-1:0] stamp;
   } ctx_req_t;
 
   // CONTEXT ENGINE RESULT, TO MERGER AND PARSERS
@@ -53,6 +56,7 @@ package xcor_pkg;
     logic                      unlink;     // 0 peer write, 1 unlink
     logic [CTX_INDEX_BITS-1:0] index;
     logic [CTX_GEN_BITS-1:0]   generation;
+    logic [CTX_STAMP_BITS-1:0] stamp;      // peer write only
     logic [CTX_INDEX_BITS-1:0] peer_index;
     logic [CTX_GEN_BITS-1:0]   peer_generation;
   } peer_req_t;

@@ -112,12 +112,12 @@ reason = "lane enables, handshake toggles and the ready flag, single bits throug
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.req_wdata", "u_regs.req_write", "u_regs.req_addr", "u_regs.req_load"]
-reason = "APB request held stable while the request toggle crosses; the core samples it only after its synchronized toggle changes"
+reason = "APB request, sampled by the core only after its synchronized request toggle changes; it has no reset and changes only at a launch or after the core's answer, so neither reset changes it (doc/specification.rst, Clocks)"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_core.resp_ok", "u_regs.u_core.resp_data"]
-reason = "APB response held stable while the acknowledge toggle crosses; pclk samples it only after its synchronized toggle changes"
+from = ["u_regs.u_core.resp_ok", "u_regs.u_core.resp_data", "u_regs.u_core.resp_tag"]
+reason = "APB response, sampled by pclk only after its synchronized acknowledge changes; it has no reset and changes only when the core serves a request, so neither reset changes it, and its tag tells pclk an acknowledge that a core reset dropped (doc/specification.rst, Clocks)"
 
 [[crossing]]
 scheme = "qualified"

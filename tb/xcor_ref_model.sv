@@ -99,6 +99,47 @@ package xcor_ref_pkg;
     return lane == 1 || lane == 2;
   endfunction
 
+  // SOF_DELTA
+  // Corrected EOF time less corrected SOF time. A negative difference reads 1023 like an
+  // overflow, which a frame gets when its offset was lowered between the two words.
+  function automatic int expected_sof_delta(real span_cycles, int sof_offset, int eof_offset);
+    int delta;
+    delta = int'(span_cycles + eof_offset - sof_offset + 0.5);
+    if (delta < 0 || delta > 1023)
+      return 1023;
+    return delta;
+  endfunction
+
+  // LANES HELD OFF AFTER A PCLK RESET
+  // From shortly after rst_pclk_n falls until the core accepts the WINDOW transfer of the
+  // reload, every lane is off whatever CONTROL says, and a frame whose SOF falls in that
+  // time gives no record. Times are SOF captures at the pin. Around the end of the hold
+  // the SOF may or may not be taken, so those frames are optional.
+  class ref_lane_hold;
+    real from_ns = 1.0e15;
+    real edge_ns = 1.0e15;  // first SOF that may be taken
+    real until_ns = 1.0e15;  // first SOF that must be taken
+
+    function void start(real t_ns);
+      from_ns = t_ns;
+      edge_ns = 1.0e15;
+      until_ns = 1.0e15;
+    endfunction
+
+    function void end_between(real low_ns, real high_ns);
+      edge_ns = low_ns;
+      until_ns = high_ns;
+    endfunction
+
+    function bit discards(real sof_ns);
+      return sof_ns >= from_ns && sof_ns < edge_ns;
+    endfunction
+
+    function bit uncertain(real sof_ns);
+      return sof_ns >= edge_ns && sof_ns < until_ns;
+    endfunction
+  endclass
+
   // ONE FRAME AS IT ENDED ON A LANE
   class ref_frame;
     int lane = 0;
@@ -112,8 +153,15 @@ package xcor_ref_pkg;
     bit optional = 0;  // may never reach the parser
     bit loose = 0;  // end time and header not predictable
     bit any_damage = 0;  // cut where the error bits are not specified
+    bit held = 0;  // SOF discarded while the lanes were held off: no record
+    bit hold_edge = 0;  // SOF near the end of a hold: may be missing, never cut
+    int sof_offset_low = -1;  // offsets in force at the SOF capture, -1 unknown
+    int sof_offset_high = -1;
     longint eof_low = 0;  // window for the record's eof_time
     longint eof_high = 0;
+    bit cut_known = 0;  // a cut at a known time may end this frame
+    longint cut_low = 0;  // eof_time window of that cut
+    longint cut_high = 0;
     int sof_delta = 0;
     int sof_slack = 0;
     bit code_error = 0;
@@ -279,6 +327,7 @@ package xcor_ref_pkg;
     bit ctx_peer_valid[2][CTX_ENTRIES];
     logic [8:0] ctx_peer_index[2][CTX_ENTRIES];
     logic [3:0] ctx_peer_generation[2][CTX_ENTRIES];
+    logic [13:0] ctx_stamp[2][CTX_ENTRIES];  // EOF time bits 15:2 of the opening frame or last command
 
     // Entry {bucket, slot}. Times are whole corrected EOF times.
     bit pend_valid[PENDING_ENTRIES];
@@ -314,6 +363,7 @@ package xcor_ref_pkg;
           ctx_peer_valid[e][i] = 0;
           ctx_peer_index[e][i] = '0;
           ctx_peer_generation[e][i] = '0;
+          ctx_stamp[e][i] = '0;
         end
         evictions[e] = 0;
         peer_drops[e] = 0;
@@ -350,10 +400,13 @@ package xcor_ref_pkg;
     endfunction
 
     // PEER PORT
-    // A dropped write returns 0. The caller sends the unlink of the other half.
-    function bit peer_write(int engine, logic [8:0] index, logic [3:0] generation,
+    // A dropped write returns 0. The caller sends the unlink of the other half. The stamp
+    // keeps a write off an exchange that took the index after 16 misses brought the
+    // generation round again.
+    function bit peer_write(int engine, logic [8:0] index, logic [3:0] generation, logic [13:0] stamp,
                             logic [8:0] peer_index, logic [3:0] peer_generation);
-      if (ctx_valid[engine][index] && ctx_generation[engine][index] == generation) begin
+      if (ctx_valid[engine][index] && ctx_generation[engine][index] == generation &&
+          ctx_stamp[engine][index] == stamp) begin
         ctx_peer_valid[engine][index] = 1;
         ctx_peer_index[engine][index] = peer_index;
         ctx_peer_generation[engine][index] = peer_generation;
@@ -373,7 +426,7 @@ package xcor_ref_pkg;
     endfunction
 
     // CONTEXT LOOKUP OF A CLEAN FRAME
-    function void lookup(ref_frame f, ref_result r);
+    function void lookup(ref_frame f, longint eof_time, ref_result r);
       int engine;
       logic [63:0] key;
       logic [8:0] index;
@@ -399,6 +452,8 @@ package xcor_ref_pkg;
         end
         if (f.rx_id != 16'hFFFF)
           ctx_rx_id[engine][index] = f.rx_id;
+        if (f.fcp_cmnd)
+          ctx_stamp[engine][index] = eof_time[15:2];
       end else begin
         old_generation = ctx_generation[engine][index];
         if (ctx_valid[engine][index]) begin
@@ -418,6 +473,7 @@ package xcor_ref_pkg;
         ctx_peer_valid[engine][index] = 0;
         ctx_peer_index[engine][index] = '0;
         ctx_peer_generation[engine][index] = '0;
+        ctx_stamp[engine][index] = eof_time[15:2];
       end
       r.peer_valid = ctx_peer_valid[engine][index];
       r.ctx_index = index;
@@ -471,6 +527,7 @@ package xcor_ref_pkg;
       longint oldest_age;
       int command_engine;
       int copy_engine;
+      logic [13:0] command_stamp;
       origin = lane_origin(f.lane);
       sig = signature(f.lun, f.cdb, f.fcp_dl, origin);
       r.bucket = bucket_of(sig);
@@ -526,9 +583,10 @@ package xcor_ref_pkg;
           r.ambiguous = pend_ambiguous[entry] || candidates > 1;
           command_engine = pend_origin[entry];
           copy_engine = f.lane / 2;
+          command_stamp = pend_time[entry][15:2];
           command_linked = peer_write(command_engine, pend_ctx_index[entry], pend_ctx_generation[entry],
-                                      r.ctx_index, r.ctx_generation);
-          copy_linked = peer_write(copy_engine, r.ctx_index, r.ctx_generation,
+                                      command_stamp, r.ctx_index, r.ctx_generation);
+          copy_linked = peer_write(copy_engine, r.ctx_index, r.ctx_generation, eof_time[15:2],
                                    pend_ctx_index[entry], pend_ctx_generation[entry]);
           // Both writes enter the peer ports in one cycle, so an unlink from a dropped write
           // always comes after the other engine's write.
@@ -555,7 +613,7 @@ package xcor_ref_pkg;
         errors[f.lane]++;
         return r;
       end
-      lookup(f, r);
+      lookup(f, eof_time, r);
       if (f.fcp_cmnd) begin
         r.fcp_cmnd = 1;
         correlate(f, eof_time, r);

@@ -58,6 +58,7 @@ module xcor_tb;
     bit [11:0] expect_mask = 0;
     bit [11:0] expect_value = 0;
     bit [11:0] model_free = 0;  // flags whose value depends on an order the bench leaves free
+    int end_words_after = -1;  // the record's end, in words after the last one sent; -1 unchecked
     bit seen = 0;
     logic [127:0] record = 0;
     real eof_ns = 0.0;
@@ -105,6 +106,7 @@ module xcor_tb;
   int unsigned seed = 1;
   real core_period_ns = 12.549;
   int fail_count = 0;
+  string first_failure = "";
   bit debug = 0;
   int note_count = 0;
 
@@ -118,7 +120,10 @@ module xcor_tb;
   longint rclk_period_ps[4] = '{default: 0};
   longint rclk_start_ps[4] = '{default: 0};
   bit rclk_restart[4] = '{default: 0};
+  bit rclk_hold[4] = '{default: 0};  // stop low after the current cycle
   longint rclk_count[4] = '{default: 0};
+  real rclk_rise_ns[4] = '{default: 0.0};
+  real pclk_rise_ns = 0.0;
 
   // PORTS
   logic [31:0] lane_data[4] = '{default: 0};
@@ -184,6 +189,8 @@ module xcor_tb;
 
   // REPORTING
   function automatic void fail(string message);
+    if (fail_count == 0)
+      first_failure = message;
     fail_count++;
     if (fail_count <= 40)
       $display("%0.3f ns ERROR %s", $realtime, message);
@@ -200,7 +207,7 @@ module xcor_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
-      $error("%0d check(s) failed in run %s", fail_count, test_name);
+      $error("%0d check(s) failed in run %s, first: %s", fail_count, test_name, first_failure);
     end
     $finish;
   endtask
@@ -249,6 +256,7 @@ module xcor_tb;
     forever begin
       #((period / 2) / 1000.0);
       pclk = 1'b1;
+      pclk_rise_ns = $realtime;
       #((period - period / 2) / 1000.0);
       pclk = 1'b0;
     end
@@ -264,6 +272,8 @@ module xcor_tb;
     base = rclk_start_ps[lane];
     edge_index = 0;
     forever begin
+      if (rclk_hold[lane])
+        wait (!rclk_hold[lane]);
       if (rclk_restart[lane]) begin
         rclk_restart[lane] = 0;
         base = rclk_start_ps[lane];
@@ -275,6 +285,7 @@ module xcor_tb;
       if (delay > 0)
         #(delay / 1000.0);
       rclk_count[lane]++;
+      rclk_rise_ns[lane] = $realtime;
       rclk[lane] = 1'b1;
       #((rclk_period_ps[lane] / 2) / 1000.0);
       rclk[lane] = 1'b0;
@@ -362,6 +373,8 @@ module xcor_tb;
   bit lane_word_log_on = 0;
   real lane_word_log_from = 0.0;
   real lane_word_log_to = 0.0;
+  ref_lane_hold lane_hold;
+  real pclk_release_ns = 0.0;
 
   // Frames that overlap a disturbed interval of their lane may be missing.
   function automatic void disturb(int lane, real from_ns, real to_ns);
@@ -387,15 +400,24 @@ module xcor_tb;
   function automatic void frame_ended(ref_frame f);
     real cycles;
     real span;
+    int sof_offset;
     if (disturbed(f.lane, f.sof_ns, f.eof_ns))
       f.optional = 1;
+    if (lane_hold.discards(f.sof_ns)) begin
+      f.held = 1;
+      f.optional = 1;
+    end else if (lane_hold.uncertain(f.sof_ns)) begin
+      f.hold_edge = 1;
+      f.optional = 1;
+    end
     cycles = core_cycles_at(f.eof_ns);
     f.eof_low = longint'($floor(cycles + offset_low[f.lane] - lag_limit_high));
     f.eof_high = longint'($ceil(cycles + offset_high[f.lane] - lag_limit_low));
     span = (f.eof_ns - f.sof_ns) / core_period_ns;
-    f.sof_delta = int'(span + 0.5);
-    if (f.sof_delta > 1023)
-      f.sof_delta = 1023;
+    sof_offset = offset_low[f.lane];
+    if (f.sof_offset_low >= 0 && f.sof_offset_low == f.sof_offset_high && offset_low[f.lane] == offset_high[f.lane])
+      sof_offset = f.sof_offset_low;
+    f.sof_delta = expected_sof_delta(span, sof_offset, offset_low[f.lane]);
     f.sof_slack = 2 + offset_high[f.lane] - offset_low[f.lane];
     expect_q[f.lane].push_back(f);
     if (!f.optional)
@@ -411,6 +433,10 @@ module xcor_tb;
         lane_word_log_count[n]++;
     end
     parser[n].word(data, k, err, $realtime, tag);
+    if (parser[n].in_frame && parser[n].current.sof_ns == $realtime) begin
+      parser[n].current.sof_offset_low = offset_low[n];
+      parser[n].current.sof_offset_high = offset_high[n];
+    end
     if (lane_overflow_expected[n])
       parser[n].mark_gap();
     while (parser[n].ended.size() > 0) begin
@@ -920,21 +946,145 @@ module xcor_tb;
   int held_count = 0;
   int held_time_bit12 = 0;
 
+  function automatic bit same_header(ref_frame f, logic [127:0] record);
+    return record[83:60] == f.s_id && record[59:36] == f.d_id && record[35:20] == f.ox_id &&
+           record[19:12] == f.r_ctl;
+  endfunction
+
   function automatic bit strict_match(ref_frame f, logic [127:0] record);
     longint eof_time;
     eof_time = record[127:96];
-    if (f.loose)
+    if (f.loose || f.held)
       return 0;
-    if (eof_time < f.eof_low || eof_time > f.eof_high)
+    // A cut frame whose words all reached the parser matches by its header, and
+    // check_cut judges its time.
+    if (!(f.forced_truncation && f.cut_known) && (eof_time < f.eof_low || eof_time > f.eof_high))
       return 0;
-    return record[83:60] == f.s_id && record[59:36] == f.d_id && record[35:20] == f.ox_id &&
-           record[19:12] == f.r_ctl;
+    return same_header(f, record);
+  endfunction
+
+  // The offset that a record's eof_time implies, taking the middle of the timestamp lag.
+  localparam real LAG_MIDDLE = 2.32;
+
+  function automatic int offset_seen(ref_frame f, logic [127:0] record);
+    longint eof_time;
+    eof_time = record[127:96];
+    return int'($floor(eof_time - core_cycles_at(f.eof_ns) + LAG_MIDDLE + 0.5));
+  endfunction
+
+  // What a record of a frame that should have had none shows about the offsets.
+  function automatic string offset_story(ref_frame f, logic [127:0] record);
+    int delta;
+    int seen;
+    string story;
+    delta = record[95:86];
+    seen = offset_seen(f, record);
+    story = "";
+    if (delta == 1023 && f.sof_delta < 1023)
+      story = " (sof_delta 1023: its SOF carried a larger offset than its EOF)";
+    else if (delta > f.sof_delta + 2 || delta + 2 < f.sof_delta)
+      story = $sformatf(" (sof_delta %0d cycles off: the offset changed under the frame)", delta - f.sof_delta);
+    if (seen > 1 || seen < -1)
+      story = {story, $sformatf(" (eof_time carries an offset of about %0d)", seen)};
+    return story;
+  endfunction
+
+  // A frame whose SOF came while the lanes were held off must leave no record. The model
+  // still counts it, so that the counters show only this error.
+  function automatic void held_record(ref_frame f, logic [127:0] record);
+    string when;
+    if (f.sof_ns < pclk_release_ns)
+      when = "while rst_pclk_n was low";
+    else
+      when = $sformatf("%0.1f cycles after rst_pclk_n rose, before the reload ended,", (f.sof_ns - pclk_release_ns) /
+                       core_period_ns);
+    fail($sformatf("%s: record at eof_time %0d, sof_delta %0d for a frame of %0d cycles, but its SOF came %s so the lane must not have taken it%s",
+                   f.describe(), record[127:96], record[95:86], f.sof_delta, when, offset_story(f, record)));
+    void'(model.process(f, record[127:96]));
+    received++;
+  endfunction
+
+  function automatic void mistimed_record(ref_frame f, logic [127:0] record);
+    fail($sformatf("%s: record at eof_time %0d, expected %0d..%0d, sof_delta %0d, expected %0d +/- %0d%s",
+                   f.describe(), record[127:96], f.eof_low, f.eof_high, record[95:86], f.sof_delta, f.sof_slack,
+                   offset_story(f, record)));
+    void'(model.process(f, record[127:96]));
+    received++;
   endfunction
 
   function automatic void drop_frame(ref_frame f);
     ref_result unused;
     unused = model.process(f, (f.eof_low + f.eof_high) / 2);
     dropped++;
+  endfunction
+
+  // Records in the order taken, and a window in which the order is only observed.
+  bit record_log_on = 0;
+  longint record_log_time[$];
+  int record_log_lane[$];
+  bit order_free = 0;
+  int order_breaks = 0;
+  int order_odd_deltas = 0;
+  longint order_step_back = 0;
+
+  // A directed case names the word that must end its frame, counted from the last word it
+  // sent. The record's eof_time and sof_delta are checked against that word's capture.
+  function automatic void check_end(tb_frame sent, int lane, logic [127:0] record);
+    real period_ns;
+    real end_cycles;
+    longint low;
+    longint high;
+    longint eof_time;
+    real span;
+    int delta;
+    period_ns = rclk_period_ps[lane] / 1000.0;
+    end_cycles = core_cycles_at(sent.eof_ns + sent.end_words_after * period_ns);
+    low = longint'($floor(end_cycles + offset_low[lane] - lag_limit_high));
+    high = longint'($ceil(end_cycles + offset_high[lane] - lag_limit_low));
+    eof_time = record[127:96];
+    if (eof_time < low || eof_time > high)
+      fail($sformatf("lane %0d frame tag %0d: eof_time %0d, the test expects %0d..%0d (word %0d after its last)",
+                     lane, sent.tag, eof_time, low, high, sent.end_words_after));
+    span = (sent.data.size() - 1 + sent.end_words_after) * period_ns / core_period_ns;
+    delta = record[95:86];
+    if (delta > span + 2.0 || delta < span - 2.0)
+      fail($sformatf("lane %0d frame tag %0d: sof_delta %0d, the test expects %0.1f +/- 2", lane, sent.tag, delta,
+                     span));
+  endfunction
+
+  // A cut record carries the time of the cut, and its sof_delta counts from the SOF's
+  // corrected time, which lies 1.50 to 3.14 cycles behind the SOF's capture (specification,
+  // Timestamp lag). Half a cycle of margin on each side covers the rounding of the capture.
+  localparam real CUT_LAG_LOW = 1.0;
+  localparam real CUT_LAG_HIGH = 3.64;
+
+  function automatic void check_cut(ref_frame f, logic [127:0] record);
+    longint eof_time;
+    real sof_cycles;
+    longint delta_low;
+    longint delta_high;
+    int delta;
+    int low_offset;
+    int high_offset;
+    eof_time = record[127:96];
+    delta = record[95:86];
+    $display("%0.3f ns cut record lane %0d eof_time %0d, window %0d..%0d, sof_delta %0d", $realtime, f.lane, eof_time,
+             f.eof_low, f.eof_high, delta);
+    if (eof_time < f.eof_low || eof_time > f.eof_high)
+      fail($sformatf("%s: cut record at eof_time %0d, expected %0d..%0d", f.describe(), eof_time, f.eof_low,
+                     f.eof_high));
+    // the SOF keeps the offset it was taken with, also when a pclk reset has cleared it since
+    sof_cycles = core_cycles_at(f.sof_ns);
+    low_offset = f.sof_offset_low >= 0 ? f.sof_offset_low : offset_low[f.lane];
+    high_offset = f.sof_offset_high >= 0 ? f.sof_offset_high : offset_high[f.lane];
+    delta_low = longint'($floor(f.eof_low - (sof_cycles + high_offset - CUT_LAG_LOW)));
+    delta_high = longint'($ceil(f.eof_high - (sof_cycles + low_offset - CUT_LAG_HIGH)));
+    if (delta_low > 1023)
+      delta_low = 1023;
+    if (delta_high > 1023)
+      delta_high = 1023;
+    if (delta < delta_low || delta > delta_high)
+      fail($sformatf("%s: cut record sof_delta %0d, expected %0d..%0d", f.describe(), delta, delta_low, delta_high));
   endfunction
 
   function automatic void check_record(ref_frame f, logic [127:0] record, longint cycle);
@@ -970,14 +1120,20 @@ module xcor_tb;
                      record[11:0], {result.flags() & mask, record[0]}, {mask, 1'b1}));
     if (result.crc_free && record[FLAG_CRC_ERROR])
       note($sformatf("%s has crc_error, which is not checked for it", f.describe()));
-    if (!f.loose) begin
-      if (record[95:86] > f.sof_delta + f.sof_slack || record[95:86] + f.sof_slack < f.sof_delta)
-        fail($sformatf("%s: sof_delta %0d, expected %0d +/- %0d", f.describe(), record[95:86], f.sof_delta,
-                       f.sof_slack));
+    if (f.forced_truncation && f.cut_known)
+      check_cut(f, record);
+    else if (!f.loose) begin
+      if (record[95:86] > f.sof_delta + f.sof_slack || record[95:86] + f.sof_slack < f.sof_delta) begin
+        if (order_free)
+          order_odd_deltas++;
+        else
+          fail($sformatf("%s: sof_delta %0d, expected %0d +/- %0d", f.describe(), record[95:86], f.sof_delta,
+                         f.sof_slack));
+      end
       lag = core_cycles_at(f.eof_ns) + offset_low[f.lane] - eof_time;
-      if (!f.optional && lag < lag_min[f.lane])
+      if (!f.optional && offset_low[f.lane] == offset_high[f.lane] && lag < lag_min[f.lane])
         lag_min[f.lane] = lag;
-      if (!f.optional && lag > lag_max[f.lane])
+      if (!f.optional && offset_low[f.lane] == offset_high[f.lane] && lag > lag_max[f.lane])
         lag_max[f.lane] = lag;
     end
     if (f.damaged && record[11:1] != {1'b0, record[10:8], 7'b0})
@@ -998,6 +1154,8 @@ module xcor_tb;
       if ((record[11:0] & sent.expect_mask) !== (sent.expect_value & sent.expect_mask))
         fail($sformatf("%s: flags %03h where the test expects %03h under mask %03h", f.describe(), record[11:0],
                        sent.expect_value & sent.expect_mask, sent.expect_mask));
+      if (sent.end_words_after >= 0)
+        check_end(sent, f.lane, record);
       if (sent.group >= 0) begin
         if (!group_members.exists(sent.group)) begin
           group_members[sent.group] = 0;
@@ -1017,14 +1175,26 @@ module xcor_tb;
     int lane;
     longint eof_time;
     int found;
+    bit mistimed;
     lane = record[85:84];
     eof_time = record[127:96];
     if (have_last) begin
-      if (eof_time < last_eof_time || (eof_time == last_eof_time && lane <= last_lane))
-        fail($sformatf("record order: eof_time %0d lane %0d after eof_time %0d lane %0d", eof_time, lane,
-                       last_eof_time, last_lane));
+      if (eof_time < last_eof_time || (eof_time == last_eof_time && lane <= last_lane)) begin
+        if (order_free) begin
+          order_breaks++;
+          if (last_eof_time - eof_time > order_step_back)
+            order_step_back = last_eof_time - eof_time;
+        end else begin
+          fail($sformatf("record order: eof_time %0d lane %0d after eof_time %0d lane %0d, taken in core cycle %0d",
+                         eof_time, lane, last_eof_time, last_lane, cycle));
+        end
+      end
       if (eof_time == last_eof_time)
         tie_count++;
+    end
+    if (record_log_on) begin
+      record_log_time.push_back(eof_time);
+      record_log_lane.push_back(lane);
     end
     have_last = 1;
     last_eof_time = eof_time;
@@ -1034,6 +1204,13 @@ module xcor_tb;
       ref_frame candidate;
       bit cut_after_eof;
       candidate = expect_q[lane][i];
+      if (candidate.held) begin
+        if (same_header(candidate, record)) begin
+          found = i;
+          break;
+        end
+        continue;
+      end
       // A clean frame near a reset or a disable may have been cut although its EOF had
       // been captured, and then it can also match by its eof_time.
       cut_after_eof = candidate.optional && !candidate.damaged && record[10:8] != 3'b000;
@@ -1044,17 +1221,28 @@ module xcor_tb;
       // A frame cut by a lane reset, a disable or a pclk reset ends as truncated. One cut by
       // a core reset is not specified beyond being damaged.
       if ((candidate.loose && record[FLAG_TRUNCATED]) ||
-          (!candidate.loose && candidate.optional && record[10:8] != 3'b000)) begin
+          (!candidate.loose && candidate.optional && !candidate.hold_edge && record[10:8] != 3'b000)) begin
         if (!candidate.loose) begin
           candidate.loose = 1;
           candidate.any_damage = 1;
           candidate.forced_truncation = 1;
           candidate.decode();
+          if (candidate.cut_known) begin
+            candidate.eof_low = candidate.cut_low;
+            candidate.eof_high = candidate.cut_high;
+          end
         end
         found = i;
         break;
       end
     end
+    // A frame that the record names by its header, but with the wrong time.
+    mistimed = 0;
+    for (int i = 0; i < expect_q[lane].size() && found < 0; i++)
+      if (!expect_q[lane][i].loose && same_header(expect_q[lane][i], record)) begin
+        found = i;
+        mistimed = 1;
+      end
     if (found < 0) begin
       fail($sformatf("record with no frame: lane %0d eof_time %0d s_id %06h d_id %06h ox_id %04h flags %03h (%0d frames waiting, first %s eof %0d..%0d)",
                      lane, eof_time, record[83:60], record[59:36], record[35:20], record[11:0], expect_q[lane].size(),
@@ -1074,7 +1262,12 @@ module xcor_tb;
                          skipped.eof_low, skipped.eof_high, eof_time));
       end
     end
-    check_record(expect_q[lane].pop_front(), record, cycle);
+    if (expect_q[lane][0].held)
+      held_record(expect_q[lane].pop_front(), record);
+    else if (mistimed)
+      mistimed_record(expect_q[lane].pop_front(), record);
+    else
+      check_record(expect_q[lane].pop_front(), record, cycle);
   endfunction
 
   always @(posedge core_clk) begin
@@ -1574,17 +1767,18 @@ module xcor_tb;
 
   // BACKGROUND TRAFFIC FOR THE RESET RUNS
   bit background_on = 0;
+  bit background_hold[4] = '{default: 0};
   int background_count = 0;
 
   // Every frame opens its own exchange, so its flags do not depend on what a reset removed.
-  function automatic tb_frame background_frame(int n);
+  function automatic tb_frame background_frame(int n, int words = -1);
     tb_frame f;
     logic [15:0] ox;
     logic [8:0] index;
     ox = free_ox(n / 2, 24'h700000 + 24'(n), 24'h710000 + 24'(background_count), index);
     live_ctx[n / 2][index] = 1;
     f = make_data(24'h700000 + 24'(n), 24'h710000 + 24'(background_count), 0, ox, 16'hFFFF, 8'h01, 0,
-                  random_range(0, 60));
+                  words < 0 ? random_range(0, 60) : words);
     background_count++;
     return f;
   endfunction
@@ -1592,7 +1786,7 @@ module xcor_tb;
   task automatic run_background();
     while (background_on) begin
       for (int n = 0; n < LANES; n++)
-        if (queued_words(n) < 80)
+        if (queued_words(n) < 80 && !background_hold[n])
           send(n, background_frame(n), random_range(2, 8));
       #100;
     end
@@ -1723,11 +1917,9 @@ module xcor_tb;
     bit slverr;
     real assert_ns;
     real ready_ns;
-    int offsets[4];
     tb_frame f;
     logic [63:0] lun;
     logic [127:0] cdb;
-    offsets = start_offsets;
     background_on = 1;
     fork
       run_background();
@@ -1746,21 +1938,7 @@ module xcor_tb;
         @(posedge pclk);
         #2;
         assert_ns = $realtime;
-        // The cleared enables cut every frame that has reached its parser, also one whose EOF
-        // is still in the lane. A frame whose SOF is still in the lane is discarded, so each
-        // cut frame may also be missing.
-        for (int n = 0; n < LANES; n++) begin
-          disturb(n, assert_ns - 2000.0, 1.0e13);
-          offset_low[n] = 0;
-          foreach (expect_q[n][i])
-            if (expect_q[n][i].eof_ns > assert_ns - 2000.0 && !expect_q[n][i].optional) begin
-              expect_q[n][i].optional = 1;
-              offered--;
-            end
-          if (parser[n].in_frame)
-            parser[n].current.optional = 1;
-          cut_frame(n, assert_ns);
-        end
+        pclk_reset_cuts(assert_ns);
         rst_pclk_n = 1'b0;
       end
     join
@@ -1769,6 +1947,7 @@ module xcor_tb;
     #(10 * PCLK_PERIOD_NS);
     @(negedge pclk);
     rst_pclk_n = 1'b1;
+    pclk_reset_released($realtime);
 
     // first cycle after the reset: enable the lanes again
     // The register block is still leaving reset, so this one access may wait a few cycles.
@@ -1791,18 +1970,11 @@ module xcor_tb;
     end
     check_read(ADDR_ID, ID_VALUE, 0, "ID after pclk reset");
     wait_core_ready(ready_ns);
-    for (int n = 0; n < LANES; n++) begin
-      check_read(ADDR_LANE_OFFSET + 12'(4 * n), 0, 0, "offset after pclk reset");
-      offset_high[n] = offsets[n];
-    end
-    check_read(ADDR_WINDOW, 15'h7FFF, 0, "window after pclk reset");
-    model.window = 15'h7FFF;
-    window_written = 15'h7FFF;
-    #(2000);
-    close_disturbances($realtime);
+    check_ready_sample(ready_ns - PCLK_PERIOD_NS - 1.0);
     for (int n = 0; n < LANES; n++)
-      offset_high[n] = 0;
-    #20000;
+      check_read(ADDR_LANE_OFFSET + 12'(4 * n), 0, 0, "offset after pclk reset");
+    check_read(ADDR_WINDOW, 15'h7FFF, 0, "window after pclk reset");
+    #22000;
     background_on = 0;
     wait_lanes_idle();
     wait_records();
@@ -1819,14 +1991,279 @@ module xcor_tb;
     send_and_wait(1, f);
   endtask
 
-  // The frame in progress on lane n ends as truncated, at a time the bench does not know.
-  function automatic void cut_frame(int n, real at_ns);
+  // HOLD AFTER A PCLK RESET
+  // The core holds every lane off from 3 or 4 cycles after rst_pclk_n falls until the cycle
+  // after it accepts the WINDOW transfer of the reload. Five transfers of about eight cycles
+  // put that end about 40 cycles after the release, and the bench allows RELOAD_MIN to
+  // RELOAD_MAX. A SOF is read from the lane buffer 2 to SOF_READ_MAX cycles after its
+  // capture, which sets the edges of the band of optional frames.
+  localparam int HOLD_START = 5;
+  localparam int RELOAD_MIN = 30;
+  localparam int RELOAD_MAX = 50;
+  localparam int SOF_READ_MAX = 6;
+  localparam int ENABLE_LATE = 4;  // CONTROL to the core, a lost sample included
+
+  // The cleared enables cut every frame that has reached its parser, also one whose EOF is
+  // still in the lane. A frame whose SOF is still in the lane is discarded, so each cut frame
+  // may also be missing. A SOF that reaches the core after the reset gives no record.
+  function automatic void pclk_reset_cuts(real assert_ns);
+    longint cut_low;
+    longint cut_high;
+    real hold_ns;
+    hold_ns = assert_ns + HOLD_START * core_period_ns;
+    for (int n = 0; n < LANES; n++) begin
+      disturb(n, assert_ns - 2000.0, hold_ns);
+      offset_low[n] = 0;
+      foreach (expect_q[n][i])
+        if (expect_q[n][i].eof_ns > assert_ns - 2000.0 && !expect_q[n][i].optional) begin
+          expect_q[n][i].optional = 1;
+          offered--;
+        end
+      if (parser[n].in_frame)
+        parser[n].current.optional = 1;
+      disable_cut_window(n, assert_ns, cut_low, cut_high);
+      cut_frame(n, assert_ns, cut_low, cut_high);
+    end
+    lane_hold.start(hold_ns);
+  endfunction
+
+  // Every lane starts at its reset offset and the core takes the reset window.
+  function automatic void pclk_reset_released(real release_ns);
+    pclk_release_ns = release_ns;
+    lane_hold.end_between(release_ns + (RELOAD_MIN - SOF_READ_MAX) * core_period_ns,
+                          release_ns + (RELOAD_MAX + 1) * core_period_ns);
+    for (int n = 0; n < LANES; n++) begin
+      offset_low[n] = 0;
+      offset_high[n] = 0;
+    end
+    model.scrub(bench_now);
+    model.window = 15'h7FFF;
+    window_written = 15'h7FFF;
+  endfunction
+
+  // STATUS sampled core_ready as 1 at this pclk edge. The flag crosses two flops, so the
+  // reload ended at least two pclk cycles before.
+  function automatic void check_ready_sample(real sample_ns);
+    real cycles;
+    cycles = (sample_ns - pclk_release_ns) / core_period_ns;
+    if (sample_ns - 2 * PCLK_PERIOD_NS < pclk_release_ns + RELOAD_MIN * core_period_ns)
+      fail($sformatf("STATUS core_ready reads 1 %0.1f cycles (%0.0f pclk cycles) after rst_pclk_n rose, before the reload can have ended (%0d cycles at the earliest)",
+                     cycles, (sample_ns - pclk_release_ns) / PCLK_PERIOD_NS, RELOAD_MIN));
+  endfunction
+
+  // RELOAD UNDER TRAFFIC
+  localparam real RELOAD_LANE3_SOF = 10.0;  // core cycles after the release
+  int reload_offsets[4] = '{4, 9, 0, 13};
+  int reload_payload[4] = '{2, 4, 1, 0};  // frames of 11, 13, 10 and 9 words
+  bit reload_feed_on = 0;
+
+  task automatic feed_reload_frames();
+    while (reload_feed_on) begin
+      for (int n = 0; n < LANES; n++)
+        if (queued_words(n) < 40)
+          send(n, background_frame(n, reload_payload[n]), 2);
+      #50;
+    end
+  endtask
+
+  task automatic pclk_reload_cases();
+    pclk_reload_trial(0);
+    pclk_reload_trial(1);
+  endtask
+
+  // Every lane is inside a frame when rst_pclk_n falls, lane 3 at offset 13. After the
+  // release, short frames arrive on every lane through the reload, and lane 3 starts a frame
+  // of 24 words 10 cycles after the release. The first access after the release is either
+  // the CONTROL write, followed by STATUS at every other pclk cycle, or a LANE_OFFSET3 read.
+  task automatic pclk_reload_trial(bit read_first);
+    logic [31:0] value;
+    logic [31:0] status;
+    bit slverr;
+    int waits;
+    bit abandoned;
+    int drops_before[4];
+    int records_before;
+    real start_ns;
+    real assert_ns;
+    real release_ns;
+    real done_ns;
+    real sample_ns;
+    real ready_ns;
+    real limit_ns;
+    tb_frame f;
+    string name;
+    name = read_first ? "LANE_OFFSET3 read first" : "CONTROL first";
+
+    // offsets written with the lanes off
+    background_on = 0;
+    wait_lanes_idle();
+    wait_records();
+    set_enables(4'h0);
+    for (int n = 0; n < LANES; n++)
+      set_offset(n, reload_offsets[n]);
+    #(16 * core_period_ns);
+    set_enables(4'hF);
+    for (int n = 0; n < LANES; n++) begin
+      apb_read(ADDR_LANE_DROPS + 12'(4 * n), value, slverr);
+      drops_before[n] = value;
+    end
+    recycle_indexes();
+    records_before = received;
+
+    // a frame of 21 words on every lane, and the reset 11 words into it
+    start_ns = $realtime + 100.0;
+    for (int n = 0; n < LANES; n++) begin
+      f = background_frame(n, 12);
+      f.not_before_ns = start_ns;
+      send(n, f, 2);
+    end
+    #(start_ns - $realtime + 14 * RCLK_PERIOD_NS);
+    @(posedge pclk);
+    #2;
+    assert_ns = $realtime;
+    for (int n = 0; n < LANES; n++)
+      if (!parser[n].in_frame)
+        fail($sformatf("pclk_reload: lane %0d is not inside a frame when rst_pclk_n falls", n));
+    pclk_reset_cuts(assert_ns);
+    rst_pclk_n = 1'b0;
+
+    // The driver takes a frame at an rclk edge and sends two fill words first, so the SOF is
+    // captured at the third edge.
+    release_ns = assert_ns - 2.0 + 10.5 * PCLK_PERIOD_NS;
+    f = background_frame(3, 15);
+    f.not_before_ns = release_ns + RELOAD_LANE3_SOF * core_period_ns - 3 * RCLK_PERIOD_NS;
+    send(3, f, 2);
+    reload_feed_on = 1;
+    fork
+      feed_reload_frames();
+    join_none
+    #(10 * PCLK_PERIOD_NS - 2.0);
+    @(negedge pclk);
+    rst_pclk_n = 1'b1;
+    release_ns = $realtime;
+    pclk_reset_released(release_ns);
+
+    if (!read_first) begin
+      // CONTROL in the first pclk cycle after the release, then STATUS back to back
+      apb_transfer(1, ADDR_CONTROL, 32'hF, value, slverr, waits, abandoned, 1);
+      if (slverr || waits > FIRST_ACCESS_WAITS)
+        fail($sformatf("pclk_reload: CONTROL write in the first pclk cycle after rst_pclk_n: PSLVERR %0b, %0d wait states",
+                       slverr, waits));
+      limit_ns = release_ns + RELOAD_MAX * core_period_ns + 6 * PCLK_PERIOD_NS;
+      ready_ns = 0.0;
+      forever begin
+        sample_ns = pclk_rise_ns + PCLK_PERIOD_NS;
+        apb_read(ADDR_STATUS, status, slverr, 1);
+        if (slverr || status[31:1] !== '0)
+          fail($sformatf("pclk_reload: STATUS reads %08h, PSLVERR %0b, after the pclk reset", status, slverr));
+        if (status[0] === 1'b1) begin
+          ready_ns = sample_ns;
+          break;
+        end
+        if (sample_ns > limit_ns) begin
+          fail($sformatf("pclk_reload: STATUS core_ready still 0 %0.1f cycles after rst_pclk_n rose, limit %0d",
+                         (sample_ns - release_ns) / core_period_ns, RELOAD_MAX));
+          break;
+        end
+      end
+      if (ready_ns > 0.0) begin
+        check_ready_sample(ready_ns);
+        $display("pclk_reload: STATUS core_ready first read 1 at the pclk edge %0.1f cycles after the release",
+                 (ready_ns - release_ns) / core_period_ns);
+        // the reload has ended, so a SOF from here on is taken
+        if (ready_ns < lane_hold.until_ns)
+          lane_hold.end_between(lane_hold.edge_ns, ready_ns);
+      end
+    end else begin
+      // a core register read in the first pclk cycle after the release waits for the reload
+      apb_transfer(0, ADDR_LANE_OFFSET + 12'h00C, '0, value, slverr, waits, abandoned, 1);
+      done_ns = $realtime;
+      $display("pclk_reload: LANE_OFFSET3 read in the first pclk cycle after the release took %0d wait states", waits);
+      if (slverr)
+        fail("pclk_reload: LANE_OFFSET3 read in the first pclk cycle after rst_pclk_n ended with PSLVERR");
+      else if (value !== 32'h0)
+        fail($sformatf("pclk_reload: LANE_OFFSET3 read in the first pclk cycle after rst_pclk_n returned %08h, expected 0",
+                       value));
+      if (done_ns < release_ns + RELOAD_MIN * core_period_ns)
+        fail($sformatf("pclk_reload: LANE_OFFSET3 read completed %0.1f cycles after rst_pclk_n rose, before the reload can have ended",
+                       (done_ns - release_ns) / core_period_ns));
+      apb_read(ADDR_STATUS, status, slverr, 1);
+      if (status[0] !== 1'b1)
+        fail($sformatf("pclk_reload: STATUS reads %08h after a core register read that waited for the reload", status));
+      set_enables(4'hF);
+      done_ns = $realtime;
+      lane_hold.end_between(done_ns + (1 - SOF_READ_MAX) * core_period_ns,
+                            done_ns + (ENABLE_LATE + 1) * core_period_ns);
+    end
+
+    #3000;
+    reload_feed_on = 0;
+    wait_lanes_idle();
+    wait_records();
+    for (int n = 0; n < LANES; n++)
+      check_read(ADDR_LANE_OFFSET + 12'(4 * n), 0, 0, "pclk_reload: offset after the reload");
+    for (int n = 0; n < LANES; n++)
+      check_read(ADDR_LANE_DROPS + 12'(4 * n), drops_before[n], 0, "pclk_reload: LANE_DROPS after the hold");
+    $display("pclk_reload (%s): released at %0.3f ns, %0d records", name, release_ns, received - records_before);
+  endtask
+
+  // CUT WINDOWS
+  // A cut record carries the core time of the cycle before the one in which the core cuts the
+  // frame. A lane reset asserted in core cycle a is seen through a two-flop synchronizer, so
+  // the record carries a + 2, or a + 3 after a lost sample.
+  localparam int RESET_CUT_EARLY = 2;
+  localparam int RESET_CUT_LATE = 3;
+
+  function automatic void reset_cut_window(real assert_ns, output longint low, output longint high);
+    longint cycle;
+    cycle = longint'($floor(core_cycles_at(assert_ns)));
+    low = cycle + RESET_CUT_EARLY;
+    high = cycle + RESET_CUT_LATE;
+  endfunction
+
+  // A lane enable that falls in core cycle p, by a CONTROL write or a pclk reset, passes a
+  // two-flop synchronizer, so the last word is taken from the lane buffer in p + 1, or p + 2
+  // after a lost sample. Its write pointer was seen a cycle before, at least three cycles after
+  // its timestamp (specification, Release latency), so it reaches the parser no later than
+  // p + offset + 8. A frame's words are taken at least every two cycles and need three more to
+  // reach the parser, which gives p + 3 at the earliest. The window starts at p + 1 to allow for
+  // a lost write pointer sample.
+  function automatic void disable_cut_window(int n, real change_ns, output longint low, output longint high);
+    longint cycle;
+    cycle = longint'($floor(core_cycles_at(change_ns)));
+    low = cycle + 1;
+    high = cycle + offset_high[n] + 8;
+  endfunction
+
+  // A lane reset is asserted at least half a nanosecond away from a core edge, so the bench
+  // knows the cycle in which the core sees it.
+  task automatic avoid_core_edge();
+    if ($realtime - t_last_edge < 0.5 || t_last_edge + core_period_ns - $realtime < 0.5)
+      #1.0;
+  endtask
+
+  // The frame in progress on lane n ends as truncated, with its record inside low..high. A
+  // frame of the lane whose record is still due may also be cut, if its EOF had not reached
+  // the parser. With words_known set, every word captured so far has reached the parser, so
+  // the header and the CRC check of the cut frame are known.
+  function automatic void cut_frame(int n, real at_ns, longint low, longint high, bit words_known = 0);
+    for (int i = 0; i < expect_q[n].size(); i++) begin
+      if (expect_q[n][i].optional && !expect_q[n][i].loose) begin
+        expect_q[n][i].cut_known = 1;
+        expect_q[n][i].cut_low = low;
+        expect_q[n][i].cut_high = high;
+      end
+    end
     parser[n].cut(at_ns);
     while (parser[n].ended.size() > 0) begin
       ref_frame cut;
       cut = parser[n].ended.pop_front();
-      cut.eof_low = 0;
-      cut.eof_high = 64'hFFFFFFFF;
+      cut.loose = !words_known;
+      cut.cut_known = 1;
+      cut.cut_low = low;
+      cut.cut_high = high;
+      cut.eof_low = low;
+      cut.eof_high = high;
       expect_q[n].push_back(cut);
       if (!cut.optional)
         offered++;
@@ -1840,8 +2277,11 @@ module xcor_tb;
     real assert_ns;
     real release_ns;
     real reach_ns;
+    longint cut_low;
+    longint cut_high;
     tb_frame f;
     int offsets[4];
+    ref_frame possibly_cut[$];
     offsets = start_offsets;
     background_on = 1;
     fork
@@ -1855,11 +2295,26 @@ module xcor_tb;
       while (!parser[n].in_frame || $realtime - parser[n].current.sof_ns < 200.0)
         rclk_edge(n, 1);
       #3;
+      avoid_core_edge();
       assert_ns = $realtime;
       reach_ns = assert_ns - (offsets[n] + RELEASE_LATENCY + 8) * core_period_ns;
+
+      // ended frames still in the lane buffer
+      // The frame may have ended during the wait, and the reset then cuts it at the lane
+      // reset's time. Such frames match as clean or as cut, and each must still leave a
+      // record unless its SOF may also have been lost.
+      possibly_cut.delete();
+      for (int i = 0; i < expect_q[n].size(); i++)
+        if (expect_q[n][i].eof_ns > reach_ns && !expect_q[n][i].optional) begin
+          expect_q[n][i].optional = 1;
+          offered--;
+          if (expect_q[n][i].sof_ns <= reach_ns)
+            possibly_cut.push_back(expect_q[n][i]);
+        end
       if (parser[n].current.sof_ns > reach_ns)
         parser[n].current.optional = 1;
-      cut_frame(n, assert_ns);
+      reset_cut_window(assert_ns, cut_low, cut_high);
+      cut_frame(n, assert_ns, cut_low, cut_high);
       rst_rclk_n[n] = 1'b0;
       #(8 * RCLK_PERIOD_NS);
       rclk_edge(n, 0);
@@ -1879,9 +2334,149 @@ module xcor_tb;
         end
       join_none
       #(4000.0 + random_range(0, 3000));
+      foreach (possibly_cut[i])
+        if (!frames_by_tag[possibly_cut[i].tag].seen)
+          fail($sformatf("no record for %s, whose EOF came %0.1f ns before rst_rclk%0d_n", possibly_cut[i].describe(),
+                         assert_ns - possibly_cut[i].eof_ns, n));
     end
     #5000;
     background_on = 0;
+  endtask
+
+  // RECOVERED CLOCK STOPPED INSIDE A FRAME
+  // After a lane reset the write side leaves reset at the second rclk edge after the release
+  // and then sees the core running through its own two-flop synchronizer, so the first word
+  // that the lane keeps is the one captured at the fourth rising edge.
+  localparam int LANE_FIRST_EDGE = 4;
+  localparam int STOP_LANE = 1;
+  bit short_feed_on = 0;
+
+  task automatic feed_short_frames(int skip);
+    while (short_feed_on) begin
+      for (int m = 0; m < LANES; m++)
+        if (m != skip && queued_words(m) < 30)
+          send(m, short_frame(m, random_range(0, 6)), 2);
+      #50;
+    end
+  endtask
+
+  task automatic clock_stop_cases();
+    clock_stop_trial(30.0 * RCLK_PERIOD_NS);
+    clock_stop_trial(1100.0 * core_period_ns);
+  endtask
+
+  // rclk of one lane has no edge for stop_ns in the middle of a long frame. Late in the stop
+  // the lane reset is asserted and released, then rclk starts again and the next frame begins
+  // at the first edge whose word the lane keeps. The other lanes end short frames throughout.
+  task automatic clock_stop_trial(real stop_ns);
+    int n;
+    tb_frame cut;
+    tb_frame next;
+    real last_edge_ns;
+    real assert_ns;
+    real restart_ns;
+    longint stop_time;
+    longint reset_cycle;
+    longint cut_low;
+    longint cut_high;
+    longint eof_time;
+    int sof_edge;
+    int first_log;
+    int ended_before[4];
+    int ended_during[4];
+    int ended_after[4];
+    n = STOP_LANE;
+    wait_lanes_idle();
+    wait_records();
+    recycle_indexes();
+    first_log = record_log_time.size();
+    record_log_on = 1;
+    short_feed_on = 1;
+    fork
+      feed_short_frames(n);
+    join_none
+
+    // stop 60 words into the frame
+    cut = short_frame(n, 400);
+    cut.expect_mask = 12'hBFF;
+    cut.expect_value = 12'h100;
+    send(n, cut);
+    while (!parser[n].in_frame || $realtime - parser[n].current.sof_ns < 60 * RCLK_PERIOD_NS)
+      rclk_edge(n, 1);
+    last_edge_ns = $realtime;
+    rclk_hold[n] = 1;
+    stop_time = longint'($floor(core_cycles_at(last_edge_ns))) + offset_high[n];
+    restart_ns = last_edge_ns + stop_ns;
+
+    // lane reset late in the stop
+    // Every word captured before the stop has reached the parser by then, so the cut
+    // record's header and CRC check are known.
+    #(stop_ns - 6 * RCLK_PERIOD_NS);
+    avoid_core_edge();
+    assert_ns = $realtime;
+    reset_cut_window(assert_ns, cut_low, cut_high);
+    reset_cycle = cut_low - RESET_CUT_EARLY;
+    cut_frame(n, assert_ns, cut_low, cut_high, 1);
+    rst_rclk_n[n] = 1'b0;
+    lane_current[n] = null;
+    #(3 * RCLK_PERIOD_NS);
+    rst_rclk_n[n] = 1'b1;
+
+    // restart, with the next SOF chosen one edge before the first kept word
+    next = short_frame(n, 20);
+    next.expect_mask = 12'h701;
+    next.expect_value = 12'h000;
+    next.start_edge = LANE_FIRST_EDGE - 1;
+    send(n, next, 0);
+    rclk_start_ps[n] = to_ps(restart_ns);
+    rclk_restart[n] = 1;
+    rclk_hold[n] = 0;
+    while (!parser[n].in_frame)
+      #1;
+    sof_edge = int'((parser[n].current.sof_ns - restart_ns) / RCLK_PERIOD_NS) + 1;
+    if (sof_edge != LANE_FIRST_EDGE)
+      fail($sformatf("clock stop: lane %0d SOF captured at edge %0d after the restart, not %0d", n, sof_edge,
+                     LANE_FIRST_EDGE));
+    #(60 * RCLK_PERIOD_NS);
+    short_feed_on = 0;
+    wait_lanes_idle();
+    wait_records();
+    record_log_on = 0;
+
+    if (!cut.seen) begin
+      fail($sformatf("clock stop: no record for the frame cut on lane %0d", n));
+      return;
+    end
+    if (!next.seen)
+      fail($sformatf("clock stop: no record for the frame after the restart of rclk%0d", n));
+
+    // other lanes' EOFs before, during and after the stop
+    eof_time = cut.record[127:96];
+    for (int m = 0; m < LANES; m++) begin
+      ended_before[m] = 0;
+      ended_during[m] = 0;
+      ended_after[m] = 0;
+    end
+    for (int i = first_log; i < record_log_time.size(); i++) begin
+      if (record_log_lane[i] != n) begin
+        if (record_log_time[i] < stop_time)
+          ended_before[record_log_lane[i]]++;
+        else if (record_log_time[i] > stop_time && record_log_time[i] < cut_low)
+          ended_during[record_log_lane[i]]++;
+        else if (record_log_time[i] > cut_high)
+          ended_after[record_log_lane[i]]++;
+      end
+    end
+    $display("clock_stop: rclk%0d stopped for %0.0f cycles, reset in core cycle %0d, cut record eof_time %0d sof_delta %0d",
+             n, stop_ns / core_period_ns, reset_cycle, eof_time, cut.record[95:86]);
+    for (int m = 0; m < LANES; m++) begin
+      if (m != n) begin
+        $display("clock_stop: lane %0d ended %0d frames before the stop, %0d during it, %0d after the cut", m,
+                 ended_before[m], ended_during[m], ended_after[m]);
+        if (ended_before[m] == 0 || ended_during[m] == 0 || ended_after[m] == 0)
+          fail($sformatf("clock stop: lane %0d did not end frames before, during and after the stop", m));
+      end
+    end
   endtask
 
   // ERRORS
@@ -1895,6 +2490,8 @@ module xcor_tb;
     logic [15:0] count;
     logic [31:0] value;
     bit slverr;
+    longint cut_low;
+    longint cut_high;
     host = 24'h0A0101;
     target = 24'h0B0202;
     ox = 16'h1234;
@@ -2005,7 +2602,8 @@ module xcor_tb;
     while (!parser[2].in_frame || $realtime - parser[2].current.sof_ns < 3000.0)
       rclk_edge(2, 1);
     set_enables(4'hB);
-    cut_frame(2, $realtime);
+    disable_cut_window(2, pclk_rise_ns, cut_low, cut_high);
+    cut_frame(2, $realtime, cut_low, cut_high);
     #(1000.0);
     set_enables(4'hF);
     wait_lanes_idle();
@@ -2076,6 +2674,8 @@ module xcor_tb;
     if (slverr || value == 0)
       fail($sformatf("LANE_DROPS1 reads %0d after an overflow", value));
 
+    back_to_back_release();
+
     // later traffic still leaves
     for (int n = 0; n < LANES; n++)
       send(n, make_data(24'h111100 + 24'(n), target, 0, 16'h0070 + 16'(n), 16'hFFFF, 8'h01, 0, 30));
@@ -2094,11 +2694,307 @@ module xcor_tb;
     return f;
   endfunction
 
+  // BACK-TO-BACK RELEASE
+  // Lanes 2 and 3 carry trains of nine-word frames at offset 40. Lowering both
+  // offsets to 0 releases the queued words one a cycle, so clean EOFs of one
+  // lane come 9 cycles apart and both parsers of engine B ask for contexts in
+  // the same or adjacent cycles. This is the closest that two context requests
+  // of one parser can come. Record order and sof_delta are only counted, as the
+  // interface leaves them open when an offset is lowered in traffic.
+  task automatic back_to_back_release();
+    for (int trial = 0; trial < 4; trial++) begin
+      recycle_indexes();
+      for (int n = 2; n < LANES; n++) begin
+        set_offset(n, 40);
+        offset_low[n] = 0;
+      end
+      for (int i = 0; i < 10; i++)
+        for (int n = 2; n < LANES; n++)
+          send(n, short_frame(n, 0), 6);
+      #(1200.0 + 70.0 * trial);
+      order_breaks = 0;
+      order_odd_deltas = 0;
+      order_free = 1;
+      for (int n = LANES - 1; n >= 2; n--)
+        write_ok(ADDR_LANE_OFFSET + 12'(4 * n), 0, "LANE_OFFSET");
+      wait_lanes_idle();
+      wait_records();
+      order_free = 0;
+      have_last = 0;
+      for (int n = 2; n < LANES; n++)
+        offset_high[n] = 0;
+      note($sformatf("back-to-back release %0d: %0d records out of order, %0d sof_delta off", trial, order_breaks,
+                     order_odd_deltas));
+    end
+  endtask
+
+  // LOSS AFTER DROPPED RECORDS
+  // Two-word frames back to back, each cut by the next SOF, end 1.33 frames a core cycle
+  // against the merger's one record a cycle, so the descriptor queues drop records with
+  // trace_tready high. The data word becomes R_CTL and D_ID of the record and names the frame.
+  localparam int RUSH_FRAMES_MIN = 180;
+  localparam int RUSH_FRAMES_MAX = 200;
+  localparam int RUSH_REPORTS = 6;
+
+  function automatic logic [31:0] rush_word(int n, int k);
+    return {8'h52, 8'hD0 + 8'(n), 16'(k)};
+  endfunction
+
+  // Possible timestamps of a word captured at t_ns, from the lag bounds seen on its lane. A
+  // capture within 0.01 cycles of a core edge may take either side.
+  function automatic void rush_stamp(real t_ns, real lag_low, real lag_high, output longint low,
+                                     output longint high);
+    real cycles;
+    cycles = core_cycles_at(t_ns);
+    low = longint'($floor(cycles - lag_high - 0.01));
+    high = longint'($ceil(cycles - lag_low + 0.01)) - 1;
+  endfunction
+
+  // Position of the first key above key in keys, which ascend.
+  function automatic int first_after(ref longint keys[$], input longint key);
+    int low;
+    int high;
+    low = 0;
+    high = keys.size();
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (keys[middle] > key)
+        high = middle;
+      else
+        low = middle + 1;
+    end
+    return low;
+  endfunction
+
+  task automatic loss_after_drops(bit one_phase);
+    tb_frame sent[4][$];
+    tb_frame closing;
+    int frames_before[4];
+    real period[4];
+    real shift[4];
+    real period_ns;
+    real cycles;
+    real lag_low;
+    real lag_high;
+    longint stamp;
+    longint low;
+    longint high;
+    bit loss_at[longint];  // received records by key: eof_time x 4 + lane
+    longint keys[$];
+    bit losses[$];
+    longint missing_low[$];
+    longint missing_high[$];
+    int missing_lane[$];
+    int missing_at[longint];
+    int missing;
+    int uncertain;
+    int twin_cycles;
+    int loss_count;
+    int bad_loss;
+    int bad_clear;
+    logic [31:0] word;
+    logic [31:0] value;
+    bit slverr;
+
+    // PHASES
+    // With one phase on every lane the EOFs of all lanes fall in the same cycles, and two
+    // queues drop in one cycle at every seed. Independent phases rarely give that.
+    for (int n = 0; n < LANES; n++) begin
+      period[n] = RCLK_PERIOD_NS;
+      shift[n] = random_range(0, 18820) / 1000.0;
+      if (one_phase && n > 0)
+        shift[n] = shift[0];
+    end
+    restart_rclks(period, shift);
+
+    // FRAMES
+    for (int n = 0; n < LANES; n++) begin
+      int count;
+      frames_before[n] = model.frames[n];
+      count = random_range(RUSH_FRAMES_MIN, RUSH_FRAMES_MAX);
+      for (int k = 0; k < count; k++) begin
+        tb_frame f;
+        f = new();
+        f.push(WORD_SOFN3, 4'b1000);
+        f.push(rush_word(n, k));
+        if (k == count - 1)
+          f.push(WORD_EOFT, 4'b1000);
+        send(n, f, k == 0 ? 2 : 0);
+        sent[n].push_back(f);
+      end
+    end
+    wait_lanes_idle();
+    wait_records();
+
+    // A last frame alone, so that a drop near the end has a record after it.
+    closing = new();
+    closing.push(WORD_SOFN3, 4'b1000);
+    closing.push(rush_word(0, 16'hFFFF));
+    closing.push(WORD_EOFT, 4'b1000);
+    send(0, closing, 2);
+    wait_record(closing, "closing frame after two-word frames");
+
+    // RECORD KEYS
+    // A cut frame ends at the next SOF, so its eof_time is the time of that SOF and the next
+    // record gives it as eof_time less sof_delta. A frame whose follower is missing too
+    // takes its time from the lag of its lane.
+    missing = 0;
+    uncertain = 0;
+    for (int n = 0; n < LANES; n++) begin
+      period_ns = rclk_period_ps[n] / 1000.0;
+      lag_low = -1.0e9;
+      lag_high = 1.0e9;
+      for (int k = 0; k < sent[n].size(); k++)
+        if (sent[n][k].seen) begin
+          real end_ns;
+          end_ns = sent[n][k].eof_ns + (k == sent[n].size() - 1 ? 0.0 : period_ns);
+          stamp = longint'(sent[n][k].record[127:96]);
+          cycles = core_cycles_at(end_ns);
+          if (cycles - stamp - 1.0 > lag_low)
+            lag_low = cycles - stamp - 1.0;
+          if (cycles - stamp < lag_high)
+            lag_high = cycles - stamp;
+          loss_at[4 * stamp + longint'(n)] = sent[n][k].record[0];
+          stamp = stamp - longint'(sent[n][k].record[95:86]);
+          cycles = core_cycles_at(sent[n][k].eof_ns - (k == sent[n].size() - 1 ? 2.0 : 1.0) * period_ns);
+          if (cycles - stamp - 1.0 > lag_low)
+            lag_low = cycles - stamp - 1.0;
+          if (cycles - stamp < lag_high)
+            lag_high = cycles - stamp;
+          word = rush_word(n, k);
+          if (sent[n][k].record[59:36] != word[23:0] || sent[n][k].record[19:12] != word[31:24])
+            fail($sformatf("lane %0d frame %0d: record shows r_ctl %02h d_id %06h", n, k, sent[n][k].record[19:12],
+                           sent[n][k].record[59:36]));
+        end
+      // Words sampled on a core edge can go either way, and then the bounds cross.
+      if (lag_low > lag_high) begin
+        real swap;
+        swap = lag_low;
+        lag_low = lag_high;
+        lag_high = swap;
+      end
+      $display("backpressure: lane %0d sent %0d two-word frames, timestamp lag %0.3f .. %0.3f cycles", n,
+               sent[n].size(), lag_low, lag_high);
+      for (int k = 0; k < sent[n].size(); k++)
+        if (!sent[n][k].seen) begin
+          if (k + 1 < sent[n].size() && sent[n][k + 1].seen) begin
+            low = longint'(sent[n][k + 1].record[127:96]) - longint'(sent[n][k + 1].record[95:86]);
+            high = low;
+          end else begin
+            rush_stamp(sent[n][k].eof_ns + (k == sent[n].size() - 1 ? 0.0 : period_ns), lag_low, lag_high, low,
+                       high);
+          end
+          if (high != low)
+            uncertain++;
+          else if (missing_at.exists(low))
+            missing_at[low]++;
+          else
+            missing_at[low] = 1;
+          missing_low.push_back(low);
+          missing_high.push_back(high);
+          missing_lane.push_back(n);
+          missing++;
+          if (debug)
+            $display("backpressure: dropped lane %0d frame %0d, eof_time %0d..%0d", n, k, low, high);
+        end
+    end
+    twin_cycles = 0;
+    foreach (missing_at[t])
+      if (missing_at[t] > 1)
+        twin_cycles++;
+    loss_count = 0;
+    foreach (loss_at[key])
+      loss_count += int'(loss_at[key]);
+    $display("backpressure: %s, %0d records dropped with trace_tready high, %0d with an uncertain eof_time, %0d cycles with two lanes dropped, %0d records with loss",
+             one_phase ? "one phase" : "four phases", missing, uncertain, twin_cycles, loss_count);
+    if (missing == 0)
+      fail("two-word frames on every lane dropped no record");
+    if (2 * uncertain > missing)
+      fail($sformatf("%0d of %0d dropped records have no known eof_time", uncertain, missing));
+    if (one_phase && twin_cycles == 0)
+      fail("two-word frames in one phase never dropped records of two lanes in one cycle");
+
+    // LOSS FLAGS
+    // Every dropped record must give loss to the first record sent after it, and every
+    // record with loss must follow a dropped one directly in (eof_time, lane) order. A
+    // dropped record with an uncertain time passes where any of its times would.
+    if (closing.seen)
+      loss_at[4 * longint'(closing.record[127:96])] = closing.record[0];
+    foreach (loss_at[key]) begin
+      keys.push_back(key);
+      losses.push_back(loss_at[key]);
+    end
+    bad_clear = 0;
+    foreach (missing_low[i]) begin
+      bit flagged;
+      int after;
+      flagged = 0;
+      after = 0;
+      for (longint t = missing_low[i]; t <= missing_high[i]; t++) begin
+        after = first_after(keys, 4 * t + longint'(missing_lane[i]));
+        if (after < keys.size() && losses[after])
+          flagged = 1;
+      end
+      if (!flagged) begin
+        bad_clear++;
+        if (bad_clear <= RUSH_REPORTS)
+          fail(after < keys.size() ?
+               $sformatf("record (eof_time %0d, lane %0d) was dropped, but the next record sent, (eof_time %0d, lane %0d), has loss clear",
+                         missing_low[i], missing_lane[i], keys[after] / 4, keys[after] % 4) :
+               $sformatf("record (eof_time %0d, lane %0d) was dropped, and no record came after it", missing_low[i],
+                         missing_lane[i]));
+      end
+    end
+    bad_loss = 0;
+    foreach (keys[j])
+      if (losses[j]) begin
+        longint previous;
+        bit follows;
+        previous = j > 0 ? keys[j - 1] : -1;
+        follows = 0;
+        foreach (missing_low[i])
+          for (longint t = missing_low[i]; t <= missing_high[i]; t++)
+            if (4 * t + longint'(missing_lane[i]) > previous && 4 * t + longint'(missing_lane[i]) < keys[j])
+              follows = 1;
+        if (!follows) begin
+          bad_loss++;
+          if (bad_loss <= RUSH_REPORTS)
+            fail($sformatf("record (eof_time %0d, lane %0d) has loss, but no dropped record lies between it and the record sent before it (eof_time %0d, lane %0d)",
+                           keys[j] / 4, keys[j] % 4, previous / 4, previous % 4));
+        end
+      end
+    if (bad_clear + bad_loss > 0)
+      fail($sformatf("loss misplaced after dropped records: %0d of %0d drops left the next record clear, %0d of %0d records with loss followed no drop",
+                     bad_clear, missing, bad_loss, loss_count));
+
+    // COUNTERS
+    apb_read(ADDR_RECORD_DROPS, value, slverr);
+    if (slverr || value != missing)
+      fail($sformatf("RECORD_DROPS reads %0d after %0d records were dropped", value, missing));
+    for (int n = 0; n < LANES; n++)
+      check_read(ADDR_FRAMES + 12'(4 * n), frames_before[n] + sent[n].size() + (n == 0), 0,
+                 "FRAMES after two-word frames");
+    if (dropped != missing)
+      fail($sformatf("the trace monitor counted %0d drops, the frames show %0d", dropped, missing));
+
+    // Later checks start from cleared counters and the usual phases.
+    for (int n = 0; n < LANES; n++)
+      shift[n] = 4.7 * n;
+    restart_rclks(period, shift);
+    write_ok(ADDR_COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR");
+    model.clear_counters();
+    dropped = 0;
+    loss_records = 0;
+  endtask
+
   // BACK-PRESSURE
   task automatic run_backpressure();
     real until_ns;
     int burst_drops;
     drops_allowed = 1;
+    loss_after_drops(1);
+    loss_after_drops(0);
     background_on = 1;
     fork
       run_background();
@@ -2758,6 +3654,144 @@ module xcor_tb;
       fail("the window edge was not reached from both sides");
     scrub_slack(window);
     time_wrap();
+
+    // the generation comes round to the command's after 16 misses
+    peer_write_after_misses(0, 0);
+    peer_write_after_misses(0, WRAP_MISSES);
+    peer_write_after_misses(2, WRAP_MISSES);
+    peer_write_after_misses(2, 0);
+  endtask
+
+  // PEER WRITE AFTER SIXTEEN MISSES
+  // Sixteen other exchanges take the command's context index before its copy pairs, so the
+  // last of them holds the index at the command's own generation. The peer write must still
+  // be dropped and counted, and its unlink clears the copy's link. With no misses the same
+  // frames show a plain pair, linked on both sides.
+  localparam int WRAP_MISSES = 16;
+  localparam int WRAP_FIRST_MISS = 20;  // cycles from the command's EOF
+  localparam int WRAP_MISS_STEP = 15;
+  localparam int WRAP_COPY = 400;
+  localparam int WRAP_NEXT = 600;
+
+  // The frame's EOF is captured near at_ns, if its lane is idle by then.
+  function automatic void send_ending_at(int n, tb_frame f, real at_ns);
+    f.not_before_ns = at_ns - (2 + f.data.size()) * rclk_period_ps[n] / 1000.0;
+    send(n, f, 2);
+  endfunction
+
+  task automatic wait_record(tb_frame f, string what);
+    real deadline;
+    deadline = $realtime + 30000.0;
+    while (!f.seen && $realtime < deadline)
+      #20;
+    if (!f.seen)
+      fail($sformatf("%s: no record", what));
+  endtask
+
+  task automatic peer_write_after_misses(int command_lane, int misses);
+    int engine;
+    int copy_lane;
+    logic [23:0] host;
+    logic [23:0] target;
+    logic [23:0] host_alias;
+    logic [23:0] target_id;
+    logic [15:0] ox;
+    logic [15:0] copy_ox;
+    logic [23:0] owner;  // originator of the exchange that holds the index at the end
+    logic [23:0] peer;
+    logic [15:0] owner_ox;
+    logic [63:0] lun;
+    logic [127:0] cdb;
+    logic [8:0] index;
+    logic [3:0] generation;
+    logic [31:0] drops_before;
+    logic [31:0] pairs_before;
+    bit slverr;
+    tb_frame command;
+    tb_frame copy;
+    tb_frame f;
+    tb_frame last_miss;
+    real eof_ns;
+    string what;
+    engine = command_lane / 2;
+    copy_lane = command_lane == 0 ? 3 : 1;
+    host = 24'h560001 + 24'(command_lane) + 24'(misses << 8);
+    target = 24'h570001;
+    host_alias = 24'h5A0001 + 24'(command_lane) + 24'(misses << 8);
+    target_id = 24'h5B0001;
+    ox = 16'h0A01;
+    copy_ox = 16'h0B01;
+    lun = 64'h000D000000000000;
+    cdb = next_cdb();
+    what = $sformatf("command on lane %0d, %0d misses", command_lane, misses);
+    $display("correlation: peer write after %0d misses, command on lane %0d", misses, command_lane);
+    apb_read(ADDR_PEER_DROPS + 12'(4 * engine), drops_before, slverr);
+    apb_read(ADDR_PAIRS, pairs_before, slverr);
+
+    // COMMAND, MISSES AND COPY
+    command = make_command(host, target, ox, 8'h01, lun, cdb, 32'h1000);
+    send(command_lane, command);
+    while (command.eof_ns == 0.0)
+      #20;
+    eof_ns = command.eof_ns;
+    index = ctx_index({host, target, ox});
+    owner = host;
+    peer = target;
+    owner_ox = ox;
+    last_miss = null;
+    for (int k = 0; k < misses; k++) begin
+      owner = 24'h5C0000 + 24'(k) + 24'(engine << 8);
+      peer = 24'h5D0001;
+      owner_ox = ox_for_index(owner, peer, index);
+      f = make_data(owner, peer, 0, owner_ox, 16'hFFFF, 8'h01, 0, 0, 8'h22);
+      f.expect_flag(FLAG_NEW_EXCHANGE, 1);
+      f.expect_flag(FLAG_EVICTED, 1);
+      send_ending_at(command_lane + k % 2, f, eof_ns + (WRAP_FIRST_MISS + WRAP_MISS_STEP * k) * core_period_ns);
+      last_miss = f;
+    end
+    copy = make_command(host_alias, target_id, copy_ox, 8'h01, lun, cdb, 32'h1000);
+    copy.expect_flag(FLAG_PAIRED, 1);
+    copy.expect_flag(FLAG_AMBIGUOUS, 0);
+    send_ending_at(copy_lane, copy, eof_ns + WRAP_COPY * core_period_ns);
+    wait_record(command, what);
+    generation = model.ctx_generation[engine][index];
+
+    // The next frame of the exchange that holds the index is linked only after a plain pair.
+    // Its peer_valid is checked below, with the case's own message.
+    f = make_data(owner, peer, 0, owner_ox, 16'hFFFF, 8'h01, 1, 0, 8'h22);
+    f.expect_flag(FLAG_NEW_EXCHANGE, 0);
+    f.expect_flag(FLAG_EVICTED, 0);
+    f.model_free[FLAG_PEER_VALID] = 1'b1;
+    send_ending_at(command_lane, f, eof_ns + WRAP_NEXT * core_period_ns);
+    wait_record(copy, what);
+    wait_record(f, what);
+    if (last_miss != null && last_miss.seen)
+      $display("correlation: last miss %0d cycles, copy %0d cycles and next frame %0d cycles after the command",
+               longint'(last_miss.record[127:96]) - longint'(command.record[127:96]),
+               longint'(copy.record[127:96]) - longint'(command.record[127:96]),
+               longint'(f.record[127:96]) - longint'(command.record[127:96]));
+    if (misses > 0 && (model.ctx_generation[engine][index] != generation ||
+                       model.ctx_key[engine][index] != {owner, peer, owner_ox}))
+      fail($sformatf("%s: the misses did not leave the index at the command's generation %0d", what, generation));
+    if (misses > 0 && f.seen && f.record[FLAG_PEER_VALID] !== 1'b0)
+      fail($sformatf("%s: peer_valid on the next frame of the exchange at index %0d: the peer write for the evicted command landed on the exchange that took the index at generation %0d",
+                     what, index, generation));
+    if (misses == 0 && f.seen && f.record[FLAG_PEER_VALID] !== 1'b1)
+      fail($sformatf("%s: no peer_valid on the command's next frame after a plain pair", what));
+
+    // The copy's context is linked only after a plain pair.
+    f = make_data(host_alias, target_id, 0, copy_ox, 16'hFFFF, 8'h01, 1, 4);
+    f.expect_flag(FLAG_NEW_EXCHANGE, 0);
+    f.model_free[FLAG_PEER_VALID] = 1'b1;
+    send_and_wait(copy_lane, f);
+    if (misses > 0 && f.seen && f.record[FLAG_PEER_VALID] !== 1'b0)
+      fail($sformatf("%s: peer_valid on the copy's next frame on lane %0d: the dropped peer write did not unlink the copy's context",
+                     what, copy_lane));
+    if (misses == 0 && f.seen && f.record[FLAG_PEER_VALID] !== 1'b1)
+      fail($sformatf("%s: no peer_valid on the copy's next frame after a plain pair", what));
+    check_read(ADDR_PAIRS, pairs_before + 1, 0, {what, ": PAIRS"});
+    check_read(ADDR_PEER_DROPS + 12'(4 * engine), drops_before + (misses > 0), 0,
+               {what, engine == 0 ? ": PEER_DROPS_A" : ": PEER_DROPS_B"});
   endtask
 
   // PAIRS IN ONE BUCKET
@@ -3306,6 +4340,406 @@ module xcor_tb;
       fail("no two records shared an eof_time");
   endtask
 
+  // EOF WITH EXTRA K FLAGS
+  // BC957575 with k = 4'b1001 is no ordered set. Inside a frame it is a data word with a K
+  // flag, and the frame goes on to the next EOF or SOF.
+  localparam logic [3:0] K_EXTRA = 4'b1001;
+
+  task automatic run_eof_kflags();
+    tb_frame f;
+    tb_frame next;
+    logic [31:0] frames_before;
+    logic [31:0] errors_before;
+    bit slverr;
+    for (int n = 0; n < LANES; n++) begin
+      apb_read(ADDR_FRAMES + 12'(4 * n), frames_before, slverr);
+      apb_read(ADDR_ERRORS + 12'(4 * n), errors_before, slverr);
+
+      // bad word before a clean EOFt: it is the CRC word, and the EOFt ends the frame
+      f = make_data(24'h150000 + 24'(n), 24'h160000, 0, 16'h0100 + 16'(n), 16'hFFFF, 8'h01, 0, 1);
+      f.data[f.data.size() - 1] = WORD_EOFT;
+      f.data.insert(f.data.size() - 1, WORD_EOFT);
+      f.k.insert(f.k.size() - 1, K_EXTRA);
+      f.err.insert(f.err.size() - 1, 1'b0);
+      f.expect_mask = 12'hFFF;
+      f.expect_value = 12'h600;
+      f.end_words_after = 0;
+      send_and_wait(n, f);
+
+      // bad word as the only EOF: four IDLEs fall inside the frame and the next SOF ends it
+      f = make_data(24'h150000 + 24'(n), 24'h160000, 0, 16'h0110 + 16'(n), 16'hFFFF, 8'h01, 0, 1);
+      f.data[f.data.size() - 1] = WORD_EOFT;
+      f.k[f.k.size() - 1] = K_EXTRA;
+      f.expect_mask = 12'hFFF;
+      f.expect_value = 12'h700;
+      f.end_words_after = 5;
+      next = make_data(24'h150000 + 24'(n), 24'h160000, 0, 16'h0120 + 16'(n), 16'hFFFF, 8'h01, 0, 4);
+      next.expect_mask = 12'h701;
+      next.expect_value = 12'h000;
+      send(n, f, 2);
+      send_and_wait(n, next, 4);
+      if (!f.seen)
+        fail($sformatf("lane %0d: no record for the frame whose only EOF has k = 4'b1001", n));
+
+      // three frames, two of them damaged
+      check_read(ADDR_FRAMES + 12'(4 * n), frames_before + 3, 0, "FRAMES after the K flag cases");
+      check_read(ADDR_ERRORS + 12'(4 * n), errors_before + 2, 0, "ERRORS after the K flag cases");
+    end
+  endtask
+
+  // ORDERING RULES
+  task automatic run_order_rules();
+    cut_order_cases();
+    offset_rule_cases();
+    counter_clear_cases();
+  endtask
+
+  // A fresh exchange on lane n.
+  function automatic tb_frame short_frame(int n, int words);
+    tb_frame f;
+    logic [15:0] ox;
+    logic [8:0] index;
+    ox = free_ox(n / 2, 24'h740000 + 24'(n), 24'h750000 + 24'(background_count), index);
+    live_ctx[n / 2][index] = 1;
+    f = make_data(24'h740000 + 24'(n), 24'h750000 + 24'(background_count), 0, ox, 16'hFFFF, 8'h01, 0, words);
+    background_count++;
+    return f;
+  endfunction
+
+  // Capture time of the first EOF of lane m captured after from_ns, as the driver's queue
+  // will send it, or 0 when the queue ends first or the lane is idle.
+  function automatic real eof_capture_after(int m, real from_ns);
+    real period_ns;
+    real capture_ns;
+    period_ns = rclk_period_ps[m] / 1000.0;
+    if (lane_current[m] != null)
+      capture_ns = rclk_rise_ns[m] +
+                   (lane_gap_left[m] + lane_current[m].data.size() - lane_word_index[m] + 1) * period_ns;
+    else if (next_last[m])
+      capture_ns = rclk_rise_ns[m] + period_ns;
+    else
+      return 0.0;
+    for (int i = 0; capture_ns <= from_ns && i < lane_frames[m].size(); i++)
+      capture_ns += (lane_frames[m][i].gap_before + lane_frames[m][i].data.size()) * period_ns;
+    return capture_ns > from_ns ? capture_ns : 0.0;
+  endfunction
+
+  // Lane reset inside a long frame while the other lanes end short frames every 11 to 14
+  // words. The reset is placed by the next EOF of another lane, so that EOF falls a few
+  // cycles either side of the cut record.
+  localparam int CUT_TRIALS = 24;
+  localparam int CUT_NEAR = 3;
+
+  task automatic cut_order_cases();
+    tb_frame cut;
+    real assert_ns;
+    real reference_ns;
+    int reference;
+    real shift;
+    real lead;
+    longint cut_low;
+    longint cut_high;
+    longint late;
+    longint late_min;
+    longint late_max;
+    longint cut_time;
+    longint distance;
+    int first_log;
+    int just_after;
+    int at_or_before;
+    bit seen_after;
+    bit seen_before;
+    late_min = 64'h7FFFFFFF;
+    late_max = -64'h7FFFFFFF;
+    just_after = 0;
+    at_or_before = 0;
+    record_log_on = 1;
+    for (int trial = 0; trial < CUT_TRIALS; trial++) begin
+      int n;
+      n = trial % LANES;
+      recycle_indexes();
+      first_log = record_log_time.size();
+      cut = short_frame(n, 400);
+      send(n, cut);
+      for (int m = 0; m < LANES; m++)
+        if (m != n)
+          for (int i = 0; i < 10; i++)
+            send(m, short_frame(m, random_range(0, 3)), 2);
+
+      // reference EOF from 4 cycles before the cut record's time to 4 after it
+      while (!parser[n].in_frame || $realtime - parser[n].current.sof_ns < 600.0)
+        rclk_edge(n, 1);
+      #1;
+      reference = (n + 1 + trial / LANES) % LANES;
+      if (reference == n)
+        reference = (reference + 1) % LANES;
+      shift = (CUT_NEAR + 1) * (2.0 * trial / (CUT_TRIALS - 1) - 1.0);
+      lead = offset_low[reference] - (CUT_LAG_LOW + CUT_LAG_HIGH) / 2.0 - RESET_CUT_EARLY - shift;
+      reference_ns = eof_capture_after(reference, $realtime - lead * core_period_ns);
+      if (reference_ns == 0.0)
+        fail($sformatf("cut trial %0d: no EOF queued on lane %0d", trial, reference));
+      else
+        #(reference_ns + lead * core_period_ns - $realtime);
+      avoid_core_edge();
+      assert_ns = $realtime;
+      reset_cut_window(assert_ns, cut_low, cut_high);
+      cut_frame(n, assert_ns, cut_low, cut_high);
+      rst_rclk_n[n] = 1'b0;
+      #(8 * RCLK_PERIOD_NS);
+      rclk_edge(n, 0);
+      rst_rclk_n[n] = 1'b1;
+      wait_lanes_idle();
+      wait_records();
+      if (!cut.seen) begin
+        fail($sformatf("cut trial %0d: no record for the frame cut on lane %0d", trial, n));
+        continue;
+      end
+
+      cut_time = cut.record[127:96];
+      late = cut_time - (cut_low - RESET_CUT_EARLY);
+      if (late < late_min)
+        late_min = late;
+      if (late > late_max)
+        late_max = late;
+      seen_after = 0;
+      seen_before = 0;
+      for (int i = first_log; i < record_log_time.size(); i++) begin
+        if (record_log_lane[i] != n) begin
+          distance = record_log_time[i] - cut_time;
+          if (distance >= 1 && distance <= CUT_NEAR)
+            seen_after = 1;
+          if (distance >= -CUT_NEAR && distance <= 0)
+            seen_before = 1;
+        end
+      end
+      if (debug)
+        for (int i = first_log; i < record_log_time.size(); i++)
+          $display("cut trial %0d lane %0d cut %0d: record lane %0d eof_time %0d", trial, n, cut_time, record_log_lane[i], record_log_time[i]);
+      just_after += seen_after;
+      at_or_before += seen_before;
+    end
+    record_log_on = 0;
+    $display("order_rules: cut records %0d to %0d cycles after the reset's core cycle, %0d trials with another lane's EOF 1 to %0d cycles after the cut, %0d with one 0 to %0d before",
+             late_min, late_max, just_after, CUT_NEAR, at_or_before, CUT_NEAR);
+    if (just_after == 0 || at_or_before == 0)
+      fail("cut trials did not reach both sides of the cut record");
+  endtask
+
+  // Offsets written while the lane is disabled, with traffic on the other lanes, and then
+  // written while the lane carries frames, which the interface leaves unordered.
+  task automatic offset_rule_cases();
+    int plan[3][4];
+    int old_offset;
+    plan = '{'{18, 0, 12, 6}, '{0, 18, 6, 12}, '{12, 6, 18, 0}};
+    for (int n = 0; n < LANES; n++)
+      set_offset(n, plan[0][n]);
+    recycle_indexes();
+    background_on = 1;
+    fork
+      run_background();
+    join_none
+    #3000;
+
+    // under the rule
+    for (int round = 1; round < 3; round++) begin
+      for (int n = 0; n < LANES; n++) begin
+        background_hold[n] = 1;
+        while (!lane_idle(n))
+          #100;
+        #((offset_low[n] + RELEASE_LATENCY + 16) * core_period_ns);
+        set_enables(4'hF & ~(4'b1 << n));
+        old_offset = offset_low[n];
+        set_offset(n, plan[round][n]);
+        #((old_offset + 16) * core_period_ns);
+        set_enables(4'hF);
+        background_hold[n] = 0;
+        #1500;
+      end
+    end
+
+    background_on = 0;
+    wait_lanes_idle();
+    wait_records();
+
+    // rule broken: lane 2 lowered from 18 to 0 and lane 3 raised from 0 to 18, with short
+    // frames on every lane
+    for (int step = 0; step < 2; step++) begin
+      int n;
+      int value;
+      n = step == 0 ? 2 : 3;
+      value = step == 0 ? 0 : 18;
+      offset_low[n] = value < offset_low[n] ? value : offset_low[n];
+      offset_high[n] = value > offset_high[n] ? value : offset_high[n];
+      recycle_indexes();
+      for (int m = 0; m < LANES; m++)
+        for (int i = 0; i < 16; i++)
+          send(m, short_frame(m, random_range(0, 4)), 2);
+      #1500;
+      order_breaks = 0;
+      order_step_back = 0;
+      order_odd_deltas = 0;
+      order_free = 1;
+      write_ok(ADDR_LANE_OFFSET + 12'(4 * n), value, "LANE_OFFSET");
+      wait_lanes_idle();
+      wait_records();
+      order_free = 0;
+      have_last = 0;
+      offset_low[n] = value;
+      offset_high[n] = value;
+      note($sformatf("LANE_OFFSET%0d written to %0d in traffic: %0d records out of order, up to %0d cycles back, %0d sof_delta off",
+                     n, value, order_breaks, order_step_back, order_odd_deltas));
+    end
+    for (int n = 0; n < LANES; n++)
+      set_offset(n, 0);
+  endtask
+
+  // COUNTER_CLEAR AGAINST A FRAME COUNT
+  // A read and a clear reach the core through the same handshake, so the distance from the
+  // APB access phase to the frame's eof_time puts both on one scale. Reads give the first
+  // distance at which the count is seen, and the clear's outcome at the distance below it
+  // is that of a clear in the counting cycle.
+  longint core_rises = 0;
+  real core_rise_ns = 0.0;
+  real pclk_gap_now = 0.0;
+  real pclk_gap_before = 0.0;
+  bit access_armed = 0;
+  longint access_rises = 0;
+  bit access_clean = 0;
+
+  always @(posedge core_clk) begin
+    core_rises++;
+    core_rise_ns = $realtime;
+  end
+
+  // A pclk edge within 0.5 ns of a core edge leaves the synchronizer's first sample open.
+  function automatic bit apart_from_core(real gap_ns);
+    return gap_ns > 0.5 && gap_ns < core_period_ns - 0.5;
+  endfunction
+
+  always @(posedge pclk) begin
+    pclk_gap_before = pclk_gap_now;
+    pclk_gap_now = $realtime - core_rise_ns;
+    if (access_armed && apb_psel && apb_penable) begin
+      access_armed = 0;
+      access_rises = core_rises;
+      access_clean = apart_from_core(pclk_gap_now) && apart_from_core(pclk_gap_before);
+    end
+  end
+
+  localparam int CLEAR_TRIALS = 64;
+  localparam real CLEAR_FROM_NS = 0.0;
+  localparam real CLEAR_STEP_NS = 1.7;
+
+  task automatic counter_clear_cases();
+    int read_new[int];
+    int read_old[int];
+    int clear_kept[int];
+    int clear_lost[int];
+    int first_new;
+    int first_lost;
+    int distance;
+    bit counted;
+    bit clean;
+    int skipped;
+    first_new = 1 << 30;
+    first_lost = 1 << 30;
+    skipped = 0;
+    for (int trial = 0; trial < 2 * CLEAR_TRIALS; trial++) begin
+      clear_trial(trial % 2, CLEAR_FROM_NS + CLEAR_STEP_NS * (trial / 2), distance, counted, clean);
+      if (!clean) begin
+        skipped++;
+        continue;
+      end
+      if (trial % 2 == 0) begin
+        if (counted) begin
+          read_new[distance] = 1;
+          if (distance < first_new)
+            first_new = distance;
+        end else begin
+          read_old[distance] = 1;
+        end
+      end else begin
+        if (counted) begin
+          clear_kept[distance] = 1;
+        end else begin
+          clear_lost[distance] = 1;
+          if (distance < first_lost)
+            first_lost = distance;
+        end
+      end
+    end
+    foreach (read_old[d])
+      if (d >= first_new)
+        fail($sformatf("counter clear: a read at distance %0d missed the count that one at %0d saw", d, first_new));
+    foreach (clear_kept[d])
+      if (d >= first_lost)
+        fail($sformatf("counter clear: a clear at distance %0d kept the count that one at %0d removed", d,
+                       first_lost));
+    if (debug) begin
+      foreach (read_old[d]) $display("read old %0d", d);
+      foreach (read_new[d]) $display("read new %0d", d);
+      foreach (clear_kept[d]) $display("clear kept %0d", d);
+      foreach (clear_lost[d]) $display("clear lost %0d", d);
+    end
+    $display("counter clear: reads see the count from distance %0d, clears remove it from distance %0d (%0d trials, %0d skipped at a pclk edge near a core edge)",
+             first_new, first_lost, 2 * CLEAR_TRIALS, skipped);
+    if (!read_old.exists(first_new - 1) || !clear_kept.exists(first_lost - 1))
+      fail("counter clear: the sweep did not reach both sides of the counting cycle");
+    else if (first_lost != first_new - 1)
+      fail($sformatf("counter clear: a clear in the counting cycle %s the count", first_lost == first_new ?
+                     "kept" : "did not meet"));
+
+    // leave the counters equal to the model's
+    wait_records();
+    write_ok(ADDR_COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR");
+    model.clear_counters();
+  endtask
+
+  // One frame on lane 0, and a FRAMES0 read or a COUNTER_CLEAR delay_ns after the driver
+  // picked its CRC word. Distance is in core cycles from the frame's eof_time to the access.
+  task automatic clear_trial(input bit clear, input real delay_ns, output int distance, output bit counted,
+                             output bit clean);
+    tb_frame f;
+    logic [31:0] count_before;
+    logic [31:0] value;
+    bit slverr;
+    real deadline;
+    #(random_range(0, 40));
+    apb_read(ADDR_FRAMES, count_before, slverr);
+    f = short_frame(0, 0);
+    send(0, f, 2);
+    while (lane_current[0] != f || lane_word_index[0] < f.data.size() - 2)
+      rclk_edge(0, 1);
+    #(delay_ns);
+    access_armed = 1;
+    if (clear)
+      write_ok(ADDR_COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR");
+    else
+      apb_read(ADDR_FRAMES, value, slverr);
+    clean = access_clean;
+    deadline = $realtime + 5000.0;
+    while (!f.seen && $realtime < deadline)
+      #20;
+    distance = 0;
+    counted = 0;
+    if (!f.seen) begin
+      fail("counter clear: no record for the frame");
+      clean = 0;
+      return;
+    end
+    distance = int'(access_rises - longint'(f.record[127:96]));
+    if (clear) begin
+      apb_read(ADDR_FRAMES, value, slverr);
+      if (value > 1)
+        fail($sformatf("counter clear: FRAMES0 reads %0d after a clear and one frame", value));
+      counted = value == 1;
+    end else begin
+      if (value != count_before && value != count_before + 1)
+        fail($sformatf("counter clear: FRAMES0 reads %0d, %0d before one frame", value, count_before));
+      counted = value == count_before + 1;
+    end
+  endtask
+
   // APB
   task automatic run_apb();
     logic [31:0] value;
@@ -3415,6 +4849,7 @@ module xcor_tb;
     random_state = random_state ^ (64'(seed) * 64'hD1B54A32D192ED03);
     void'(random32());
     model = new();
+    lane_hold = new();
     recycle_indexes();
     for (int n = 0; n < LANES; n++) begin
       parser[n] = new(n);
@@ -3453,11 +4888,11 @@ module xcor_tb;
         start_offsets = '{11, 14, 17, 12};
         start_window = 300;
       end
-      "reset_pclk": begin
+      "reset_pclk", "pclk_reload": begin
         start_offsets = '{4, 9, 0, 13};
         start_window = 200;
       end
-      "reset_lane": start_offsets = '{3, 0, 7, 5};
+      "reset_lane", "clock_stop": start_offsets = '{3, 0, 7, 5};
       "apb": start_enables = 4'h0;
       default: ;
     endcase
@@ -3468,14 +4903,32 @@ module xcor_tb;
       "latency": run_latency();
       "deskew": run_deskew();
       "reset_core": run_reset_core();
-      "reset_pclk": run_reset_pclk();
-      "reset_lane": run_reset_lane();
-      "errors": run_errors();
+      // Sign-off takes at most twelve runs, so the reload, clock stop, EOF and
+      // ordering cases also close the reset_pclk, reset_lane, errors and order runs.
+      "reset_pclk": begin
+        run_reset_pclk();
+        pclk_reload_cases();
+      end
+      "reset_lane": begin
+        run_reset_lane();
+        clock_stop_cases();
+      end
+      "errors": begin
+        run_errors();
+        run_eof_kflags();
+      end
       "backpressure": run_backpressure();
       "sequence": run_sequence();
       "correlation": run_correlation();
-      "order": run_order();
+      "order": begin
+        run_order();
+        run_order_rules();
+      end
       "apb": run_apb();
+      "eof_kflags": run_eof_kflags();
+      "order_rules": run_order_rules();
+      "clock_stop": clock_stop_cases();
+      "pclk_reload": pclk_reload_cases();
       default: fail({"unknown test ", test_name});
     endcase
     final_checks();
