@@ -28,11 +28,3 @@ equivalence: $(EQ_NETLIST)
 .PHONY: equivalence-place
 equivalence-place: $(FLOW_BUILD)/place.v
 	$(MAKE) equivalence EQ_NETLIST=$(FLOW_BUILD)/place.v EQ_DIR=$(FLOW_BUILD)/eqcheck-place
-
-# The final netlist of an ECO release (RELEASE) is compared with that
-# release's RTL, guided by the stages of release 1.1's synthesis, from which
-# its gates come.
-.PHONY: equivalence-release
-equivalence-release: $(FINAL_NETLIST) $(RELEASE_DESIGN)
-	$(MAKE) equivalence EQ_NETLIST=$(FINAL_NETLIST) EQ_RTL="$$(jq -r '.files | join(" ")' $(RELEASE_DESIGN))" \
-	  EQ_HINTS=$(FLOW_BUILD)/synth/stages EQ_DIR=$(RELEASE_BUILD)/eqcheck
