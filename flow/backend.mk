@@ -38,9 +38,13 @@ export CLOCK_ARMS = 6
 # sectors' centroid the latest core leaf came 0.2 and 0.5 ns later.
 export CLOCK_ARM_REACH = 0.33
 # Late subtrees: the latest clock gates move to an express feed, then the
-# subtree with the latest leaf moves to a nearby driver, round by round.
+# subtree with the latest leaf moves to a nearby driver, round by round. On
+# release 1.6's placement a window of 0.25 ns held two gates, the feed did
+# not move the latest leaf, and the tree came out 3.56 ns late on sign-off's
+# parasitics; at 0.45 ns four gates take the feed and the tree stage's
+# estimate falls from 3.570 to 3.246 ns (runs/clock_tree.rst).
 export CLOCK_EXPRESS_GATES = 6
-export CLOCK_EXPRESS_WINDOW = 0.25
+export CLOCK_EXPRESS_WINDOW = 0.45
 export CLOCK_EXPRESS_FANOUT = 3
 export CLOCK_REPARENT_ROUNDS = 16
 export CLOCK_REPARENT_CHOICES = 3
@@ -105,7 +109,7 @@ BACKEND_SCRIPTS = $(FLOW_SCRIPTS) flow/backend.mk
 cts_INPUTS = $(BACKEND_SCRIPTS) flow/cts.tcl $(FLOW_BUILD)/place.odb $(SDC_FILE)
 route_INPUTS = $(BACKEND_SCRIPTS) flow/route.tcl $(FLOW_BUILD)/cts.odb $(SDC_FILE)
 finish_INPUTS = $(BACKEND_SCRIPTS) flow/finish.tcl $(FLOW_BUILD)/route.odb
-eco_INPUTS = $(BACKEND_SCRIPTS) flow/eco.tcl flow/edit.tcl flow/clock_balance.tcl flow/extract.tcl \
+eco_INPUTS = $(BACKEND_SCRIPTS) flow/release.mk flow/eco.tcl flow/spares.tcl flow/edit.tcl flow/clock_balance.tcl flow/extract.tcl \
   $(FLOW_BUILD)/final.odb $(SDC_FILE)
 
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb

@@ -36,12 +36,10 @@ proc show_skews {label} {
   return [lindex [dict get $skews core_clk] 2]
 }
 set skew [show_skews "before balance"]
-set edited 0
 for {set round 1} {$round <= $::env(ECO_CLOCK_ROUNDS)} {incr round} {
   set before [snapshot]
   remove_fillers
   global_route -start_incremental
-  set edited 1
   set resized [dict create]
   foreach {clock prefix} $own_trees {
     balance_tree $clock $prefix
@@ -73,14 +71,6 @@ set setup_before [worst max]
 set hold_before [worst min]
 puts "before repair: setup $setup_before ns, hold $hold_before ns"
 
-if {!$edited && $setup_before >= 0 && $hold_before >= $::env(ECO_HOLD_TARGET)} {
-  puts "eco: nothing to repair, the database is passed on"
-  write_db $build/eco.odb
-  write_def $build/eco.def
-  file copy -force $build/final/xcor.gds $build/eco/xcor.gds
-  exit
-}
-
 if {$setup_before < 0 || $hold_before < $::env(ECO_HOLD_TARGET)} {
   set before [snapshot]
   remove_fillers
@@ -109,6 +99,8 @@ if {$setup_before < 0 || $hold_before < $::env(ECO_HOLD_TARGET)} {
   }
   route_edit [legalize_edit $before]
 }
+
+source flow/spares.tcl
 
 # FILL
 filler_placement $::env(FILL_CELLS)

@@ -1,8 +1,7 @@
 # NETLIST CHECKS
 # Included by the top Makefile after flow/flow.mk, flow/release.mk and
-# tools/synth.mk, whose FLOW_BUILD, release layout and kit paths these rules
-# use. The checks of a release run on its layout and its synthesis; release
-# 1.1's placement and scan chains stand for every release.
+# tools/synth.mk, whose FLOW_BUILD, layout and kit paths these rules use.
+# The checks run on the layout and its synthesis.
 CHECKS_BUILD ?= build/checks/$(RELEASE)
 SCAN_REPORT ?= $(FLOW_BUILD)/place.log
 CHECKS_PHYSICAL_CELLS ?= $(TAP_CELL) $(ENDCAP_CELL)
@@ -33,8 +32,8 @@ $(CHECKS_BUILD)/place.v: $(FLOW_BUILD)/place.odb scripts/checks.mk
 $(FINAL_NETLIST): $(LAYOUT_ODB) scripts/checks.mk
 	$(call write_netlist,$(LAYOUT_DEF))
 
-# The checks run on the release's final netlist once its layout exists, and
-# on the placed one before that.
+# The checks run on the final netlist once the layout exists, and on the
+# placed one before that.
 CHECKED_NETLIST = $(if $(wildcard $(LAYOUT_ODB)),$(FINAL_NETLIST),$(PLACED_NETLIST))
 
 # CHECKS
@@ -44,14 +43,14 @@ scan-shift: $(CHECKED_NETLIST)
 	scripts/scan_shift.sh $(CHECKED_NETLIST) $(SCAN_REPORT) $(CHECKS_BUILD)/scan_shift
 
 # The laid-out netlist joins the synthesized one once a placement or the
-# release's layout exists.
+# layout exists.
 RESET_XCHECK_NETLISTS = $(SYNTH_NETLIST) \
   $(if $(wildcard $(FLOW_BUILD)/place.odb $(LAYOUT_ODB)),$(CHECKED_NETLIST))
 
 reset-xcheck: $(RESET_XCHECK_NETLISTS)
 	WORK_DIR=$(CHECKS_BUILD)/reset_xcheck scripts/reset_xcheck.sh $(RESET_XCHECK_NETLISTS)
 
-# Lane deskew with every Gray-bus bit delayed on its own, on the release's RTL
+# Lane deskew with every Gray-bus bit delayed on its own
 deskew: $(RELEASE_DESIGN)
 	WORK_DIR=$(CHECKS_BUILD)/deskew SOURCE_TREE=$(RELEASE_TREE) scripts/deskew.sh
 

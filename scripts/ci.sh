@@ -25,11 +25,9 @@ FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 FUNCTION_JOBS=${FUNCTION_JOBS:-10}
 
 # FUNCTION
-# On the released configuration: the RTL and bench with every ECO's patches.
 # The simulations need none of the flow's results, so they run beside the
 # flow steps below, and their output is printed once they end.
 RELEASED_CONFIG=$(make -s print-SIGNOFF_CONFIG)
-step release-tree make release-tree
 mkdir -p build/ci
 signoff run "$RELEASED_CONFIG" --only "$FUNCTION_CHECKS" -j "$FUNCTION_JOBS" \
     --out build/ci/signoff-function >build/ci/function.log 2>&1 &
@@ -37,6 +35,9 @@ function_pid=$!
 
 # LANE DESKEW WITH DELAYED GRAY BUSES
 step deskew make deskew
+
+# RESET CROSSINGS ON THE RTL
+step reset-crossings make check-reset-crossings
 
 # FLOW THROUGH PLACEMENT
 step synthesis make synth
@@ -47,7 +48,6 @@ step placement make place
 step equivalence make equivalence-place
 
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
-# Release 1.1's placement, which every release keeps
 step early signoff run signoff/xcor.toml --early build/xcor/place.def -j 8 --out build/ci/signoff-early
 
 # FLOORPLAN AND SCAN TARGETS

@@ -11,7 +11,7 @@ mkdir -p "$work"
 rm -f "$log"
 
 # FILES
-# From SOURCE_TREE, a release's copy of rtl/ and tb/. The bench model of
+# From SOURCE_TREE, a tree with rtl/ and tb/. The bench model of
 # gray_sync stands in for the wrapper and delays every bit.
 cat >"$work/files.f" <<EOF
 $tree/rtl/xcor_pkg.sv

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Proves that no frame parser fills its second context result slot, on the
-# RTL of a release tree, and that the proof finds a planted late result.
+# RTL of a tree, and that the proof finds a planted late result.
 set -u
 cd "$(dirname "$0")/.."
 
-tree=${1:?release tree}
+tree=${1:?tree}
 work=${2:?work folder}
 limit=${PROOF_SECONDS:-1800}
 rm -rf "$work"
