@@ -105,7 +105,10 @@ yet is marked open in the last column.
        pairs with the oldest live match, so copies that arrive in order pair
        with their own commands. Every pair that can still be wrong is
        flagged ambiguous (cases T1 and T2), and an overwrite of a live entry
-       is counted in ``OVERWRITES`` (specification, section Correlator).
+       is counted in ``OVERWRITES`` (specification, section Correlator),
+       except one: a command damaged on its own tap is never stored, so its
+       clean copy pairs, unflagged, with a live twin of the same signature,
+       and the twin's copy finds no candidate.
      - Open. Bench run ``test=correlation``, cases "identical commands with
        copies in order", "identical commands with copies reversed",
        "identical commands, first copy damaged", and "five commands in one
@@ -617,8 +620,8 @@ one register without scan.
        after its clean EOF and the lane's next clean EOF comes 9 or more
        cycles later. ``make prove-slot`` proves it for both engines
        without a depth bound, and finds a counterexample once results come
-       4 cycles late. Removing the slot is an RTL change for the next
-       full-layer release, which also lets the mutant go.
+       4 cycles late. Removing the slot is an RTL change that release 1.6,
+       which mends three faults and nothing else, leaves out.
      - Accepted until then. ``make prove-slot``; the ``errors`` run's
        back-to-back trains (9 cycles between clean EOFs)
    * - W7
@@ -634,3 +637,74 @@ one register without scan.
        is missing. A pattern set with one more capture cycle would reach
        the faults. No ATPG was run.
      - Accepted. ``make check-floorplan`` on releases 1.1 to 1.5
+
+Release 1.6
+-----------
+
+Release 1.6 mends three faults of release 1.5's RTL and is a new layout run
+of the whole flow (runs/release_1_6.rst). The ECO folders of releases 1.2 to
+1.5 stay in eco/ and run on the tree of commit ``10e71a2``. The new layout
+gives every register scan, which closes W7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Four lanes of two-word frames back to back end 1.33 frames a cycle
+       against the merger's one record a cycle. Descriptors dropped at the
+       full lane queues set ``loss`` on the next record accepted, which is
+       another lane's earlier one, and the record after the dropped one
+       has ``loss`` clear. Two drops in one cycle count once in
+       ``RECORD_DROPS``.
+     - medium
+     - The merger keeps the time of each dropped descriptor until a record
+       after it in ``(eof_time, lane)`` order is written, which carries
+       ``loss``, and ``RECORD_DROPS`` adds every drop of a cycle
+       (specification, section Merger and trace port).
+     - Bench run ``test=backpressure``, case "loss after dropped records"
+       (tb/README.rst), which fails on release 1.5's RTL
+   * - F2
+     - 16 misses on one context index bring its 4-bit generation round, so
+       a pair's peer write for the evicted command's exchange lands on the
+       exchange that then holds the index.
+     - medium
+     - Each context keeps a stamp, bits 15:2 of the time of the frame that
+       opened it or of the last FCP_CMND that looked it up, and a peer
+       write applies only when generation and stamp both match
+       (specification, section Context engine). Key bits 8:0 follow from
+       the index and are no longer stored, which makes room in the
+       128-bit word.
+     - Bench run ``test=correlation``, case "peer write after 16 misses",
+       which fails on release 1.5's RTL
+   * - F3
+     - A core reset clears ``resp_ok`` and ``resp_data`` while pclk loads
+       them, and a pclk reset clears ``req_write`` and ``req_load`` while
+       the core serves them, so a write can take effect in part and a
+       ``COUNTER_CLEAR`` can clear some counter bits.
+     - medium
+     - The request and response registers have no reset. pclk leaves the
+       request as a read once the core has answered it, and holds its
+       first request after a pclk reset for four cycles beyond the reset
+       flag. The response carries the toggle it answers, so pclk ends an
+       access whose acknowledge a core reset dropped with ``apb_pslverr``
+       (specification, section Registers and handshake).
+     - Zero-delay simulation cannot show the fault. ``make
+       check-reset-crossings`` holds the elaborated RTL to the rule that no
+       register cleared by one domain's reset is loaded by a register of
+       another domain other than at a synchronizer's first stage; it fails
+       on release 1.5's RTL with these four registers and passes on 1.6's.
+       The reset runs at seeds 1 to 100 (``make seed-runs``) pass
+   * - W7
+     - As in release 1.5.
+     - low
+     - The new layout swaps ``reload_pending`` for a scan flop and stitches
+       it like every other register.
+     - Closed. ``make check-floorplan`` with no register listed in
+       flow/scan_exceptions.tcl
+

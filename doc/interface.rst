@@ -27,7 +27,10 @@ edge of ``core_clk``.
    * - ``rclk0`` .. ``rclk3``
      - in
      - 1
-     - Recovered word clock of lane N, 53.125 MHz +/-100 ppm
+     - Recovered word clock of lane N, 53.125 MHz +/-100 ppm. If it stops
+       while its lane is enabled, reset or disable the lane before it runs
+       again, or the last frame's record can leave out of order (see Trace
+       records)
    * - ``rst_rclk0_n`` .. ``rst_rclk3_n``
      - in
      - 1
@@ -191,7 +194,8 @@ A frame is damaged when any of these holds:
   disabled or the core leaving the ready state inside the frame.
 
 The CRC check of a frame that ends early takes its last received word as the
-CRC word, so such a frame usually also shows ``crc_error``.
+CRC word, so such a frame usually also shows ``crc_error``. A frame with no
+word after its SOF shows ``crc_error``.
 
 Trace records
 -------------
@@ -206,14 +210,25 @@ leaving the ready state has no EOF word. Its record carries as
 ``eof_time`` the core time of the cycle before the one in which the core
 cuts the frame, whether or not ``rclkN`` still runs, and ``sof_delta``
 counts to that time. The core cuts a frame 2 or 3 cycles after
-``rst_rclkN_n`` is asserted, counted in core time from the assertion. A
-disabled lane or a core that is no longer ready still releases the words
-it has accepted, and the frame is cut once the last of them has reached
-the parser, so its time is ``RELEASE_LATENCY`` after the corrected time of
-that word. Words that were still in the lane buffer when the core saw a
-lane reset are lost. The cut time is never earlier than any record already
+``rst_rclkN_n`` is asserted, counted in core time from the assertion. The
+lane enable and the ready state apply to each word as it is read from the
+lane buffer. Words already taken into the fetch register and the release
+stage (at most ``RELEASE_DEPTH`` + 1) still go out, and the frame is cut
+once the last of them has reached the parser, so its time is
+``RELEASE_LATENCY`` after the corrected time of that word. When that word
+reached the parser before the core saw the disable or the loss of ready
+(for example, when ``rclkN`` stopped inside the frame), the frame is cut
+without waiting for it, and its time is the cycle before the cut. Words
+that were still in the lane buffer when the core saw a lane reset are
+lost. The cut time is never earlier than any record already
 sent, so the cut record takes its place in the order of ``eof_time`` like
 any other record, also when ``rclkN`` stopped long before the reset.
+
+A word captured at the last ``rclkN`` edge before the clock stops is written
+into the lane buffer only at the next edge. If ``rclkN`` stops right after
+an EOF, that frame's record leaves, once the clock runs again, after records
+with later times. If ``rclkN`` stops while its lane is enabled, reset or
+disable the lane before the clock runs again.
 
 .. list-table::
    :header-rows: 1
@@ -291,9 +306,13 @@ received (zero where nothing was), and bits 11 and 7 to 1 are zero. A damaged
 frame never changes a context or the pending-command table.
 
 ``trace_tvalid`` stays high until ``trace_tready`` takes the record, and
-``trace_tdata`` does not change meanwhile. Records never stop the lanes:
-when the 8-entry record queue is full a record is dropped, counted in
-``RECORD_DROPS``, and the next record that is sent has ``loss`` set.
+``trace_tdata`` does not change meanwhile. Records never stop the lanes.
+The merger passes one record a cycle, so when frames end faster than that,
+a lane's 4-entry descriptor queue fills and the lane's next record is
+dropped there, also with ``trace_tready`` high. When the 8-entry record
+queue is full, the new record is dropped at it. Every dropped record is
+counted in ``RECORD_DROPS``, and the first record sent after it in
+(``eof_time``, lane) order has ``loss`` set.
 
 From an EOF leaving its lane buffer (at core time ``eof_time +
 RELEASE_LATENCY``) to its record at the port takes at most 10 core cycles
@@ -374,7 +393,8 @@ read 0 and ignore writes. An address not listed completes with
      - ``PEER_DROPS_A``, ``_B``
      - RO
      - core
-     - Bits 15:0 peer writes dropped on a generation mismatch
+     - Bits 15:0 peer writes dropped because the context no longer holds
+       the exchange (specification, section Context engine)
    * - 0x080
      - ``PAIRS``
      - RO
@@ -390,12 +410,16 @@ read 0 and ignore writes. An address not listed completes with
      - ``RECORD_DROPS``
      - RO
      - core
-     - Bits 15:0 records dropped at a full record queue
+     - Bits 15:0 records dropped at a full descriptor queue or a full
+       record queue
 
 Writes to read-only registers complete without error and change nothing.
 ``COUNTER_CLEAR`` reads 0. Counters are 16 bits, saturate at ``16'hFFFF``, and are cleared by
 ``rst_core_n`` and by ``COUNTER_CLEAR``. A read returns the value at the core
-cycle in which the request arrived there. A clear takes effect at the end of
+cycle in which the request arrived there. A frame is counted in ``FRAMESn``,
+and in ``ERRORSn`` if damaged, from the second cycle after its end reaches
+the parser. For a frame with an EOF, that is a read that arrives at ``now =
+eof_time + RELEASE_LATENCY + 2`` or later. A clear takes effect at the end of
 the core cycle in which it arrives, after the events of that cycle, so an
 event counted in the same cycle is cleared with the others. A read arriving
 in that cycle does not include the event either, so no read ever shows it.
@@ -424,7 +448,9 @@ inactive. A domain's own reset clears its registers asynchronously. Where a
 unit spans two domains (a lane buffer, the register handshake), each side
 also clears itself synchronously for as long as it sees the other side's
 reset through a synchronizer, so no register is cleared by a foreign reset
-edge.
+edge. The request and response registers of the handshake, which the other
+side loads, have no reset, so that no reset edge changes them while they are
+loaded (specification, section Registers and handshake).
 
 .. list-table::
    :header-rows: 1
@@ -436,14 +462,20 @@ edge.
      - Lane N's input registers and buffer write side clear. The core side of
        that lane buffer clears once it sees the reset. A frame in progress on
        that lane ends as truncated. Other lanes carry on. A lane reset alone
-       is not a buffer overflow, so ``LANE_DROPSn`` does not count it.
+       is not a buffer overflow, so ``LANE_DROPSn`` does not count it. The
+       lane takes words from the fourth rising edge of ``rclkN`` after
+       ``rst_rclkN_n`` rises (the fifth when the release meets the first
+       edge's setup window). Earlier words are lost.
    * - ``rst_core_n``
      - Everything in core_clk clears: time counter (restarts at 0), lane
        buffer read sides, parsers, merger, record queue, counters, core
        copies of offsets and window. Both context engines and the correlator
        sweep every entry invalid (512 cycles). Lane buffers are held empty
        and arriving words are discarded and counted until the sweeps are
-       done and the pclk side has loaded the configuration again.
+       done and the pclk side has loaded the configuration again. Words
+       captured before a lane's write side sees the core out of reset (two
+       or three ``rclkN`` edges after the core's synchronized reset is
+       released) are discarded and not counted in ``LANE_DROPSn``.
        ``trace_tvalid`` is low during reset.
    * - ``rst_pclk_n``
      - APB registers return to their reset values and an access in progress
@@ -458,9 +490,9 @@ cycles after ``rst_pclk_n`` is asserted. From the next cycle on the core
 holds every lane disabled and ``core_ready`` low, whatever ``CONTROL`` says,
 until it accepts the WINDOW transfer of the reload that follows the reset.
 The reload sends ``LANE_OFFSET0`` to ``3`` and then ``WINDOW``, one
-handshake transfer each, and starts in the first pclk cycle after the reset
-ends. It ends about 40 core cycles after ``rst_pclk_n`` rises at the nominal
-clocks. In the next core cycle the lane enables written to ``CONTROL`` after
+handshake transfer each, and starts at the sixth rising edge of ``pclk``
+after the reset ends. It ends about 48 core cycles after ``rst_pclk_n``
+rises at the nominal clocks. In the next core cycle the lane enables written to ``CONTROL`` after
 the reset take effect and ``core_ready`` rises, both at once, so every lane
 starts with its reset offset. STATUS ``core_ready`` reads 0 from the reset
 until 2 or 3 pclk cycles after the reload has ended, for a reset held low
@@ -480,6 +512,9 @@ APB accesses and resets:
 - An access to a *core* register that a core reset cuts completes with
   ``apb_pslverr``. A write so cut may or may not have taken effect before the
   reset, and the reset clears it in either case.
+- A write to a *core* register that a pclk reset abandons may or may not
+  take effect in the core, as a whole: a ``COUNTER_CLEAR`` for good, an
+  offset or the window until the reload writes the reset values.
 - *pclk* registers are always accessible while ``rst_pclk_n`` is high.
 - The first access after any reset ends behaves as any other access, also
   when its setup phase falls in the first pclk cycle after ``rst_pclk_n``
@@ -506,9 +541,9 @@ Contention
        store can pair with it. Order between lanes is free.
    * - Two records with equal ``eof_time``
      - The lower lane leaves first.
-   * - Record queue full
-     - The new record is dropped and counted, the next record sent has
-       ``loss`` set.
+   * - Descriptor queue or record queue full
+     - The new record is dropped and counted, and the first record sent
+       after it in (``eof_time``, lane) order has ``loss`` set.
    * - APB access during or just after a core reset
      - See Resets.
    * - Stored commands with the same bucket

@@ -73,7 +73,9 @@ Time
 ----
 
 The time counter ``now`` is 48 bits wide, counts core cycles, and reads 0 in
-the first core cycle after the core's synchronized reset is released. Records
+the cycle that begins at the second rising edge of ``core_clk`` after
+``rst_core_n`` rises (the third when the release meets the first edge's
+setup window). Records
 carry 32 bits of time, so bits 47:32 are read by no unit and synthesis
 removes them. Each
 lane has its own Gray-coded copy of ``now[15:0]``, a separate register placed
@@ -107,7 +109,11 @@ ready, ends there as truncated (the lane pulses ``cut`` to its parser).
 
 The lanes never stall. A buffer that would overflow drops the word, and the
 next word written carries the gap bit. The parser treats a gap inside a frame
-as truncation, and each gap counts once in ``LANE_DROPSn``.
+as truncation, and each gap counts once in ``LANE_DROPSn``. A frame whose SOF
+is lost gives no record of its own. Its words join the open frame, which the
+gap marks truncated, or, with no frame open, are ignored up to the next SOF.
+An SOF that carries the gap bit ends the open frame as truncated and starts a
+frame that the gap does not mark.
 
 Lane buffer budget
 ------------------
@@ -388,23 +394,36 @@ Correlator signature, 32 bits:
 Context engine
 --------------
 
-One context is 128 bits, 32 bits in each of four banks at ``ctx_index``:
+One context is 128 bits at ``ctx_index``, bits 127:96 in bank 0 down to bits
+31:0 in bank 3. Key bits 8:0 are not stored, since the index and the other
+key bits give them, so a stored key equals a frame's key exactly when bits
+63:9 are equal.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bank
-     - Contents
-   * - 0
-     - ``key[63:32]``
-   * - 1
-     - ``key[31:0]``
-   * - 2
-     - valid (31), generation (30:27), RX_ID (26:11), SEQ_ID (10:3),
-       zero (2:0)
-   * - 3
-     - expected SEQ_CNT (31:16), peer valid (15), peer index (14:6),
-       peer generation (5:2), zero (1:0)
+   * - Bits
+     - Field
+   * - 127:73
+     - ``key[63:9]``
+   * - 72
+     - valid
+   * - 71:68
+     - generation
+   * - 67:54
+     - stamp, bits 15:2 of a corrected EOF time
+   * - 53:38
+     - RX_ID
+   * - 37:30
+     - SEQ_ID
+   * - 29:14
+     - expected SEQ_CNT
+   * - 13
+     - peer valid
+   * - 12:4
+     - peer index
+   * - 3:0
+     - peer generation
 
 Every access is a read, compare and write of the whole context through the
 stages E0 to E3:
@@ -430,13 +449,14 @@ Lookup of a clean frame:
 - *Hit* (valid and the stored key equals the key): if SEQ_ID differs from the
   stored one, the sequence restarts and expected SEQ_CNT becomes SEQ_CNT + 1.
   If SEQ_ID is the same and SEQ_CNT equals the expected one, expected
-  becomes SEQ_CNT + 1. If SEQ_CNT is above the expected one (mod 2**16,
-  within 2**15), ``lost`` is set and expected becomes SEQ_CNT + 1. If it is
-  below, ``out_of_order`` is set and expected does not change. RX_ID is
-  stored when the frame's RX_ID is not ``16'hFFFF``.
+  becomes SEQ_CNT + 1. If ``(SEQ_CNT - expected) mod 2**16`` is 1 to
+  ``2**15 - 1``, ``lost`` is set and expected becomes SEQ_CNT + 1. If it is
+  ``2**15`` or more, ``out_of_order`` is set and expected does not change.
+  RX_ID is stored when the frame's RX_ID is not ``16'hFFFF``. A clean
+  FCP_CMND writes its stamp.
 - *Miss*: a new context is written with this key, RX_ID, SEQ_ID, expected
-  SEQ_CNT + 1 and no peer. Its generation is the old generation plus 1
-  (mod 16). ``new_exchange`` is set. If the old context was valid,
+  SEQ_CNT + 1, the frame's stamp and no peer. Its generation is the old
+  generation plus 1 (mod 16). ``new_exchange`` is set. If the old context was valid,
   ``evicted`` is set, ``EVICTIONS`` counts it, and if the old context had a
   peer link an unlink ``(peer index, peer generation, this index, old
   generation)`` is sent to the other engine.
@@ -444,12 +464,38 @@ Lookup of a clean frame:
   context as written. The result to the correlator carries ``ctx_index`` and
   the generation as written.
 
-Peer write ``(index, generation, peer index, peer generation)``: if the
-context at ``index`` is valid with that generation, its peer fields are set.
+Peer write ``(index, generation, stamp, peer index, peer generation)``: the
+generation and stamp are those of the pair's frame on that side, the stored
+command's time bits 15:2 for the command's context and the copy's for the
+copy's. If the context at ``index`` is valid with that generation and that
+stamp, it still holds that frame's exchange, and its peer fields are set.
 Otherwise the write is dropped, ``PEER_DROPS`` counts it, and an unlink
 ``(peer index, peer generation, index, generation)`` goes to the other
 engine, because that engine may already have accepted the other half of the
 pair and would otherwise keep a link that nothing clears.
+
+The generation alone cannot tell a stale write: 16 misses on one index bring
+it round, and a copy can pair up to the window plus 32 cycles after its
+command, in which time an index can see thousands of misses. The stamp
+tells them apart. A context that replaced the command's after it was looked
+up was opened, or last looked up by an FCP_CMND, at least 60 cycles later
+when the generation is equal again (16 opens from two parsers, whose clean
+frames of nine words or more leave the release stage at most one word a
+cycle), and at most the window, the record latency and the peer delay below
+later, so its stamp differs in bits 15:2.
+Within one stamp (four cycles) an index sees fewer than 16 opens, so the
+generation differs there. A second FCP_CMND that looks up the same exchange
+before the first command's copy pairs takes the stamp, and the first pair's
+peer write is then dropped.
+
+The peer port of each engine queues peer writes and unlinks, in arrival
+order, in four entries. The rotation grants the peer port at least once in
+three cycles while it has a request. A peer write decided in the
+correlator's C1 stage in cycle ``t`` is at the head of the queue, or behind
+at most three others, from cycle ``t + 2``, is granted (E0) by cycle ``t +
+13`` and is applied in E2 by cycle ``t + 15``. An unlink from an eviction or
+a dropped peer write, decided in E2 of one engine in cycle ``t``, is applied
+in E2 of the other by cycle ``t + 15`` in the same way.
 
 Unlink ``(index, generation, peer index, peer generation)``: if the context
 at ``index`` is valid with that generation and its peer fields equal the
@@ -624,7 +670,10 @@ pair with their copies in EOF order when the copies arrive in that order.
 The correlator cannot tell such commands apart, so every one stored beside a
 live twin is marked, and each of their pairs is flagged ambiguous whatever
 the order of the copies. A copy that arrives early, or the loss of one copy,
-then moves later pairs to the wrong command, but never without the flag.
+then moves later pairs to the wrong command, but never without the flag. A
+command that is damaged on its own tap is never stored, so its clean copy
+pairs, unflagged, with a live twin of the same signature, and the twin's
+copy then finds no candidate.
 A command replaced in a full bucket leaves its copy with no candidate. When
 its signature was unique that copy is unpaired and unflagged, and
 ``OVERWRITES`` is the only trace of it. The pair of the replacing command is
@@ -752,6 +801,20 @@ holds when every lane's queue holds a descriptor or when ``now`` has passed
 ``eof_time + RELEASE_LATENCY + 2``. The record queue has eight entries and
 feeds a two-entry skid buffer at the port.
 
+One record leaves a cycle, and four lanes can end up to 1.33 frames a
+cycle, so a lane's queue can be full when its next descriptor arrives. That
+descriptor is dropped, and the merger keeps bits 15:0 of its ``eof_time`` in
+one of four slots of its lane until a record that follows it in
+``(eof_time, lane)`` order is written, which then carries ``loss``. A kept
+time that comes before every queued head passes its loss to the next record
+instead, once no lane can still produce an earlier EOF (the rule above). A record dropped
+at the full record queue passes its loss, and its own, to the next record
+written. ``RECORD_DROPS`` adds every record dropped in a cycle, up to five. A
+kept time lives only while records before it are still to leave, so 16 bits
+are enough, and a slot that was full at the start of a cycle takes no new
+time in it. An assertion fails on a dropped descriptor that finds every slot
+of its lane in use.
+
 Record latency
 ~~~~~~~~~~~~~~
 
@@ -840,7 +903,23 @@ Registers and handshake
 in pclk. Core registers are written and counters read through a toggle
 handshake: a request toggle and an acknowledge toggle, each crossing by a
 two-flop synchronizer, with address and data held stable while the toggles
-differ (a qualified crossing). Lane enables reach the core through a
+differ (a qualified crossing).
+
+Neither reset may change a bus that the other side is loading, so the
+request (address, data, write and load flags) and the response (status,
+data and tag) have no reset. pclk sets the request when it launches one, no
+earlier than the sixth pclk edge after its own reset, and leaves it as a
+read once the core has answered, so a request that a pclk reset makes of
+the falling toggle repeats the request in flight or reads. The core sets
+the response when it serves a request, with the toggle it served as the
+tag. A core reset drops the acknowledge, and pclk then finds a tag that
+differs from its request toggle and ends the access with ``apb_pslverr``
+rather than take the old response. The hold after a pclk reset covers the
+acknowledge that the core can still change in the three cycles before it
+sees that reset, so the first request after it starts in phase.
+scripts/check_reset_crossings.py holds the RTL to the rule that no register
+cleared by one domain's reset is loaded by another domain other than
+through a synchronizer. Lane enables reach the core through a
 ``sync_bit`` each. After a core reset or a pclk reset the pclk side loads the
 four offsets and the window again through the handshake. ``core_ready`` in
 pclk is the core's ready flag through a synchronizer: set when the sweeps and

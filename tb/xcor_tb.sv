@@ -1993,13 +1993,15 @@ module xcor_tb;
 
   // HOLD AFTER A PCLK RESET
   // The core holds every lane off from 3 or 4 cycles after rst_pclk_n falls until the cycle
-  // after it accepts the WINDOW transfer of the reload. Five transfers of about eight cycles
-  // put that end about 40 cycles after the release, and the bench allows RELOAD_MIN to
-  // RELOAD_MAX. A SOF is read from the lane buffer 2 to SOF_READ_MAX cycles after its
-  // capture, which sets the edges of the band of optional frames.
+  // after it accepts the WINDOW transfer of the reload. The reload starts at the sixth pclk
+  // edge after the reset ends, five pclk cycles or about eight core cycles after the first,
+  // and five transfers of about eight cycles put that end about 48 cycles after the release.
+  // The bench allows RELOAD_MIN to RELOAD_MAX. A SOF is read from the lane buffer 2 to
+  // SOF_READ_MAX cycles after its capture, which sets the edges of the band of optional
+  // frames.
   localparam int HOLD_START = 5;
-  localparam int RELOAD_MIN = 30;
-  localparam int RELOAD_MAX = 50;
+  localparam int RELOAD_MIN = 38;
+  localparam int RELOAD_MAX = 58;
   localparam int SOF_READ_MAX = 6;
   localparam int ENABLE_LATE = 4;  // CONTROL to the core, a lost sample included
 
