@@ -564,7 +564,8 @@ weaknesses of the ruling that the bench work for W1 brought up.
      - Open (no counter)
    * - W4
      - A core-register access started during the reload stalls APB for
-       about 31 wait states (measured in the ``pclk_reload`` case), which
+       about 31 wait states on release 1.4 and 36 on release 1.6 (measured
+       in the ``pclk_reload`` case), which
        a bus with a shorter time-out would fault.
      - low
      - Accepted. Software can wait for STATUS ``core_ready`` after a pclk
@@ -610,7 +611,8 @@ one register without scan.
    * - W6
      - The second slot of a parser's outstanding context results is never
        filled, so the mutant that writes the first slot's command flag
-       when it is (``frame_parser.sv`` line 345) survives every draw. It
+       when it is (``frame_parser.sv`` line 345, line 357 in release
+       1.6) survives every draw. It
        costs 8 flops and 23 gates of their next-state logic over the four
        parsers (``pending[1]`` and ``pending_command[1]``, from the fanin
        that feeds only them in release 1.4's synthesis), with the
@@ -700,6 +702,32 @@ gives every register scan, which closes W7.
        another domain other than at a synchronizer's first stage; it fails
        on release 1.5's RTL with these four registers and passes on 1.6's.
        The reset runs at seeds 1 to 100 (``make seed-runs``) pass
+   * - W8
+     - A lane keeps the times of at most four dropped descriptors that no
+       record has followed yet. A fifth drop on that lane would keep no
+       time, and the record after it could miss ``loss``. No bound below
+       four is proved: a kept time lives until the up to 16 queued records
+       before it have left, and a lane can drop a descriptor every third
+       cycle meanwhile.
+     - low
+     - Accepted. An assertion in the merger fails on such a drop, and the
+       backpressure run's overload of four lanes of two-word frames never
+       fires it (seeds 1 to 60).
+     - Open (no proof of the bound)
+   * - W9
+     - In the ``reset_pclk`` run's trial that reads ``LANE_OFFSET3`` first,
+       CONTROL reads 0 until the bench writes it after the read, yet the
+       bench asks for a record of every frame whose SOF came later than
+       the reload window's end (58 cycles). A design whose reload ends
+       inside the window but late (52.65 or 57.65 cycles, in a sweep of a
+       scratch copy's launch hold) fails there, one ending at 54.65 does
+       not. On release 1.6 the reload ends at 46.0 to 46.8 cycles and the
+       run passes at seeds 1 to 100. The window (38 to 58 cycles) cannot
+       tell release 1.5's reload (about 38.5) from release 1.6's.
+     - low
+     - Listed. The trial should count every SOF before the CONTROL write
+       as discarded.
+     - Open (bench)
    * - W7
      - As in release 1.5.
      - low

@@ -10,17 +10,18 @@ trace stream pass between the engine groups. The flow scripts are in
 ``flow/``, their settings in ``flow/config.mk``, and
 ``scripts/check_floorplan.tcl`` holds a placed design to everything below.
 
-Release 1.1 was laid out and signed off in runs RL3 and RL3R. Release 1.2
-put its ECO cells and spare groups into free sites of that routed database
-without moving a cell, and release 1.3 changed only metal on release 1.2,
-so every release has release 1.1's placed floorplan. The figures in this
-note come from the logs of release 1.1's build of this tree, equal to RL3's
-(its eco.def is byte-equal to the one RL3 signed off), unless another run
-is named. ``make picture`` draws the placed design with its cell density.
-``runs/xcor_layout.png`` is the released routed layout and
-``runs/route_congestion.png`` its estimated wire demand (RUDY), both drawn
-by ``make layout-picture`` from RL5's build. The target writes the second
-into the build's reports folder, and it was copied from there.
+Release 1.6 is a full run of the flow on this tree: synthesis, floorplan,
+placement, clock tree, route, finish and the eco stage, which also places
+the spare groups. Releases 1.2 to 1.5 were ECOs on release 1.1's routed
+layout, and the tree of commit 10e71a2 builds them. The figures in this
+note come from the logs of release 1.6's build of this tree (commit
+97fd87a), whose routed DEF has the hash in runs/layouts.sha256, unless
+another run is named. ``make picture`` draws the placed design with its
+cell density. ``make layout-picture`` draws the routed layout
+(``runs/xcor_layout.png``) and its estimated wire demand (RUDY,
+``runs/route_congestion.png``), and writes the second into the build's
+reports folder, from where it is copied. Both committed pictures were drawn
+from release 1.6's build.
 
 Die and core
 ------------
@@ -43,7 +44,7 @@ of 1.5 times its height with the core margins fixed.
      - Value
      - Unit
    * - Standard cells, scan flops included
-     - 623,468
+     - 656,855
      - um2
    * - Taps and endcaps
      - 87,453
@@ -58,18 +59,20 @@ of 1.5 times its height with the core margins fixed.
      - 3260.02 x 2173.28
      - um
    * - Utilization
-     - 48.33
+     - 48.81
      - %
 
-For exactly 48 % the step gives 3271.98 x 2181.44 um (794 rows of 7,069
-sites), 12 um wider and 8 um taller than the frozen die.
+For exactly 48 % the step gives 3288.54 x 2192.32 um (798 rows of 7,105
+sites), 29 um wider and 19 um taller than the frozen die. Release 1.6's
+netlist is 0.19 points inside the check's limit, which leaves room for
+about 13,500 um2 more cells.
 
 The core margins are 10.12 um (22 sites) at the sides and 10.88 um (four
 rows) at the top and bottom, so no area is lost to snapping. The die ratio
-is 1.50005. The cell area is about 40 % above the 0.45 mm2 first
-estimated. Two cells in five are registers (15,270 of 39,013), and each
-scan twin adds about 6.3 um2. The die grew from the estimated
-3.12 x 2.08 mm accordingly.
+is 1.50005. The cell area is about 46 % above the 0.45 mm2 first
+estimated. About two cells in five are registers (15,862 of 41,920 after
+synthesis), and each scan twin adds about 6.3 um2. The die grew from the
+estimated 3.12 x 2.08 mm accordingly.
 
 Bands and macros
 ----------------
@@ -120,7 +123,7 @@ The bands are:
   held in a region of the western 300 um of their quarter of the core
   height, lane 0 to the north, beside their pins. The gates that read two
   or more signals of a region's group, or drive nothing but the group, join
-  it (616 to 649 a lane): the write-side logic and the read mux of the
+  it (623 to 678 a lane): the write-side logic and the read mux of the
   sixteen slots. The placer keeps every other cell out of a region, so with
   the registers alone the slot bits (864 wires a lane) all crossed the
   region's east edge. Now only the mux outputs do. The rest of the lanes'
@@ -209,13 +212,13 @@ route with no violation:
 
 .. code-block:: text
 
-   [INFO GRT-9011] Tightest area (1683.6, 607.2) (1711.2, 634.8) um: 113% of what detailed routing can fill; 0.3% of the die is above 100%.
+   [INFO GRT-9011] Tightest area (1683.6, 1007.4) (1711.2, 1035.0) um: 115% of what detailed routing can fill; 0.7% of the die is above 100%.
    global route overflow: 0 tracks
    global route overflow after repair: 0 tracks
    router violations: 0
 
-The tightest tile is the west mouth of engine B's read channel, beside the
-south-west corner of its bank 2.
+The tightest tile lies beside the north-west corner of engine B's bank 2,
+just south of the street's west mouth.
 
 Pins
 ----
@@ -249,11 +252,13 @@ edges).
 
 The first global placement measures the centroid of the registers, clock
 gates and SRAMs on core_clk, and before RTL freeze the pin was put over it
-(P5, History). On release 1.1's netlist place.log reads ``core_clk sinks:
-11339, centroid x 1229.2 um``, so the pin now stands 38 um east of the
-centroid. We left it there, because the core tree closed with the pin in
-place (RL3, 2.849 to 3.248 ns and a skew of 0.399 ns at ss) and the ECO
-releases keep every pin.
+(P5, History). On release 1.6's netlist place.log reads ``core_clk sinks:
+11927, centroid x 1228.1 um``, so the pin now stands 39 um east of the
+centroid. We left it there, because the core tree meets its limits of
+3.5 ns insertion and 0.6 ns skew with the pin in place. For this placement
+the tree's express window was widened from 0.25 to 0.45 ns
+(flow/backend.mk), and the eco stage's extraction gives 2.906 to 3.339 ns
+and a skew of 0.433 ns at ss (eco.log).
 
 Power grid
 ----------
@@ -318,12 +323,12 @@ the end of the strap:
      - 106
 
 Sign-off judges the static drop at the workload's power against a limit of
-2.5 % per rail. In RL3 the block drew 156.1 mW at tt_025C_1v80, 97.5 mW of
-it in the SRAMs, and the drop was 6.13 mV (0.341 %) on VDD and 6.09 mV
-(0.339 %) on VSS. The worst point is under engine B's bank 2 (Integration
-notes, Power), near the middle of the core width and so farthest along met5
-from both feeds. The grid keeps about seven times the margin, so the straps
-are left as they are.
+2.5 % per rail. In RL3, on release 1.1's layout, the block drew 156.1 mW
+at tt_025C_1v80, 97.5 mW of it in the SRAMs, and the drop was 6.13 mV
+(0.341 %) on VDD and 6.09 mV (0.339 %) on VSS. The worst point is under
+engine B's bank 2 (Integration notes, Power), near the middle of the core
+width and so farthest along met5 from both feeds. The grid keeps about
+seven times the margin, so the straps are left as they are.
 
 Taps
 ----
@@ -340,7 +345,7 @@ Scan
 
 Every flop is swapped for the mux-D scan flop of the same function and
 drive (sdfrtp for dfrtp, sedfxtp for edfxtp and so on) after the floorplan,
-and its scan enable joins ``scan_en``. The floorplan swaps 15,270 flops.
+and its scan enable joins ``scan_en``. The floorplan swaps 15,862 flops.
 After the first global placement the chains are stitched by place:
 
 .. list-table::
@@ -351,13 +356,13 @@ After the first global placement the chains are stitched by place:
      - Flops
    * - 0 to 7
      - core_clk
-     - 1,411 or 1,412 each
+     - 1,485 or 1,486 each
    * - 8 to 11
      - rclk0 to rclk3
      - 963 each
    * - 12
      - pclk
-     - 125
+     - 129
 
 The core_clk registers are cut into eight stripes of equal count from west
 to east. Each chain runs up the western half of its region and down the
@@ -370,17 +375,19 @@ to the middle of their chain, and the last flop of a chain is one with a
 reset. The tie that holds each ``scan_out`` low in the RTL is cut, and the
 chain end drives the port through an AND with ``scan_en`` and the port's
 buffer, so the port stays low outside shift. ``scan_en`` gets a buffer
-tree in design repair (903 nets, fanout at most 64).
+tree in design repair (946 nets, fanout at most 63).
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the routed
-layout of the release in hand, and ``make check-floorplan-place`` on
-release 1.1's placement. A register without scan fails the check unless
-flow/scan_exceptions.tcl lists it, with its reason, for that release.
-Release 1.4's ``reload_pending`` flop is the one such register: it joined
-no chain, so that release 1.1's chains stay as they are, and it takes its
-next state from scan flops in shift and capture. The check prints an
-estimate of the stuck-at faults that single-capture patterns then leave
-untested at the lane enable masks (36 on release 1.4's layout).
+layout (build/xcor/eco.def), and ``make check-floorplan-place`` on the
+placement. A register without scan fails the check unless
+flow/scan_exceptions.tcl lists it, with its reason, from a release on. The
+list is empty, since every register of release 1.6 is a scan flop on a
+chain, ``reload_pending`` among them. Both targets print:
+
+.. code-block:: text
+
+   PASS scan_chains: 13 chains of 1485 1485 1485 1485 1485 1485 1485 1486 963 963 963 963 129 flops, one clock each; faults:
+   PASS scan_coverage: 15862 scan flops on chains, 0 off every chain, 0 registers without scan (0 listed for release 1.6); not listed: ; listed but absent:
 
 Placement
 ---------
@@ -388,14 +395,15 @@ Placement
 The placement is a first global placement at a density of 0.40, the clock
 centroid and the stitching, a timing-driven incremental global placement,
 a buffer on every switching port, design repair and legalization. On 8
-threads the two global placements took 4 s and 8 s, and repair and
-legalization a second together. Besides the 359 port buffers, repair
-resized 155 cells and added 232 buffers.
+threads the two global placements took 14 s and 28 s, and repair and
+legalization 3 s together. Besides the 359 port buffers, repair resized
+137 cells and added 273 buffers.
 
 At ss_100C_1v60 with ideal clocks, the SDC's derates and uncertainty, and
 the scan flops and clock gates in, the worst setup slack after placement is
-+0.823 ns and the total negative slack 0. The worst paths run inside the
-correlator:
+-0.213 ns and the total negative slack -3.309 ns (place.log). The worst
+paths run inside the correlator, and the worst outside it in the merger
+(reports/place_setup.rpt):
 
 .. list-table::
    :header-rows: 1
@@ -405,29 +413,31 @@ correlator:
      - Endpoint
      - Slack (ns)
    * - ``u_corr.c1_lane[0]``
-     - ``u_corr.peer_b[5]``
-     - +0.823
+     - ``u_corr.peer_a[2]``
+     - -0.213
    * - ``u_corr.c1_lane[0]``
-     - ``u_corr.peer_a[18]``
-     - +0.823
+     - ``u_corr.peer_b[29]``
+     - -0.213
    * - ``u_corr.c1_lane[0]``
-     - ``u_corr.peer_a[10]``
-     - +0.880
-   * - ``u_corr.u_bank1.u_macro``
-     - ``u_corr.copy[256]``
-     - +0.937
+     - ``u_corr.peer_a[12]``
+     - -0.209
+   * - ``u_merge.gen_lane[1].u_queue.read_pointer[0]``
+     - ``u_merge.loss_pending``
+     - -0.148
 
-The first paths pass 53 cells between the registers. The last leaves the
-upper bank's read port on the falling edge and so has half a cycle. After
-the clock tree and the route, sign-off found +1.552 ns at ss in RL3.
+The first paths pass 45 cells between the registers. After the clock tree
+and its setup repair the worst slack is +1.624 ns (cts.log), and the eco
+stage's extraction of the routed layout gives +1.227 ns for setup and
++0.028 ns for hold (eco.log).
 
 Spare cells
 -----------
 
-Release 1.2 places spare cells into release 1.1's layout, so that a later
-fix can be made in the metal layers alone. The ECO script (eco/1.2-eof-decode)
-puts them into free sites only, where fill cells stood, and no cell of
-release 1.1 moves. Each group is one tie cell and seven gates:
+The eco stage places spare cells into the finished layout, so that a later
+fix can be made in the metal layers alone. After the stage's clock balance
+and timing repair, flow/spares.tcl puts them into free sites only, where
+fill cells stood, and no other cell moves. Each group is one tie cell and
+seven gates:
 
 .. list-table::
    :header-rows: 1
@@ -460,23 +470,15 @@ Outputs are left open, and every cell is marked do-not-touch so that no
 repair uses or removes it. The groups are spread over the registers of each
 unit, in proportion to the unit's register count and at least two to a
 unit, and each group goes into the free row segment nearest to its point.
-Groups of a lane whose segment lies in the lane's region join its group.
-Flip-flops are left out, since the clock trees are frozen and a spare flop
-would either join a tree or have its clock pin tied, which leaves an
-unclocked register in every timing check. A tied-off flop was not tried
-against sign-off's checks.
+The minimum of two lifts the 48 groups set in flow/release.mk to 50. A
+group whose segment lies in a lane region joins that region's group.
+Flip-flops are left out, because a spare flop would either join a clock
+tree or have its clock pin tied, which leaves an unclocked register in
+every timing check. Release 1.2's ECO placed 54 groups by the same rule
+into release 1.1's layout.
 
-Release 1.4 needed one flop (eco/1.4-reload-hold). Leaving flops out of the
-groups cost little there: a run of fill cells 8 um from the logic held the
-new flop, and it joined a core_clk leaf whose driver was 12 um away, with
-core_clk skew and insertion unchanged at ss and ff (0.399 ns and 0.218 ns).
-A spare flop would have changed the clock tree in the same way, by joining
-a leaf, or would have stayed unclocked. The gates came from six groups,
-among them the group beside ``regs_core`` for five of its seven gates.
-
-The 54 groups hold 432 cells, about 0.8% of the placed cells and 3,040 um2
-(0.4% of the cell area). Their places, in um, from the patch stage's log
-of run RL4:
+The 50 groups hold 400 cells, about 0.7 % of the placed cells and 2,815 um2
+(0.4 % of the cell area). Their places, in um, from eco.log:
 
 .. list-table::
    :header-rows: 1
@@ -488,86 +490,81 @@ of run RL4:
      - y
      - In a lane region
    * - ``u_lane0``
-     - 5
-     - 12 to 535
-     - 1640 to 1901
+     - 4
+     - 56 to 565
+     - 1667 to 1890
      - 3
    * - ``u_lane1``
-     - 5
-     - 71 to 430
-     - 1341 to 1395
      - 4
+     - 99 to 403
+     - 1349 to 1390
+     - 3
    * - ``u_lane2``
-     - 5
-     - 154 to 369
-     - 672 to 1058
      - 4
+     - 38 to 483
+     - 813 to 938
+     - 2
    * - ``u_lane3``
-     - 5
-     - 164 to 458
-     - 44 to 639
+     - 4
+     - 162 to 411
+     - 22 to 511
      - 3
    * - ``u_parser0`` to ``u_parser3``
      - 2 each
-     - 673 to 1461
-     - 509 to 1605
+     - 720 to 1542
+     - 397 to 1632
      - 0
    * - ``u_time``
      - 2
-     - 320 to 535
-     - 536 to 1227
+     - 318 to 513
+     - 1123 to 1194
      - 0
    * - ``u_corr``
      - 3
-     - 1065 to 1170
-     - 1074 to 1341
+     - 1171 to 1203
+     - 1017 to 1499
      - 0
    * - ``u_merge``
      - 11
-     - 742 to 3186
-     - 1104 to 1452
+     - 674 to 3195
+     - 906 to 1360
      - 0
    * - ``u_regs``
      - 2
-     - 937 to 963
-     - 1746 to 1926
+     - 1051 to 1073
+     - 1773 to 1915
      - 0
    * - ``u_ctx_a``
      - 4
-     - 1474 to 2605
-     - 1523 to 1640
+     - 1460 to 2633
+     - 1591 to 1627
      - 0
    * - ``u_ctx_b``
      - 4
-     - 1641 to 2017
-     - 506 to 1200
+     - 1599 to 1990
+     - 522 to 1300
      - 0
 
 None lies over a macro or its halo, since free sites exist only in rows.
 The merger's count follows its record queue and its per-lane descriptor
-queues, which hold a fifth of the registers.
-
-Release 1.3 is a metal-only ECO on release 1.2. It takes the enables of
-the parsers' ``last_time`` registers from the free high outputs of four
-spare groups' tie cells (``u_parser0``, ``u_lane0``, ``u_time`` and
-``u_merge`` groups) and uses the buf_4 of a ``u_parser0`` group as a
-repeater on ``now[25]``. It adds, removes, resizes or moves no cell, so the
-groups keep the places above (eco/1.3-cut-time, runs/release_1_3.rst).
+queues, which hold nearly a quarter of the registers.
 
 Open points
 -----------
 
 Closed since the runs before RTL freeze:
 
-- Renewal on the frozen netlist. The outline stayed as frozen, and on
-  release 1.1's netlist it gives 48.33 % at the floorplan (floorplan.log).
+- Renewal on release 1.6's netlist. The outline stayed as frozen, and on
+  release 1.6's netlist it gives 48.81 % at the floorplan (floorplan.log).
   The engine rows are built at 74.56, 619.66, 1144.06 and 1689.16 um with a
   north channel of 56.70 um, and the core_clk pin stays at 1267.07 um
-  (Pins). ``scripts/check_floorplan.tcl`` passes 18 of 18 on release 1.1's
-  place.def, as it did in RL3 and RL4.
-- Global-route overflow. Release 1.1's route stage ends with 0 tracks of
+  (Pins). ``make check-floorplan`` on the routed layout and ``make
+  check-floorplan-place`` on place.def both end with
+  ``18 passed, 0 failed``.
+- Global-route overflow. Release 1.6's route stage ends with 0 tracks of
   overflow before and after repair and no router violation (route.log),
-  and RL3's DRC was clean.
+  and the eco stage's routes end with no router or antenna violation
+  (eco.log).
 
 Still open:
 
@@ -575,10 +572,9 @@ Still open:
   SO4's layout, before the change of review case S1 (at most 3.9 mA in a
   met5 strap against 32 mA, 4.5 mA in a met4 strap against 10.9 mA, and
   1.84 mA a cut against 2.49 mA in a via4 array of engine A's bank 1). It
-  has not been read on release 1.1.
-- Release 1.3 used four tie outputs and one buf_4. No spare logic gate
-  has been wired into a fix yet, so the wiring room round a group's gates
-  is still not known.
+  has not been read on release 1.6.
+- No gate of the spare groups is wired into a fix yet, so the wiring room
+  round a group's gates on this layout is not known.
 
 History
 -------
@@ -627,7 +623,7 @@ placement with ideal clocks.
      - Macro sides on the 6.9 um grid, density 0.45
      - Overflow 15 tracks, slack +0.459 ns
    * - P9
-     - Density 0.40, the floorplan settings release 1.1 still uses
+     - Density 0.40, the floorplan settings release 1.6 still uses
      - Overflow 5 tracks, slack +0.661 ns. Read channels of 137 um (P9b)
        gave 6 tracks and were dropped
 
@@ -636,4 +632,4 @@ helped only once the street and the mouths were blocked. P9's five tracks
 lay one to a tile in engine A's read channel and at the correlator's
 north-east corner. The first detailed route (R1), with cuts of 0.20, 0.10
 and 0.05, had no overflow, so they came from the trial's stricter cuts.
-The trial was not run on release 1.1.
+The trial was not run on release 1.6.

@@ -11,23 +11,17 @@ doc/interface.rst and the floorplan in doc/floorplan.rst.
 Views
 -----
 
-The released configuration is release 1.5, signoff/xcor-1.5.toml. Its
-layout is release 1.4's, which is release 1.1's routed database with the
-ECOs of eco/1.2-eof-decode, eco/1.3-cut-time and eco/1.4-reload-hold;
-release 1.5 changes only the bench (eco/1.5-bench-checks). ``make views``
-rebuilds the chain of releases and writes every view into
-build/release-1.5/views/ from the released layout, and
-``make check-views`` and ``make check-model`` check them. ``RELEASE=1.1``
-takes release 1.1's own layout (build/xcor/views/). The views are build
-products and are not committed.
+This tree builds release 1.6, whose sign-off configuration is
+signoff/xcor.toml. Its layout is what rtl/, constraints/ and flow/ build
+up to the flow's eco stage (build/xcor/eco.def), a full layout run that
+also places the spare groups. ``make views`` writes every view into
+build/xcor/views/ from that layout, and ``make check-views`` and
+``make check-model`` check them. The views are build products and are not
+committed.
 
-Releases are rebuilt from this tree alone. Release 1.1 is what rtl/, tb/,
-constraints/ and flow/ build up to the flow's eco stage (build/xcor/eco.def).
-Each later release has a folder in eco/ with its RTL and bench changes as
-patches and its script, which make applies to a copy of rtl/ and tb/ in
-build/release-N/tree and runs on the previous release's database
-(build/release-N/xcor.def and xcor.gds). A release without a script, such
-as 1.5, copies the previous layout.
+Releases 1.2 to 1.5 were ECOs on release 1.1's routed database. Their
+folders in eco/ are built by the tree of commit 10e71a2, and this tree
+does not use them.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +32,7 @@ as 1.5, copies the previous layout.
      - Notes
    * - Layout
      - xcor.gds
-     - Link to the released layout's GDS, merged with the cell and SRAM layouts.
+     - Link to the layout's GDS, merged with the cell and SRAM layouts.
        Pins on datatype 16 and 20, labels on datatype 5
    * - Abstract
      - xcor.lef
@@ -89,12 +83,12 @@ Signal pins are 0.14 um wide on met2 and 0.30 um wide on met3, and reach
      - met3
      - ``laneN_data``, ``laneN_k``, ``laneN_err``, ``rclkN``,
        ``rst_rclkN_n``
-     - Lane 0 at y = 1650 to 1809, lane 1 at 1224 to 1401, lane 2 at 886
-       to 1049, lane 3 at 387 to 523
+     - Lane 0 at y = 1650 to 1802, lane 1 at 1178 to 1351, lane 2 at 890
+       to 1057, lane 3 at 376 to 523
    * - East
      - met3
      - ``trace_tdata``, ``trace_tvalid``, ``trace_tready``
-     - y = 1087 to 2146
+     - y = 1087 to 1262
    * - North
      - met2
      - ``apb_*``, ``pclk``, ``rst_pclk_n``, ``rst_core_n``
@@ -106,7 +100,7 @@ Signal pins are 0.14 um wide on met2 and 0.30 um wide on met3, and reach
    * - South
      - met2
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - x = 10 to 1844
+     - x = 10 to 1847
 
 Every switching port has a buffer of its own behind the pin. The block's
 constraints drive every input with a ``sky130_fd_sc_hd__buf_4`` and load
@@ -166,15 +160,16 @@ tree inside the block. All six are asynchronous to each other.
      - 0.778
      - 0.304
 
-The insertion delays come from release run RL5 on the released layout, as the
-late arrival with the 5 % derate from the clock pin to the earliest and
+The insertion delays come from release run RL5 on release 1.3's layout, as
+the late arrival with the 5 % derate from the clock pin to the earliest and
 latest sink, on sign-off's parasitics. The mean arrival is
 taken without derate over the registers, as the port budgets use it.
 
 The lane inputs are timed at the pin against their own ``rclkN`` (1.0 ns
 minimum and 7.5 ns maximum input delay), so the PHY's forwarded clock and
 data must reach the pins together. The PHY hand-off gives each lane tree a
-window of 3.0 ns, and the latest lane sink sits at 1.923 ns (``rclk3``, ss).
+window of 3.0 ns, and the latest lane sink sat at 1.923 ns in RL5
+(``rclk3``, ss).
 
 The trace, APB and scan ports are timed from the mean clock arrival at the
 block's registers. In the view constraints this arrival is written into the
@@ -321,7 +316,7 @@ Timing model against sign-off
 
 Each model was instantiated alone under the port lines of its view
 constraints and the design-wide derates, and its worst port slack compared
-with sign-off's flat timing of release run RL7 (``make check-model``, which
+with sign-off's flat timing of release run RL8 (``make check-model``, which
 fails at a difference over 0.02 ns). The table gives the sign-off slack and,
 in brackets, the model's difference from it, in ns.
 
@@ -335,45 +330,45 @@ in brackets, the model's difference from it, in ns.
      - Setup at ff
      - Hold at ff
    * - Lane 0 in
-     - 9.624 (-0.001)
-     - 0.743 (-0.001)
-     - 10.504 (-0.001)
-     - 0.764 (+0.001)
+     - 9.707 (-0.001)
+     - 0.601 (-0.001)
+     - 10.552 (-0.000)
+     - 0.723 (+0.000)
    * - Lane 1 in
-     - 9.639 (+0.000)
-     - 0.658 (-0.001)
-     - 10.516 (-0.000)
-     - 0.740 (+0.000)
+     - 9.682 (-0.002)
+     - 0.577 (+0.001)
+     - 10.524 (-0.000)
+     - 0.709 (+0.001)
    * - Lane 2 in
-     - 9.624 (-0.009)
-     - 0.644 (+0.002)
-     - 10.476 (-0.002)
-     - 0.775 (-0.000)
+     - 10.120 (-0.006)
+     - 0.608 (+0.001)
+     - 10.638 (+0.000)
+     - 0.730 (+0.002)
    * - Lane 3 in
-     - 9.956 (-0.006)
-     - 0.511 (+0.005)
-     - 10.622 (-0.000)
-     - 0.696 (+0.002)
+     - 9.951 (-0.004)
+     - 0.656 (+0.001)
+     - 10.582 (-0.000)
+     - 0.752 (+0.001)
    * - Trace in
-     - 2.173 (+0.001)
-     - 1.726 (-0.003)
-     - 5.017 (+0.000)
-     - 0.542 (-0.000)
+     - 2.319 (+0.002)
+     - 1.006 (-0.002)
+     - 5.123 (+0.000)
+     - 0.339 (+0.000)
    * - Trace out
-     - 2.894 (-0.007)
-     - 0.915 (+0.003)
-     - 5.374 (-0.003)
-     - 0.294 (+0.000)
+     - 2.700 (-0.008)
+     - 0.832 (+0.003)
+     - 5.345 (-0.002)
+     - 0.230 (+0.001)
    * - APB in
-     - 4.700 (+0.001)
-     - 0.653 (-0.001)
-     - 7.957 (+0.000)
-     - 0.160 (-0.000)
+     - 3.217 (+0.001)
+     - 0.647 (-0.001)
+     - 7.538 (+0.000)
+     - 0.160 (-0.001)
    * - APB out
-     - 8.149 (-0.003)
-     - 0.769 (+0.001)
-     - 9.002 (-0.001)
-     - 0.214 (+0.000)
+     - 8.090 (-0.004)
+     - 0.767 (+0.001)
+     - 8.981 (-0.001)
+     - 0.212 (+0.000)
 
 The SRAMs have typical views only, so every arc through them rests on the
 typical tables with a 10 % derate and is an estimate at ss and ff.
@@ -381,21 +376,18 @@ typical tables with a 10 % derate and is an estimate at ss and ff.
 Known limits and open items
 ---------------------------
 
-- The model figures above are those of release 1.5 (run RL7), whose layout
-  is release 1.4's. The clock table and the constraint comparison under
-  Views come from the earlier runs named there. RL7's sign-off gave
-  +1.536 and +0.394 ns at ss and +4.274 and +0.027 ns at ff, against
-  +1.536, +0.394, +4.273 and +0.027 ns in RL5.
-  Release 1.2 placed 54 groups of spare cells (doc/floorplan.rst, Spare
-  cells), which the views carry as ordinary cells; release 1.3 uses the
-  free outputs of four of their tie cells and one of their buffers, and
-  release 1.4 ten of their gates and adds one flop. Release 1.0 had
-  a scan chain ending on a synchronizer's first stage, two scan outputs
-  unknown after reset and a core clock skew of 0.636 ns at ss; all three
-  are fixed in release 1.1.
-- Hold at ff is +26 ps on a path inside the block (a merge-queue entry to
-  a parser register). A derate or hold uncertainty at the chip beyond
-  sign-off's own, applied to the block's registers, would eat into it.
+- The model figures above are those of release 1.6 (run RL8). The clock
+  table and the constraint comparison under Views come from the earlier
+  runs named there. RL8's sign-off gave +1.229 and +0.340 ns at ss and
+  +4.203 and +0.028 ns at ff.
+  The eco stage places 50 groups of spare cells (doc/floorplan.rst, Spare
+  cells), which the views carry as ordinary cells, and none is wired into
+  a fix yet. Release 1.0 had a scan chain ending on a synchronizer's first
+  stage, two scan outputs unknown after reset and a core clock skew of
+  0.636 ns at ss; all three are fixed in release 1.1.
+- Hold at ff was +28 ps in run RL8 (worst register path, sign-off slack). A derate or hold uncertainty at
+  the chip beyond sign-off's own, applied to the block's registers, would
+  eat into it.
 - The models cover the functional mode only. In shift ``scan_en`` and
   ``test_mode`` have no arcs, and shift timing needs the netlist with the
   shift constraints.

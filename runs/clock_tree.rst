@@ -306,6 +306,29 @@ about 1 mm, and below its sector the gate and its drivers take about
 could take it without making another subtree later. The express feed lifts
 those gates two stages higher.
 
+Release 1.6 placement
+---------------------
+
+Release 1.6 is a new layout run, with about 590 more registers (11,901 core
+sinks against 11,313). With the express window at 0.25 ns its tree stage
+found two gates in the window, the express feed left the latest leaf at
+4.050 ns (estimate), and five subtree moves took it to 3.570 ns before no
+move gained. Routed and extracted, the ECO stage's three rounds ended at
+3.047 to 3.563 ns at ss, 63 ps over the limit; the latest leaves hung from
+a region 450 um south of its sector (sector to region 0.81 ns) and from
+branches the balance had slowed to delay cells. Six reparent choices in
+place of three gave the same moves and 3.570 ns. A window of 0.45 ns put
+four gates on two express drivers, and the moves then took the latest
+leaf from 3.929 to 3.306 ns, the region above among them; after the tree
+stage's balance the estimate read 2.850 to 3.246 ns. The ECO stage's one
+round took the extracted tree from 2.776 to 3.615 ns to 2.906 to 3.339 ns.
+The project's clock check on the eco stage's extraction:
+
+.. code-block:: text
+
+   core_clk slow 11901 sinks (20 SRAM)  insertion 2.906..3.337 ns  skew 0.431 ns  limits 3.50 / 0.60 ns  pass
+   core_clk fast 11901 sinks (20 SRAM)  insertion 1.010..1.210 ns  skew 0.200 ns  limits 3.50 / 0.60 ns  pass
+
 What is still open
 ------------------
 
