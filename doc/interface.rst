@@ -27,10 +27,8 @@ edge of ``core_clk``.
    * - ``rclk0`` .. ``rclk3``
      - in
      - 1
-     - Recovered word clock of lane N, 53.125 MHz +/-100 ppm. If it stops
-       while its lane is enabled, reset or disable the lane before it runs
-       again, or the last frame's record can leave out of order (see Trace
-       records)
+     - Recovered word clock of lane N, 53.125 MHz +/-100 ppm (a clock that
+       stops: see Trace records)
    * - ``rst_rclk0_n`` .. ``rst_rclk3_n``
      - in
      - 1

@@ -342,6 +342,36 @@ column give the cause, the fix and the report lines.
      - 0
      - 7.085
      - release_1_5.rst
+   * - L16A
+     - d6bbb3f
+     - eco stage, release 1.6
+     - +1.371
+     - 0
+     - +0.180
+     - 0
+     - 0
+     - 7.085
+     - clock_tree.rst
+   * - RL8
+     - 97fd87a
+     - full sign-off, release 1.6
+     - +1.229
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 7.085
+     - release_1_6.rst
+   * - RL8R
+     - 97fd87a
+     - release bars on RL8's build
+     - +1.229
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 7.085
+     - release_1_6.rst
 
 S1 times with synthesis's own estimate. P5 used a stand-in netlist of the
 same RTL, P6 onwards the synthesis netlist. R1 is the first route, with the
@@ -388,9 +418,33 @@ releases 1.1 to 1.4 and copies release 1.4's layout. It wrote
 runs/signoff.csv with the same bytes as RL6, so RL7R, ``signoff run
 signoff/xcor-1.5.toml --release`` on RL7's build, ran against the record
 already committed.
+L16A is release 1.6's first layout run, in the working build with the RTL
+of commit d6bbb3f and the tree stage's express window at 0.25 ns; its
+slacks are the eco stage's own, and its core clock tree came out 63 ps
+over the insertion limit. RL8 is release 1.6: ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean clone of 97fd87a, a new layout run of
+the whole flow, which wrote runs/signoff.csv, and RL8R is ``signoff run
+signoff/xcor.toml --release`` on RL8's build against that record.
 
 Release notes
 -------------
+
+Release 1.6, commit ``97fd87a``, runs RL8 (``--record``) and RL8R
+(``--release``), from a clean clone on 2026-12-24 (release_1_6.rst):
+
+- Records dropped at a full lane descriptor queue put ``loss`` on the first
+  record after them in (``eof_time``, lane) order, and ``RECORD_DROPS``
+  counts every drop of a cycle (design review F1).
+- A peer write applies only when the context's generation and its new
+  stamp match, so one for an exchange evicted 16 misses ago is dropped and
+  unlinks (F2).
+- The register handshake's request and response registers have no reset,
+  and ``make check-reset-crossings`` finds no register that one domain's
+  reset clears loaded by another domain (F3). The reload after a pclk reset
+  ends about 48 core cycles after the release (about 40 before).
+- A new layout run of the whole flow; the eco stage places the spare
+  groups, every register has scan (W7 closed). Releases 1.2 to 1.5 are
+  built by the tree of commit ``10e71a2``.
 
 Release 1.5, commit ``8c6ec6d``, runs RL7 (``--record``) and RL7R
 (``--release``), from a clean clone on 2026-12-23 (release_1_5.rst):
