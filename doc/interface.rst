@@ -508,8 +508,9 @@ APB accesses and resets:
   waits (``apb_pready`` low) until the reload has ended, and then
   completes as usual.
 - An access to a *core* register that a core reset cuts completes with
-  ``apb_pslverr``. A write so cut may or may not have taken effect before the
-  reset, and the reset clears it in either case.
+  ``apb_pslverr``, and a write so cut has no effect after the reset. An
+  access that the core served just before the reset can still complete
+  without ``apb_pslverr``, and a write so completed stays in effect.
 - A write to a *core* register that a pclk reset abandons may or may not
   take effect in the core, as a whole: a ``COUNTER_CLEAR`` for good, an
   offset or the window until the reload writes the reset values.

@@ -912,11 +912,13 @@ earlier than the sixth pclk edge after its own reset, and leaves it as a
 read once the core has answered, so a request that a pclk reset makes of
 the falling toggle repeats the request in flight or reads. The core sets
 the response when it serves a request, with the toggle it served as the
-tag. A core reset drops the acknowledge, and pclk then finds a tag that
-differs from its request toggle and ends the access with ``apb_pslverr``
-rather than take the old response. The hold after a pclk reset covers the
-acknowledge that the core can still change in the three cycles before it
-sees that reset, so the first request after it starts in phase.
+tag. A core reset drops the acknowledge. pclk ends an access that the core
+had not served with ``apb_pslverr`` rather than take the old response, since
+the tag then differs from its request toggle; an access that the core served
+just before the reset can still complete without error. The hold after a
+pclk reset covers the acknowledge that the core can still change in the
+three cycles before it sees that reset, so the first request after it
+starts in phase.
 scripts/check_reset_crossings.py holds the RTL to the rule that no register
 cleared by one domain's reset is loaded by another domain other than
 through a synchronizer. Lane enables reach the core through a

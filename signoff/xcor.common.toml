@@ -75,7 +75,7 @@ reason = "the SRAM views limit address and mask slew to 0.04 ns, which no kit ce
 
 # CROSSINGS
 # Every crossing is a two-flop synchronizer, a Gray bus, a reset synchronizer
-# or a bus qualified by one of them (doc/specification.rst, Clocks).
+# or a bus qualified by one of them (Changdel-XCOR specification, Clocks).
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
@@ -112,12 +112,12 @@ reason = "lane enables, handshake toggles and the ready flag, single bits throug
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.req_wdata", "u_regs.req_write", "u_regs.req_addr", "u_regs.req_load"]
-reason = "APB request, sampled by the core only after its synchronized request toggle changes; it has no reset and changes only at a launch or after the core's answer, so neither reset changes it (doc/specification.rst, Clocks)"
+reason = "APB request, sampled by the core only after its synchronized request toggle changes; it has no reset and changes only at a launch or after the core's answer, so neither reset changes it (Changdel-XCOR specification, Registers and handshake)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_core.resp_ok", "u_regs.u_core.resp_data", "u_regs.u_core.resp_tag"]
-reason = "APB response, sampled by pclk only after its synchronized acknowledge changes; it has no reset and changes only when the core serves a request, so neither reset changes it, and its tag tells pclk an acknowledge that a core reset dropped (doc/specification.rst, Clocks)"
+reason = "APB response, sampled by pclk only after its synchronized acknowledge changes; it has no reset and changes only when the core serves a request, so neither reset changes it, and its tag tells pclk an acknowledge that a core reset dropped (Changdel-XCOR specification, Registers and handshake)"
 
 [[crossing]]
 scheme = "qualified"
